@@ -18,15 +18,15 @@ define synthesize
 endef
 
 # LAYOUT
-# $(1) stage script, $(2) output folder, $(3) netlist, $(4) SDC. A constraint that matches nothing, or that the reader
-# drops in part, stops the flow: laypnr only warns of it.
+# $(1) stage script, $(2) output folder, $(3) netlist, $(4) SDC, $(5) log name if not the script's. A constraint that
+# matches nothing, or that the reader drops in part, stops the flow: laypnr only warns of it.
 define layout_stage
 	@mkdir -p $(2)/logs
 	FLOW_THREADS=$(THREADS) FLOW_OUT=$(2) FLOW_NETLIST=$(3) FLOW_SDC=$(4) FLOW_HOOKS=tools/layout_hooks.tcl \
-	$(LAYPNR) -exit -no_splash -log $(2)/logs/$(basename $(notdir $(1))).log $(1) > /dev/null \
-	  || { grep -E '^(Error|\[ERROR)' $(2)/logs/$(basename $(notdir $(1))).log | tail -5; exit 1; }
-	@if grep -E '\[WARNING STA-0(349|363|366|440|472|473)\]' $(2)/logs/$(basename $(notdir $(1))).log; then \
-	  echo "constraints that match nothing, see $(2)/logs/$(basename $(notdir $(1))).log"; exit 1; fi
+	$(LAYPNR) -exit -no_splash -log $(2)/logs/$(or $(5),$(basename $(notdir $(1)))).log $(1) > /dev/null \
+	  || { grep -E '^(Error|\[ERROR)' $(2)/logs/$(or $(5),$(basename $(notdir $(1)))).log | tail -5; exit 1; }
+	@if grep -E '\[WARNING STA-0(349|363|366|440|472|473)\]' $(2)/logs/$(or $(5),$(basename $(notdir $(1)))).log; then \
+	  echo "constraints that match nothing, see $(2)/logs/$(or $(5),$(basename $(notdir $(1)))).log"; exit 1; fi
 endef
 
 # FLOORPLAN CHECK
