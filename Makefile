@@ -16,7 +16,7 @@ TOP_INC ?= $(shell $(PYTHON) flow/file_list.py zfeq inc)
 TOP_DEFINES ?= $(shell $(PYTHON) flow/file_list.py zfeq defines)
 TOP_SDC ?= constraints/zfeq_func.sdc
 
-.PHONY: all synth-core floorplan-core place-core cts-core route-core gds-core picture-core eqcheck-core eqcheck-final synth-top \
+.PHONY: all synth-core floorplan-core place-core cts-core route-core gds-core abstract-core picture-core eqcheck-core eqcheck-final synth-top \
   check-floorplan check-floorplan-bad FORCE
 
 all: place-core picture-core check-floorplan synth-top
@@ -88,6 +88,21 @@ $(CORE)/5_route.odb: $(call hashed,$(CORE)/4_cts.odb flow/zfeq_core/route.tcl $(
 $(CORE)/6_final.gds: $(call hashed,$(CORE)/5_route.odb flow/zfeq_core/finish.tcl flow/def_to_gds.py $(CORE_SDC)) $(STAGE_COMMON) \
   $(call section,TIMING CLOCK)
 	$(call layout_stage,flow/zfeq_core/finish.tcl,$(CORE),,$(CORE_SDC))
+
+# Views for the top: the LEF and each corner's Liberty, one corner a session.
+abstract-core: $(CORE)/zfeq_core_slow.lib $(CORE)/zfeq_core_typical.lib $(CORE)/zfeq_core_fast.lib
+
+$(CORE)/zfeq_core_slow.lib: export FLOW_CORNERS = slow
+$(CORE)/zfeq_core_slow.lib: $(call hashed,$(CORE)/6_final.gds flow/zfeq_core/abstract.tcl $(CORE_SDC)) $(STAGE_COMMON)
+	$(call layout_stage,flow/zfeq_core/abstract.tcl,$(CORE),,$(CORE_SDC),abstract_slow)
+
+$(CORE)/zfeq_core_typical.lib: export FLOW_CORNERS = typ
+$(CORE)/zfeq_core_typical.lib: $(call hashed,$(CORE)/6_final.gds flow/zfeq_core/abstract.tcl $(CORE_SDC)) $(STAGE_COMMON)
+	$(call layout_stage,flow/zfeq_core/abstract.tcl,$(CORE),,$(CORE_SDC),abstract_typ)
+
+$(CORE)/zfeq_core_fast.lib: export FLOW_CORNERS = fast
+$(CORE)/zfeq_core_fast.lib: $(call hashed,$(CORE)/6_final.gds flow/zfeq_core/abstract.tcl $(CORE_SDC)) $(STAGE_COMMON)
+	$(call layout_stage,flow/zfeq_core/abstract.tcl,$(CORE),,$(CORE_SDC),abstract_fast)
 
 picture-core: $(CORE)/pictures/3_place.png
 

@@ -2,12 +2,19 @@ source [file join [file dirname [info script]] kit.tcl]
 
 set_thread_count $::env(FLOW_THREADS)
 
+# Setup is repaired at the slow corner and hold at both: with the slow views alone the fast corner's hold was left at
+# +0.040 ns on the routed core. FLOW_CORNERS names a single corner for a stage that must see one alone (timing views).
+set timing_corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : {slow fast}}]
+
 proc read_views {} {
   read_lef $::tech_lef
   read_lef $::cell_lef
   foreach lef $::sram_lefs { read_lef $lef }
-  read_liberty $::cell_lib(slow)
-  foreach lib $::sram_libs(slow) { read_liberty $lib }
+  define_corners {*}$::timing_corners
+  foreach corner $::timing_corners {
+    read_liberty -corner $corner $::cell_lib($corner)
+    foreach lib $::sram_libs($corner) { read_liberty -corner $corner $lib }
+  }
   set_dont_use $::kit_dont_use
 }
 

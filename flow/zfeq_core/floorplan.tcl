@@ -41,6 +41,8 @@ close $channel
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch $site_width -y_offset 0 -y_pitch $track_y
 }
+# The grid snaps a TopMetal1 strap that stands beside a memory to the layer's tracks, which the kit's pitch gives.
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 save_stage 2_1_floorplan

@@ -40,7 +40,7 @@ foreach zone {west centre east} {
       set width [dbu [[$inst getMaster] getWidth]]
       set height [dbu [[$inst getMaster] getHeight]]
       switch [dict get $zone_align $zone] {
-        outer { set x [expr {$zone eq "east" ? $core_x1 - $width : $core_x0}] }
+        outer { set x [on_grid [expr {$zone eq "east" ? $core_x1 - $width - $macro_edge_gap : $core_x0 + $macro_edge_gap}]] }
         middle { set x [on_grid [expr {($zone_x0($zone) + $zone_x1($zone) - $width) / 2}]] }
       }
       if {$edge eq "north"} {

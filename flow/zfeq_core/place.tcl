@@ -18,6 +18,36 @@ proc write_timing_reports {stage} {
   puts "$stage: wns [format %.3f [sta::worst_slack -max]] ns, tns [format %.3f [sta::total_negative_slack -max]] ns"
 }
 
+# CHANNEL MOUTHS
+# Every read and write net of a stacked memory leaves its pin channel through the channel's open end, and logic that
+# the placer packs there overflowed global routing by a track at the mouths of the three-deep stacks. The mouths get
+# a density cap.
+set core [$block getCoreArea]
+set memories [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
+  [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]]
+lassign $channel_mouth mouth_depth mouth_density
+set mouths 0
+foreach lower $memories {
+  foreach upper $memories {
+    set low [$lower getBBox]
+    set high [$upper getBBox]
+    set gap [dbu [expr {[$high yMin] - [$low yMax]}]]
+    if {$gap <= 0 || $gap > $pin_channel + 1.0} continue
+    set x0 [expr {max([$low xMin], [$high xMin])}]
+    set x1 [expr {min([$low xMax], [$high xMax])}]
+    if {$x1 <= $x0} continue
+    set ends {}
+    if {$x0 - [$core xMin] > [um $macro_halo]} { lappend ends [list $x0 [expr {$x0 + [um $mouth_depth]}]] }
+    if {[$core xMax] - $x1 > [um $macro_halo]} { lappend ends [list [expr {$x1 - [um $mouth_depth]}] $x1] }
+    foreach end $ends {
+      lassign $end left right
+      create_blockage -region [list [dbu $left] [dbu [$low yMax]] [dbu $right] [dbu [$high yMin]]] -max_density $mouth_density
+      incr mouths
+    }
+  }
+}
+puts "channel mouths with a density cap: $mouths"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 

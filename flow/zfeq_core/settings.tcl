@@ -14,7 +14,7 @@ set track_pitch {0.48 0.42}                     ;# vertical and horizontal layer
 set signal_layers Metal2-Metal5
 
 # MACROS
-# Zone widths from the west, scaled to the outline. A column is flush with its outer edge, or centred in the zone.
+# Zone widths from the west, scaled to the outline. A column stands at its outer edge, or is centred in the zone.
 set zone_width {west 660 centre 940 east 830}
 set zone_align {west outer centre middle east outer}
 # Stacks from the core edge inwards: instance pattern, master.
@@ -46,8 +46,10 @@ set macro_stack(east,south) {
 # The memories have every signal pin on the bottom edge: north stacks stand R0 and south stacks MX, so pins face the band.
 set macro_orient(north) R0
 set macro_orient(south) MX
-set pin_channel 60.0                            ;# between a pin edge and the next macro
+set pin_channel 80.0                            ;# between a pin edge and the next macro; 60 overflowed at global route
 set macro_halo 20.0                             ;# on sides without pins
+set macro_edge_gap 25.92                        ;# between an outer column and the core edge, for wires that pass a stack;
+                                                ;# the column edges fall between the two TopMetal1 straps of a pair, 2 um from each
 set pin_keepout 5.0                             ;# along the pin edge itself
 
 # PINS
@@ -83,7 +85,7 @@ set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}  ;# by level fr
 set power_net VDD_EQ
 set ground_net VSS
 set rail_width 0.44
-set metal5_width 3.0
+set metal5_width 2.6                             ;# 0.28 um from the rails' Metal5 via pads; 3.0 broke M5.b
 set metal5_pitch 30.24                          ;# eight rows: each net crosses every SRAM supply stub at least once
 set metal5_wide_spacing 0.24                    ;# from a wire to a strap wider than 0.39 um
 set metal5_signal_share 0.75                    ;# least share of Metal5 tracks left to signals
@@ -94,6 +96,7 @@ set tap_fractions {0.1 0.3 0.5 0.7 0.9}
 
 # PLACEMENT
 set place_density 0.60
+set channel_mouth {40.0 40}                     ;# depth in um and density cap in percent at a pin channel's open end
 set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # CLOCK TREE
@@ -125,5 +128,7 @@ set max_wire_length 600                         ;# um: the bottom memories' read
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30                           ;# percent below the antenna ratios
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set route_overflow_limit 100                    ;# tracks over the adjusted capacity, left to the detailed router
+# Wider pin channels, density caps at their mouths and routing gaps beside the outer columns took the overflow from
+# 474 tracks on 242 gcells to about 10 tracks on 8 gcells, none over by more than 3. The detailed router clears those.
+set route_overflow_limit 16                     ;# tracks over the adjusted capacity
 set route_wns_floor -0.2                        ;# least setup slack at global route that goes on to detailed routing
