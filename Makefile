@@ -17,7 +17,7 @@ TOP_DEFINES ?= $(shell $(PYTHON) flow/file_list.py zfeq defines)
 TOP_SDC ?= constraints/zfeq_func.sdc
 
 .PHONY: all synth-core floorplan-core place-core cts-core route-core gds-core abstract-core picture-core eqcheck-core eqcheck-final synth-top \
-  check-floorplan check-floorplan-bad FORCE
+  check-floorplan check-floorplan-bad floorplan-top place-top cts-top route-top gds-top picture-top FORCE
 
 all: place-core picture-core check-floorplan synth-top
 
@@ -138,6 +138,51 @@ synth-top: $(TOP)/synth.v
 
 $(TOP)/synth.v: $(call hashed,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl flow/kit.tcl)
 	$(call synthesize,zfeq,$(TOP),$(TOP_RTL),$(TOP_SDC),zfeq_core,$(TOP_INC),$(TOP_DEFINES))
+
+# Layout of the top, with zfeq_core's views. Each stage reruns when its script, the settings, the views or the stage
+# before it change.
+BLOCK_VIEWS := $(CORE)/zfeq_core.lef $(CORE)/zfeq_core_slow.lib $(CORE)/zfeq_core_typical.lib $(CORE)/zfeq_core_fast.lib \
+  $(CORE)/pins.txt $(CORE)/power_sources.txt
+TOP_COMMON = $(call hashed,$(LAYOUT_COMMON) flow/zfeq/settings.tcl $(BLOCK_VIEWS))
+
+$(TOP)/%: export FLOW_BLOCK_VIEWS = $(CORE)
+
+floorplan-top: $(TOP)/2_3_pdn.odb
+place-top: $(TOP)/3_place.odb
+cts-top: $(TOP)/4_cts.odb
+route-top: $(TOP)/5_route.odb
+gds-top: $(TOP)/6_final.gds
+
+$(filter-out $(CORE)/zfeq_core_slow.lib,$(BLOCK_VIEWS)): $(CORE)/zfeq_core_slow.lib
+
+$(TOP)/2_1_floorplan.odb: $(call hashed,$(TOP)/synth.v flow/zfeq/floorplan.tcl) $(TOP_COMMON)
+	$(call layout_stage,flow/zfeq/floorplan.tcl,$(TOP),$(TOP)/synth.v)
+
+$(TOP)/2_2_scan.odb: $(call hashed,$(TOP)/2_1_floorplan.odb flow/zfeq/scan_replace.tcl flow/scan_swap.tcl) $(TOP_COMMON)
+	$(call layout_stage,flow/zfeq/scan_replace.tcl,$(TOP))
+
+$(TOP)/2_3_pdn.odb: $(call hashed,$(TOP)/2_2_scan.odb flow/zfeq/pdn.tcl) $(TOP_COMMON)
+	$(call layout_stage,flow/zfeq/pdn.tcl,$(TOP))
+
+$(TOP)/3_place.odb: $(call hashed,$(TOP)/2_3_pdn.odb flow/zfeq/place.tcl $(TOP_SDC)) $(TOP_COMMON)
+	$(call layout_stage,flow/zfeq/place.tcl,$(TOP),,$(TOP_SDC))
+
+$(TOP)/4_cts.odb: $(call hashed,$(TOP)/3_place.odb flow/zfeq/cts.tcl $(TOP_SDC) $(CORE)/reports/6_final_timing.txt) $(TOP_COMMON)
+	$(call layout_stage,flow/zfeq/cts.tcl,$(TOP),,$(TOP_SDC))
+
+$(TOP)/5_route.odb: $(call hashed,$(TOP)/4_cts.odb flow/zfeq/route.tcl $(TOP_SDC)) $(TOP_COMMON)
+	$(call layout_stage,flow/zfeq/route.tcl,$(TOP),,$(TOP_SDC))
+
+$(TOP)/6_final.gds: $(call hashed,$(TOP)/5_route.odb flow/zfeq/finish.tcl flow/def_to_gds.py $(TOP_SDC) $(CORE)/6_final.gds) \
+  $(TOP_COMMON)
+	$(call layout_stage,flow/zfeq/finish.tcl,$(TOP),,$(TOP_SDC))
+
+picture-top: $(TOP)/pictures/6_final.png
+
+$(TOP)/pictures/6_final.png: $(call hashed,$(TOP)/6_final.gds flow/zfeq/picture.tcl flow/kit.tcl)
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/6_final.def PICTURE_OUT=$@ FLOW_BLOCK_VIEWS=$(CORE) \
+	$(OPENROAD) -exit -no_splash -no_init flow/zfeq/picture.tcl > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

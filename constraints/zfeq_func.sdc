@@ -74,6 +74,9 @@ set_max_delay 7.0 -ignore_clock_latency -to [get_pins u_core/rst_n]
 # pwr_ack comes from the off-chip switch and enters a two-flop synchronizer in the power controller.
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports pwr_ack]
 set_false_path -hold -from [get_ports pwr_ack]
+# The synchronizer's first stage is left untimed without a clock reference, so the zero input
+# delay gives pwr_ack one, and the max delay above still bounds it.
+set_input_delay {*}$reg_clk_edge 0.0 [get_ports pwr_ack]
 
 # reg_clk to clk: the power controller's clamp-open and domain-release requests, each into a
 # two-flop synchronizer in u_domain_stage.

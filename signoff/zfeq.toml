@@ -186,11 +186,10 @@ to = ["u_core.*"]
 reason = "Requests (reg_clk levels) and the held configuration bus into zfeq_core, which takes each request by a two-flop synchronizer and the bus only after the synchronized cfg_req. The core's own run checks that structure, and here the pins are macro pins."
 
 # POWER
-# First-cut tap points, with zfeq_core at the origin as it is placed alone (2,563.2 x 1,285.2
-# um) and the 80 um strip east of it: VDD_EQ and VSS at the core's own taps, VDD on the
-# strip's centre at 10 to 90% of its height. They must be replaced by the top grid's points
-# once it is built.
+# The taps as the top's grid stage writes them (build/zfeq/power_sources.txt, die 3,182.40 x 1,546.02 um):
+# VDD on the strip's first VDD strap at 10 to 90% of the height, VSS and VDD_EQ at zfeq_core's
+# own taps moved by its place (9.60, 7.56). They must follow that file whenever the outline moves.
 [power]
-sources.VDD = [["TopMetal1", 2603.200, 128.520], ["TopMetal1", 2603.200, 385.560], ["TopMetal1", 2603.200, 642.600], ["TopMetal1", 2603.200, 899.640], ["TopMetal1", 2603.200, 1156.680]]
-sources.VDD_EQ = [["TopMetal1", 252.320, 642.600], ["TopMetal1", 764.970, 642.600], ["TopMetal1", 1277.620, 642.600], ["TopMetal1", 1790.270, 642.600], ["TopMetal1", 2302.920, 642.600]]
-sources.VSS = [["TopMetal1", 260.320, 642.600], ["TopMetal1", 772.970, 642.600], ["TopMetal1", 1285.620, 642.600], ["TopMetal1", 1798.270, 642.600], ["TopMetal1", 2310.920, 642.600]]
+sources.VDD = [["TopMetal1", 3094.280, 154.602], ["TopMetal1", 3094.280, 463.806], ["TopMetal1", 3094.280, 773.010], ["TopMetal1", 3094.280, 1082.214], ["TopMetal1", 3094.280, 1391.418]]
+sources.VDD_EQ = [["TopMetal1", 310.410, 773.010], ["TopMetal1", 922.010, 773.010], ["TopMetal1", 1533.610, 773.010], ["TopMetal1", 2145.210, 773.010], ["TopMetal1", 2756.810, 773.010]]
+sources.VSS = [["TopMetal1", 320.410, 773.010], ["TopMetal1", 932.010, 773.010], ["TopMetal1", 1543.610, 773.010], ["TopMetal1", 2155.210, 773.010], ["TopMetal1", 2766.810, 773.010]]

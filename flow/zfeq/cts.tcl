@@ -1,0 +1,69 @@
+source [file join [file dirname [info script]] settings.tcl]
+source $::env(FLOW_HOOKS)
+
+open_stage 3_place
+read_constraints
+estimate_as_extracted $extraction_rules
+set block [ord::get_db_block]
+set reports $::env(FLOW_OUT)/reports
+
+# CLOCK TREES
+# zfeq_core's timing views carry its own tree's delay at the clock pin, which the tree builder balances the strip's
+# clk flops against. reg_clk has the strip alone.
+build_clock_tree $cts_buffers $cts_root_buffer $cts_cluster_size $cts_max_skew
+detailed_placement
+
+# CONSTRAINTS BEHIND THE TREE
+# Port budgets count from the mean arrival at the registers once the tree stands.
+set ::clock_tree_built 1
+read_constraints
+estimate_as_extracted $extraction_rules
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# BALANCE
+# Arrival at the strip's clk flops against the arrival at zfeq_core's clock pin plus the block's insertion delay.
+proc arrivals {patterns} {
+  set values {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { lappend values [get_property $pin arrival_max_rise] }
+    }
+  }
+  return $values
+}
+set strip [arrivals $strip_clk_sinks]
+set block_pin [get_property [get_pins $block_instance/clk] arrival_max_rise]
+set channel [open $block_views/reports/6_final_timing.txt]
+regexp {insertion_mean ([0-9.]+)} [read $channel] -> block_insertion
+close $channel
+set strip_mean [expr {[tcl::mathop::+ {*}$strip] / [llength $strip]}]
+set report [open $reports/4_cts_balance.txt w]
+puts $report [format "block_pin_arrival %.3f" $block_pin]
+puts $report [format "block_insertion %.3f" $block_insertion]
+puts $report [format "strip_clk_min %.3f" [tcl::mathfunc::min {*}$strip]]
+puts $report [format "strip_clk_mean %.3f" $strip_mean]
+puts $report [format "strip_clk_max %.3f" [tcl::mathfunc::max {*}$strip]]
+puts $report [format "balance_error %.3f" [expr {$strip_mean - $block_pin - $block_insertion}]]
+close $report
+puts [format "balance: strip clk flops at %.3f ns, zfeq_core registers at %.3f + %.3f ns" $strip_mean $block_pin $block_insertion]
+
+# REPAIR
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+set channel [open $reports/4_cts_timing.txt w]
+puts $channel "wns [format %.3f [sta::worst_slack -max]]"
+puts $channel "tns [format %.3f [sta::total_negative_slack -max]]"
+puts $channel "hold_wns [format %.3f [sta::worst_slack -min]]"
+puts $channel "hold_tns [format %.3f [sta::total_negative_slack -min]]"
+close $channel
+report_checks -path_delay max -group_path_count 10 -digits 3 -fields {slew cap fanout} >> $reports/4_cts_timing.txt
+report_checks -path_delay min -group_path_count 10 -digits 3 >> $reports/4_cts_timing.txt
+report_clock_skew -digits 3 > $reports/4_cts_skew.txt
+puts "4_cts: wns [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
+
+save_stage 4_cts
