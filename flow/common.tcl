@@ -19,10 +19,28 @@ proc read_views {} {
 }
 
 proc read_constraints {} {
-  read_sdc $::env(FLOW_SDC)
+  read_sdc -mode func $::env(FLOW_SDC)
   source $::rc_file
   set_timing_derate -late [expr {1.0 + $::timing_derate}]
   set_timing_derate -early [expr {1.0 - $::timing_derate}]
+}
+
+# The kit's libraries of one corner, for a timing scene.
+proc corner_libraries {corner} {
+  concat [list $::cell_lib($corner)] $::sram_libs($corner)
+}
+
+# Scan shift is timed beside the function once the tree stands, so that repairs see both modes: with the function
+# alone, the reset's path from its port to a clock gate missed its bound in shift by 0.24 ns on the routed core.
+proc read_shift_constraints {sdc} {
+  read_sdc -mode scan_shift $sdc
+  foreach corner $::timing_corners {
+    define_scene shift_$corner -mode scan_shift -liberty [corner_libraries $corner]
+  }
+  set_mode scan_shift
+  set_propagated_clock [all_clocks]
+  set_mode func
+  set_propagated_clock [all_clocks]
 }
 
 proc open_stage {stage} {

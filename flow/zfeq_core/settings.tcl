@@ -4,6 +4,7 @@ set design zfeq_core
 
 # TIMING
 set timing_derate 0.05
+set shift_sdc constraints/zfeq_core_scan_shift.sdc  ;# timed beside the mode of the flow from the tree on
 
 # FLOORPLAN
 set core_utilization 0.52
