@@ -11,10 +11,12 @@ CORE_INC ?= $(shell $(PYTHON) flow/file_list.py zfeq_core inc)
 CORE_DEFINES ?= $(shell $(PYTHON) flow/file_list.py zfeq_core defines)
 CORE_SDC ?= constraints/zfeq_core_func.sdc
 CORE_SYNTH_SDC ?= constraints/zfeq_core_synth.sdc
+CORE_SHIFT_SDC ?= constraints/zfeq_core_scan_shift.sdc
 TOP_RTL ?= $(shell $(PYTHON) flow/file_list.py zfeq files)
 TOP_INC ?= $(shell $(PYTHON) flow/file_list.py zfeq inc)
 TOP_DEFINES ?= $(shell $(PYTHON) flow/file_list.py zfeq defines)
 TOP_SDC ?= constraints/zfeq_func.sdc
+TOP_SHIFT_SDC ?= constraints/zfeq_scan_shift.sdc
 
 .PHONY: all synth-core floorplan-core place-core cts-core route-core gds-core abstract-core picture-core eqcheck-core eqcheck-final synth-top \
   check-floorplan check-floorplan-bad floorplan-top place-top cts-top route-top gds-top picture-top FORCE
@@ -78,14 +80,14 @@ cts-core: $(CORE)/4_cts.odb
 route-core: $(CORE)/5_route.odb
 gds-core: $(CORE)/6_final.gds
 
-$(CORE)/4_cts.odb: $(call hashed,$(CORE)/3_place.odb flow/zfeq_core/cts.tcl $(CORE_SDC)) $(STAGE_COMMON) $(call section,TIMING CLOCK)
+$(CORE)/4_cts.odb: $(call hashed,$(CORE)/3_place.odb flow/zfeq_core/cts.tcl $(CORE_SDC) $(CORE_SHIFT_SDC)) $(STAGE_COMMON) $(call section,TIMING CLOCK)
 	$(call layout_stage,flow/zfeq_core/cts.tcl,$(CORE),,$(CORE_SDC))
 
-$(CORE)/5_route.odb: $(call hashed,$(CORE)/4_cts.odb flow/zfeq_core/route.tcl $(CORE_SDC)) $(STAGE_COMMON) \
+$(CORE)/5_route.odb: $(call hashed,$(CORE)/4_cts.odb flow/zfeq_core/route.tcl $(CORE_SDC) $(CORE_SHIFT_SDC)) $(STAGE_COMMON) \
   $(call section,TIMING CLOCK POWER ROUTING)
 	$(call layout_stage,flow/zfeq_core/route.tcl,$(CORE),,$(CORE_SDC))
 
-$(CORE)/6_final.gds: $(call hashed,$(CORE)/5_route.odb flow/zfeq_core/finish.tcl flow/def_to_gds.py $(CORE_SDC)) $(STAGE_COMMON) \
+$(CORE)/6_final.gds: $(call hashed,$(CORE)/5_route.odb flow/zfeq_core/finish.tcl flow/def_to_gds.py $(CORE_SDC) $(CORE_SHIFT_SDC)) $(STAGE_COMMON) \
   $(call section,TIMING CLOCK)
 	$(call layout_stage,flow/zfeq_core/finish.tcl,$(CORE),,$(CORE_SDC))
 
@@ -167,13 +169,13 @@ $(TOP)/2_3_pdn.odb: $(call hashed,$(TOP)/2_2_scan.odb flow/zfeq/pdn.tcl) $(TOP_C
 $(TOP)/3_place.odb: $(call hashed,$(TOP)/2_3_pdn.odb flow/zfeq/place.tcl $(TOP_SDC)) $(TOP_COMMON)
 	$(call layout_stage,flow/zfeq/place.tcl,$(TOP),,$(TOP_SDC))
 
-$(TOP)/4_cts.odb: $(call hashed,$(TOP)/3_place.odb flow/zfeq/cts.tcl $(TOP_SDC) $(CORE)/reports/6_final_timing.txt) $(TOP_COMMON)
+$(TOP)/4_cts.odb: $(call hashed,$(TOP)/3_place.odb flow/zfeq/cts.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(CORE)/reports/6_final_timing.txt) $(TOP_COMMON)
 	$(call layout_stage,flow/zfeq/cts.tcl,$(TOP),,$(TOP_SDC))
 
-$(TOP)/5_route.odb: $(call hashed,$(TOP)/4_cts.odb flow/zfeq/route.tcl $(TOP_SDC)) $(TOP_COMMON)
+$(TOP)/5_route.odb: $(call hashed,$(TOP)/4_cts.odb flow/zfeq/route.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)) $(TOP_COMMON)
 	$(call layout_stage,flow/zfeq/route.tcl,$(TOP),,$(TOP_SDC))
 
-$(TOP)/6_final.gds: $(call hashed,$(TOP)/5_route.odb flow/zfeq/finish.tcl flow/def_to_gds.py $(TOP_SDC) $(CORE)/6_final.gds) \
+$(TOP)/6_final.gds: $(call hashed,$(TOP)/5_route.odb flow/zfeq/finish.tcl flow/def_to_gds.py $(TOP_SDC) $(TOP_SHIFT_SDC) $(CORE)/6_final.gds) \
   $(TOP_COMMON)
 	$(call layout_stage,flow/zfeq/finish.tcl,$(TOP),,$(TOP_SDC))
 
@@ -183,6 +185,9 @@ $(TOP)/pictures/6_final.png: $(call hashed,$(TOP)/6_final.gds flow/zfeq/picture.
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/6_final.def PICTURE_OUT=$@ FLOW_BLOCK_VIEWS=$(CORE) \
 	$(OPENROAD) -exit -no_splash -no_init flow/zfeq/picture.tcl > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
+
+# OWN CHECKS OF THE LAYOUT
+include tests/checks/west_ports.mk
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

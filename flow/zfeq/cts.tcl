@@ -17,8 +17,9 @@ detailed_placement
 # Port budgets count from the mean arrival at the registers once the tree stands.
 set ::clock_tree_built 1
 read_constraints
-estimate_as_extracted $extraction_rules
 set_propagated_clock [all_clocks]
+read_shift_constraints $shift_sdc
+estimate_as_extracted $extraction_rules
 estimate_parasitics -placement
 
 # BALANCE

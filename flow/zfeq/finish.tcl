@@ -4,8 +4,9 @@ source $::env(FLOW_HOOKS)
 open_stage 5_route
 set ::clock_tree_built 1
 read_constraints
-estimate_as_extracted $extraction_rules
 set_propagated_clock [all_clocks]
+read_shift_constraints $shift_sdc
+estimate_as_extracted $extraction_rules
 set reports $::env(FLOW_OUT)/reports
 
 # FINAL DATABASE

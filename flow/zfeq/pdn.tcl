@@ -77,6 +77,31 @@ foreach {y_edge direction} [list [$core_box yMax] 1 [$core_box yMin] -1] {
 }
 puts "VSS joined to $block_name beyond both ends of its strap at [format %.2f [dbu $stub_x0]] um"
 
+# BLOCK SUPPLY PINS
+# The chip feeds VDD_EQ and VSS on TopMetal2 straps along the die's centre line straight into zfeq_core's TopMetal1
+# straps, so those straps are pins of the top as well.
+foreach net [list $block_power_net $ground_net] {
+  set bterm [$block findBTerm $net]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create [$block findNet $net] $net]
+    $bterm setIoType INOUT
+    $bterm setSigType [expr {$net eq $ground_net ? "GROUND" : "POWER"}]
+  }
+  set straps 0
+  foreach mpin [[[$core_inst getMaster] findMTerm $net] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "TopMetal1" || [$box yMax] - [$box yMin] < [$core_box dy]} continue
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $layer [expr {$core_x + [$box xMin]}] [expr {$core_y + [$box yMin]}] \
+        [expr {$core_x + [$box xMax]}] [expr {$core_y + [$box yMax]}]
+      $bpin setPlacementStatus FIRM
+      incr straps
+    }
+  }
+  if {!$straps} { error "pdn: $block_name has no full-height $net strap" }
+  puts "$net: $straps pins on $block_name's straps"
+}
+
 # TAPS
 # VDD on the strip's first VDD strap at fifths of the height; VSS and VDD_EQ at zfeq_core's own taps, moved by its place.
 set channel [open $::env(FLOW_OUT)/power_sources.txt w]

@@ -12,6 +12,26 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# CLAMPS
+# Each zfeq_core output must reach its clamp's AND gate and nothing else, so repairs may neither rebuild a clamp nor
+# put a buffer ahead of it. Timing-driven placement repairs too, so this goes first.
+set clamps 0
+foreach iterm [$core_inst getITerms] {
+  if {![$iterm isOutputSignal]} continue
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  $net setDoNotTouch 1
+  foreach load [$net getITerms] {
+    if {[$load getInst] eq $core_inst} continue
+    if {![string match *u_clamp_*.u_and [[$load getInst] getName]]} {
+      error "place: $block_name output [[$iterm getMTerm] getName] reaches [[$load getInst] getName], not a clamp"
+    }
+    [$load getInst] setDoNotTouch 1
+    incr clamps
+  }
+}
+puts "clamps kept from repair: $clamps"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
@@ -39,11 +59,13 @@ foreach iterm [$core_inst getITerms] {
     if {$x < [[$core_inst getBBox] xMax] - [um 1.0]} continue
     add_diode $net $x $y
   } elseif {[$iterm isOutputSignal]} {
+    $net setDoNotTouch 0
     foreach load [$net getITerms] {
       if {[$load getInst] eq $core_inst || ![$load isInputSignal]} continue
       lassign [centre [$load getInst]] x y
       add_diode $net $x $y
     }
+    $net setDoNotTouch 1
   }
 }
 puts "antenna diodes at $block_name: $diodes"
@@ -113,6 +135,46 @@ foreach inst [$block getInsts] {
   if {$net ne "NULL"} { odb::dbNet_destroy $net }
 }
 global_connect
+
+# PORT BUFFERS
+# Every strip port that switches gets a buffer of its own beside its pin. The west ports run 9.6 um straight into
+# zfeq_core's pins, which the block buffers behind its own edge.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  if {$name in {clk reg_clk}} continue
+  set net [$bterm getNet]
+  set west 0
+  foreach pattern $west_pins { if {[string match $pattern $name]} { set west 1 } }
+  if {$west || $net eq "NULL"} continue
+  set buffered 0
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] && [$net getITermCount] == 1} {
+      set buffered 1
+    }
+  }
+  if {$buffered} continue
+  lassign [$bterm getFirstPinLocation] found x y
+  set rows [$block getCoreArea]
+  set x [expr {min(max($x, [$rows xMin]), [$rows xMax])}]
+  set y [expr {min(max($y, [$rows yMin]), [$rows yMax])}]
+  set label [string map {[ _ ] {}} $name]
+  # A clamp that drives a port is kept from repairs, which the insertion counts itself among.
+  set driver [$net getFirstOutput]
+  set kept [expr {$driver ne "NULL" && [[$driver getInst] isDoNotTouch]}]
+  if {$kept} { [$driver getInst] setDoNotTouch 0 }
+  insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -location [list [dbu $x] [dbu $y]] \
+    -buffer_name port_buffer_$label -net_name port_net_$label
+  if {$kept} { [$driver getInst] setDoNotTouch 1 }
+  incr port_buffers
+}
+# Setup repair takes out buffers that it finds in the way, port buffers too, unless they are kept.
+foreach inst [$block getInsts] {
+  if {[string match port_buffer_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+puts "port buffers: $port_buffers"
 
 # CHECKS
 check_setup -verbose -unconstrained_endpoints -no_clock > $reports/check_setup.txt

@@ -5,6 +5,7 @@ open_stage 4_cts
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+read_shift_constraints $shift_sdc
 estimate_as_extracted $extraction_rules
 set block [ord::get_db_block]
 set reports $::env(FLOW_OUT)/reports

@@ -7,6 +7,7 @@ set block_views $::env(FLOW_BLOCK_VIEWS)         ;# zfeq_core's LEF, Liberty by 
 
 # TIMING
 set timing_derate 0.05
+set shift_sdc constraints/zfeq_scan_shift.sdc      ;# timed beside the mode of the flow from the tree on
 
 # VIEWS
 # The kit's views and zfeq_core's own, each Liberty under its corner.
@@ -20,6 +21,10 @@ proc read_views {} {
     read_liberty -corner $corner $::block_views/$::block_name\_[string map {typ typical} $corner].lib
   }
   set_dont_use $::kit_dont_use
+}
+
+proc corner_libraries {corner} {
+  list $::cell_lib($corner) $::block_views/$::block_name\_[string map {typ typical} $corner].lib
 }
 
 # FLOORPLAN
