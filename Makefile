@@ -188,6 +188,8 @@ $(TOP)/pictures/6_final.png: $(call hashed,$(TOP)/6_final.gds flow/zfeq/picture.
 
 # OWN CHECKS OF THE LAYOUT
 include tests/checks/west_ports.mk
+include tests/checks/domain_layout.mk
+include tests/checks/scan_top.mk
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

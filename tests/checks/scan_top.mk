@@ -1,0 +1,66 @@
+# SCAN SHIFT THROUGH THE WHOLE TOP
+SCAN_TOP_NETLIST ?= $(TOP)/3_place.v
+SCAN_TOP_CORE_NETLIST ?= $(CORE)/3_place.v
+SCAN_TOP_CHAINS ?= $(TOP)/scan_chains.txt
+SCAN_TOP_CORE_CHAINS ?= $(CORE)/scan_chains.txt
+SCAN_TOP_SEED ?= 1
+SCAN_TOP_SMALL := tests/cases/scan_top
+
+.PHONY: check-scan-top check-scan-top-bad check-scan-top-small check-scan-top-small-bad
+
+# Chains 0-7 are traced from the top's ports through the clamps into zfeq_core, chains 8 and 9 in the strip, each
+# against its report; then all ten are shifted. Both parts always run. $(1) top netlist, $(2) zfeq_core netlist,
+# $(3) top chain report, $(4) zfeq_core chain report, $(5) output folder; one shell command, so that a recipe can
+# test it.
+scan_top = mkdir -p $(5) && { $(PYTHON) tests/checks/scan_top.py --netlist $(1) --core-netlist $(2) --chains $(3) \
+  --core-chains $(4) --plusargs $(5)/lengths.f > $(5)/chains.log 2>&1; chains=$$?; \
+  grep -E '^(FAIL|scan chains)' $(5)/chains.log | head -12; \
+  $(SIM_CHECK) $(5)/shift.log scan_top_tb $(SCAN_TOP_SEED) --netlist -f $(KIT_MODELS) $(1) $(2) \
+  tests/checks/scan_top_tb.sv -f $(5)/lengths.f; shift=$$?; test $$chains = 0 && test $$shift = 0; }
+
+check-scan-top:
+	@rm -rf $(CHECKS)/scan_top/full
+	@$(call scan_top,$(SCAN_TOP_NETLIST),$(SCAN_TOP_CORE_NETLIST),$(SCAN_TOP_CHAINS),$(SCAN_TOP_CORE_CHAINS),$(CHECKS)/scan_top/full)
+
+# The same check on the hand-written netlists, which run without a layout.
+check-scan-top-small:
+	@rm -rf $(CHECKS)/scan_top/small
+	@$(call scan_top,$(SCAN_TOP_SMALL)/zfeq_small.v,$(SCAN_TOP_SMALL)/zfeq_core_small.v,$(SCAN_TOP_SMALL)/scan_chains_top.txt,$(SCAN_TOP_SMALL)/scan_chains_core.txt,$(CHECKS)/scan_top/small)
+
+# $(1) mutation (tests/cases/scan_top/make_bad_netlist.py), $(2) log:pattern pairs that must be found, with '.' for a
+# space, $(3) output folder, $(4) top netlist, $(5) zfeq_core netlist, $(6) top chain report, $(7) zfeq_core chain
+# report. Only the top netlist is mutated.
+define scan_top_bad
+	@rm -rf $(3)/$(1) && mkdir -p $(3)/$(1)
+	@$(PYTHON) tests/cases/scan_top/make_bad_netlist.py --netlist $(4) --chains $(6) --mutation $(1) \
+	  --output $(3)/$(1)/zfeq.v
+	@if ( $(call scan_top,$(3)/$(1)/zfeq.v,$(5),$(6),$(7),$(3)/$(1)) ); then \
+	  echo "the top scan check passed the $(1) netlist"; exit 1; fi
+	@for expected in $(2); do grep -q "$${expected#*:}" $(3)/$(1)/$${expected%%:*} \
+	  || { echo "the top scan check failed the $(1) netlist, but $${expected%%:*} lacks '$${expected#*:}'"; exit 1; }; done
+	@echo "the top scan check failed the $(1) netlist, as it must"
+endef
+
+# A swap keeps every length, so only the trace against the report sees it. A flop moved to the other clock
+# shortens its chain by one in the shift. A clamp enable taken from open_q alone closes that clamp on random chain 9
+# data, which only the shift sees.
+define scan_top_bad_cases
+$(call scan_top_bad,cut,chains.log:^FAIL.chain.8: shift.log:^FAIL.chain.8:,$(1),$(2),$(3),$(4),$(5))
+$(call scan_top_bad,swap,chains.log:^FAIL.chain.9:.position,$(1),$(2),$(3),$(4),$(5))
+$(call scan_top_bad,cross,chains.log:^FAIL.chain.8: chains.log:^FAIL.chain.9: shift.log:^FAIL.chain.8: \
+  shift.log:^FAIL.chain.9:,$(1),$(2),$(3),$(4),$(5))
+$(call scan_top_bad,clock,chains.log:^FAIL.chain.9:.flops.on shift.log:^FAIL.chain.9:,$(1),$(2),$(3),$(4),$(5))
+$(call scan_top_bad,clamp,chains.log:^scan.chains:.PASS shift.log:^FAIL.chain.2:,$(1),$(2),$(3),$(4),$(5))
+endef
+
+# The inputs are copied first, since the flow may rewrite them while the cases run.
+SCAN_TOP_BASE := $(CHECKS)/scan_top/bad/base
+
+check-scan-top-bad:
+	@rm -rf $(CHECKS)/scan_top/bad && mkdir -p $(SCAN_TOP_BASE)
+	@cp $(SCAN_TOP_NETLIST) $(SCAN_TOP_BASE)/zfeq.v && cp $(SCAN_TOP_CORE_NETLIST) $(SCAN_TOP_BASE)/zfeq_core.v \
+	  && cp $(SCAN_TOP_CHAINS) $(SCAN_TOP_BASE)/chains.txt && cp $(SCAN_TOP_CORE_CHAINS) $(SCAN_TOP_BASE)/core_chains.txt
+	$(call scan_top_bad_cases,$(CHECKS)/scan_top/bad,$(SCAN_TOP_BASE)/zfeq.v,$(SCAN_TOP_BASE)/zfeq_core.v,$(SCAN_TOP_BASE)/chains.txt,$(SCAN_TOP_BASE)/core_chains.txt)
+
+check-scan-top-small-bad:
+	$(call scan_top_bad_cases,$(CHECKS)/scan_top/small_bad,$(SCAN_TOP_SMALL)/zfeq_small.v,$(SCAN_TOP_SMALL)/zfeq_core_small.v,$(SCAN_TOP_SMALL)/scan_chains_top.txt,$(SCAN_TOP_SMALL)/scan_chains_core.txt)
