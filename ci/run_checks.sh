@@ -27,8 +27,9 @@ step() {
 }
 
 # SPECIFICATION AND BENCH
-step signoff-top-bench signoff run signoff/zfeq.toml --only lock,design,bench,mutants -j "$THREADS" --out build/ci/signoff_top
-step signoff-core-bench signoff run signoff/zfeq_core.toml --only lock,design,bench,mutants -j "$THREADS" --out build/ci/signoff_core
+# Coverage is part of every run from the RTL freeze on.
+step signoff-top-bench signoff run signoff/zfeq.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/ci/signoff_top
+step signoff-core-bench signoff run signoff/zfeq_core.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/ci/signoff_core
 
 # UNIT TESTS
 step unit-givens make -C tests/unit/givens all
@@ -36,20 +37,34 @@ step unit-backsub make -C tests/unit/backsub
 step unit-core make -C tests/unit/core
 step unit-top bash tests/unit/top/run.sh build/ci/unit_top
 
-# FLOW THROUGH PLACEMENT
+# FLOW TO GDS
 step place-core make place-core THREADS="$THREADS"
 step eqcheck-core make eqcheck-core THREADS="$THREADS"
 step early-core signoff run signoff/zfeq_core.toml --early build/zfeq_core/3_place.def --out build/ci/early_core
-step synth-top make synth-top THREADS="$THREADS"
-step early-top signoff run signoff/zfeq.toml --early build/zfeq/synth.v --out build/ci/early_top
 step floorplan-check make check-floorplan THREADS="$THREADS"
 step floorplan-check-bad make check-floorplan-bad THREADS="$THREADS"
+step gds-core make gds-core abstract-core THREADS="$THREADS"
+step eqcheck-final make eqcheck-final THREADS="$THREADS"
+step synth-top make synth-top THREADS="$THREADS"
+step early-top signoff run signoff/zfeq.toml --early build/zfeq/synth.v --out build/ci/early_top
+step gds-top make gds-top picture-top THREADS="$THREADS"
+step timing-core signoff run signoff/zfeq_core.toml --only slack,electrical -j "$THREADS" --out build/ci/timing_core
+step timing-top signoff run signoff/zfeq.toml --only slack,electrical -j "$THREADS" --out build/ci/timing_top
 
 # OWN SIMULATION CHECKS
 step reset-x make check-reset-x THREADS="$THREADS"
 step reset-x-bad make check-reset-x-bad THREADS="$THREADS"
 step scan-shift make check-scan-shift THREADS="$THREADS"
 step scan-shift-bad make check-scan-shift-bad THREADS="$THREADS"
+
+# OWN CHECKS OF THE ROUTED LEVELS
+step west-ports make check-west-ports THREADS="$THREADS"
+step west-ports-bad make check-west-ports-bad THREADS="$THREADS"
+step domain-layout make check-domain-layout THREADS="$THREADS"
+step domain-layout-bad make check-domain-layout-bad THREADS="$THREADS"
+step scan-top make check-scan-top THREADS="$THREADS"
+step scan-top-bad make check-scan-top-bad THREADS="$THREADS"
+step scan-top-small make check-scan-top-small check-scan-top-small-bad THREADS="$THREADS"
 
 echo
 if [ -n "$failures" ]; then

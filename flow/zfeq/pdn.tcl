@@ -17,8 +17,11 @@ global_connect
 set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
 # STRIP GRID
-# The rails reach TopMetal1 by via stacks. The strip has no memory pins for Metal5 straps to cross, so Metal5 is
-# left to signals.
+set row_height [dbu [[[lindex [$block getRows] 0] getSite] getHeight]]
+set metal5_pitch [expr {2 * $row_height * round($metal5_pitch / (2 * $row_height))}]
+set metal5_spacing [on_grid [expr {$metal5_pitch / 2 - $metal5_width}]]
+set metal5_phase [on_grid [expr {$row_height / 2}]]
+
 define_pdn_grid -name strip_grid -voltage_domains CORE -pins TopMetal1 -starts_with GROUND
 add_pdn_stripe -grid strip_grid -layer Metal1 -width $rail_width -followpins
 # The straps step east from the strip's west end, so that none stands over zfeq_core.
@@ -27,6 +30,12 @@ set topmetal1_start [on_grid [expr {[dbu $rows_x0] - [dbu [$core xMin]] + $topme
 add_pdn_stripe -grid strip_grid -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch \
   -spacing $topmetal1_spacing -offset $topmetal1_start -starts_with GROUND -extend_to_boundary
 add_pdn_connect -grid strip_grid -layers {Metal1 TopMetal1} -max_columns 4
+
+# Metal5 straps midway between rails tie the TopMetal1 straps across the strip, as in zfeq_core.
+define_pdn_grid -name strip_metal5 -voltage_domains CORE -starts_with GROUND
+add_pdn_stripe -grid strip_metal5 -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
+  -spacing $metal5_spacing -offset $metal5_phase -starts_with GROUND
+add_pdn_connect -grid strip_metal5 -layers {Metal5 TopMetal1}
 
 pdngen
 

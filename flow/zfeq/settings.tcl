@@ -64,12 +64,14 @@ set scan_no_end {*stage1_q*}
 set scan_chains {8 {u_regs.* u_power_ctrl.*} 9 {u_domain_stage.* u_symbol_port.*}}
 
 # POWER GRID
-# The strip's grid has zfeq_core's rail and TopMetal1 widths. Its pairs start with VSS, so that the bars that join
+# The strip's grid has zfeq_core's layers and widths. Its pairs start with VSS, so that the bars that join
 # VSS to zfeq_core's last VSS strap cross no VDD strap.
 set power_net VDD
 set ground_net VSS
 set block_power_net VDD_EQ
 set rail_width 0.44
+set metal5_width 2.6
+set metal5_pitch 30.24
 set topmetal1_width 6.0
 set topmetal1_spacing 4.0
 set topmetal1_pitch 30.24
