@@ -98,6 +98,7 @@ set_max_delay 7.0 -ignore_clock_latency -through [get_pins {*u_clamp_cfg_ack.u_a
 set_false_path -hold -through [get_pins {*u_clamp_cfg_ack.u_and/X *u_clamp_sts_ack.u_and/X *u_clamp_sts_snapshot.u_and/X}]
 
 # clk to reg_clk: the domain release joins the core's combined reset, which clears the
-# register port's core-side state through a reset synchronizer of its own.
-set_max_delay 7.0 -ignore_clock_latency -to [get_pins {u_regs.u_core_reset_sync.stage*/RESET_B}]
-set_false_path -hold -to [get_pins {u_regs.u_core_reset_sync.stage*/RESET_B}]
+# register port's core-side state and its configuration bus, each through a reset
+# synchronizer of its own.
+set_max_delay 7.0 -ignore_clock_latency -to [get_pins {u_regs.u_core_reset_sync.stage*/RESET_B u_regs.u_bus_reset_sync.stage*/RESET_B}]
+set_false_path -hold -to [get_pins {u_regs.u_core_reset_sync.stage*/RESET_B u_regs.u_bus_reset_sync.stage*/RESET_B}]

@@ -120,10 +120,13 @@ module zfeq (
     );
   end
 
+  // Scan outputs open in test mode alone. The chains end on flops without reset,
+  // which would leave the ports unknown and toggling in functional mode, and
+  // test mode holds the domain on.
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : clamp_scan_out
     zfeq_clamp u_clamp_scan_out (
       .data       (core_scan_out[bit_index]),
-      .clamp_open (clamp_open),
+      .clamp_open (test_mode),
       .clamped    (clamped_scan_out[bit_index])
     );
   end

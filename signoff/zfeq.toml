@@ -160,7 +160,7 @@ reason = "An outside pin from the off-chip supply switch, taken by a two-flop sy
 [[crossing]]
 scheme = "reset"
 from = ["u_domain_stage.release_q"]
-reason = "The domain-release register (clk) gates the core's combined reset, which also clears the register port's core-side state through u_regs.u_core_reset_sync."
+reason = "The domain-release register (clk) gates the core's combined reset, which also clears the register port's core-side state and its configuration bus through u_regs.u_core_reset_sync and u_regs.u_bus_reset_sync."
 
 [[crossing]]
 scheme = "synchroniser"

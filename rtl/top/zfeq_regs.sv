@@ -41,6 +41,7 @@ module zfeq_regs (
 
   logic        core_side_reset_in_n;
   logic        core_side_rst_n;
+  logic        bus_rst_n;
   logic        cfg_ack_synced;
   logic        sts_ack_synced;
 
@@ -109,6 +110,16 @@ module zfeq_regs (
     .rst_n      (core_side_reset_in_n),
     .test_mode  (test_mode),
     .sync_rst_n (core_side_rst_n)
+  );
+
+  // The configuration bus is cleared by the core's reset alone, so that it is
+  // never unknown after power-up and reg_rst_n cannot change it under a core
+  // that is sampling it.
+  zfeq_reset_sync u_bus_reset_sync (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (bus_rst_n)
   );
 
   // ACKNOWLEDGE SYNCHRONIZERS
@@ -223,13 +234,17 @@ module zfeq_regs (
 
   // CONFIGURATION HANDSHAKE
   // The bus is loaded only as cfg_req rises and holds until the next transfer,
-  // which starts after cfg_ack has fallen. It has no reset, so reg_rst_n in the
-  // middle of a transfer cannot change it under a core that is sampling it.
+  // which starts after cfg_ack has fallen.
   assign cfg_start = !cfg_req_q && !cfg_wait_q && core_on && (commit_queued_q || !core_current_q);
   assign cfg_taken = cfg_req_q && cfg_ack_synced && core_on;
 
-  always_ff @(posedge clk) begin
-    if (cfg_start) begin
+  always_ff @(posedge clk or negedge bus_rst_n) begin
+    if (!bus_rst_n) begin
+      cfg_enable_q    <= 1'b0;
+      cfg_k_minus_1_q <= '0;
+      cfg_codes_q     <= '0;
+      cfg_scramble_q  <= '0;
+    end else if (cfg_start) begin
       cfg_enable_q    <= committed_enable_q;
       cfg_k_minus_1_q <= committed_k_minus_1_q;
       cfg_codes_q     <= committed_codes_q;

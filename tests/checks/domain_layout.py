@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 from collections import Counter, defaultdict
@@ -377,11 +378,14 @@ def check_clamps(design, macros, args, path):
             errors.append(f"clamp {instance} ({component['master']}) guards no {args.core_instance} output")
 
     # CLAMP ENABLE
+    # The scan outputs' clamps open in test mode alone, which holds the domain on; the rest open with open_q too.
     cone = {}
     cells = set()
-    wanted = (False, True, True, True)
     enable_nets = set()
     for instance in sorted(clamps):
+        test_only = any(fnmatch.fnmatchcase(clamps[instance], pattern) for pattern in args.test_mode_outputs)
+        wanted = (False, True, False, True) if test_only else (False, True, True, True)
+        wanted_text = args.test_mode if test_only else "open_q | test_mode"
         net = pin_of[instance].get("B")
         if net is None:
             errors.append(f"clamp {instance} has its enable input open")
@@ -394,7 +398,7 @@ def check_clamps(design, macros, args, path):
             continue
         if table != wanted:
             errors.append(f"clamp {instance}: enable net {net} gives {table} over (open_q, test_mode), not "
-                          "open_q | test_mode")
+                          f"{wanted_text}")
 
     kinds = Counter(master for instance, master in cells)
     print(f"clamps: {len(outputs)} {args.core_instance} outputs, {len(clamps)} clamped crossings, "
@@ -460,6 +464,8 @@ def main():
     parser.add_argument("--ground", default="VSS")
     parser.add_argument("--enable-flop", default="u_domain_stage.open_q")
     parser.add_argument("--test-mode", default="test_mode")
+    parser.add_argument("--test-mode-outputs", nargs="*", default=["scan_out*"],
+                        help="zfeq_core outputs whose clamps open in test mode alone")
     args = parser.parse_args()
 
     macros = {}
