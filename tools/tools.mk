@@ -64,3 +64,9 @@ define eqcheck_core
 	job=$$(realpath $(3)); cd $$job && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 $$job/run.log; \
 	  test $$status = 0 && date > $$job/$(EQCHECK_STAMP)
 endef
+
+# FLAT TIMING LOGS
+# A flat session fails on any warning of the router's timer but the one for the two crossing bounds that the mode files
+# end at zfeq_core's pins, which are hierarchical pins in the flat netlist.
+FLAT_LOG_FAIL ?= '^\[WARNING'
+FLAT_LOG_EXPECTED ?= '\[WARNING STA-3440\] \S+ line [0-9]+, set_(max_delay|false_path): no path can end at .u_core/'
