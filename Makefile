@@ -186,11 +186,6 @@ $(TOP)/pictures/6_final.png: $(call hashed,$(TOP)/6_final.gds flow/zfeq/picture.
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/6_final.def PICTURE_OUT=$@ FLOW_BLOCK_VIEWS=$(CORE) \
 	$(OPENROAD) -exit -no_splash -no_init flow/zfeq/picture.tcl > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
 
-# OWN CHECKS OF THE LAYOUT
-include tests/checks/west_ports.mk
-include tests/checks/domain_layout.mk
-include tests/checks/scan_top.mk
-
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:
@@ -295,3 +290,11 @@ check-scan-shift-bad: $(CORE)/3_place.odb
 	$(call scan_shift_bad,cut,chains.log:^FAIL.chain.3: shift.log:^FAIL.chain.3:)
 	$(call scan_shift_bad,swap,chains.log:^FAIL.chain.5:.position)
 	$(call scan_shift_bad,cross,chains.log:^FAIL.chain.6: shift.log:^FAIL.chain.6: shift.log:^FAIL.chain.7:)
+
+# OWN CHECKS OF THE LAYOUT
+# They follow the simulation checks, whose variables they use.
+include tests/checks/west_ports.mk
+include tests/checks/domain_layout.mk
+include tests/checks/scan_top.mk
+include tests/checks/flat_timing.mk
+include tests/checks/power_up.mk

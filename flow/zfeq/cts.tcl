@@ -50,6 +50,43 @@ puts $report [format "balance_error %.3f" [expr {$strip_mean - $block_pin - $blo
 close $report
 puts [format "balance: strip clk flops at %.3f ns, zfeq_core registers at %.3f + %.3f ns" $strip_mean $block_pin $block_insertion]
 
+# INPUTS INTO THE STRIP'S CLK FLOPS
+# Flat timing counts the port budgets from the mean arrival over both levels' registers, which zfeq_core's own set
+# lays some 0.3 ns ahead of the strip's clk flops, while this level sees the strip's alone. An input that reaches a
+# strip clk flop through buffers alone gets a delay cell in front of those flops, so that its hold holds in both views.
+set delayed {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk reg_clk}} continue
+  set front [list [$bterm getNet]]
+  set loads {}
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          lappend next [[$inst getFirstOutput] getNet]
+          continue
+        }
+        if {[$inst findITerm CLK] eq "NULL" || [[$iterm getMTerm] getName] ni {D SCD}} continue
+        foreach pattern $strip_clk_sinks {
+          if {[string match $pattern [$inst getName]]} { lappend loads [$inst getName]/[[$iterm getMTerm] getName] }
+        }
+      }
+    }
+    set front $next
+  }
+  if {![llength $loads]} continue
+  set label [string map {[ _ ] {}} [$bterm getName]]
+  insert_buffer -buffer_cell $balance_cell -load_pins [get_pins $loads] -load_pins_on_diff_nets \
+    -buffer_name flat_hold_$label -net_name flat_hold_net_$label
+  lappend delayed [$bterm getName]
+}
+detailed_placement
+estimate_parasitics -placement
+puts "inputs delayed for flat hold: $delayed"
+
 # REPAIR
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
