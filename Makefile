@@ -19,7 +19,7 @@ TOP_SDC ?= constraints/zfeq_func.sdc
 TOP_SHIFT_SDC ?= constraints/zfeq_scan_shift.sdc
 
 .PHONY: all synth-core floorplan-core place-core cts-core route-core gds-core abstract-core picture-core eqcheck-core eqcheck-final synth-top \
-  check-floorplan check-floorplan-bad floorplan-top place-top cts-top route-top gds-top picture-top FORCE
+  check-floorplan check-floorplan-bad floorplan-top place-top cts-top route-top gds-top abstract-top picture-top FORCE
 
 all: place-core picture-core check-floorplan synth-top
 
@@ -179,6 +179,21 @@ $(TOP)/6_final.gds: $(call hashed,$(TOP)/5_route.odb flow/zfeq/finish.tcl flow/d
   $(TOP_COMMON)
 	$(call layout_stage,flow/zfeq/finish.tcl,$(TOP),,$(TOP_SDC))
 
+# Views for the chip: the LEF and each corner's Liberty, one corner a session.
+abstract-top: $(TOP)/zfeq_slow.lib $(TOP)/zfeq_typical.lib $(TOP)/zfeq_fast.lib
+
+$(TOP)/zfeq_slow.lib: export FLOW_CORNERS = slow
+$(TOP)/zfeq_slow.lib: $(call hashed,$(TOP)/6_final.gds flow/zfeq/abstract.tcl $(TOP_SDC)) $(TOP_COMMON)
+	$(call layout_stage,flow/zfeq/abstract.tcl,$(TOP),,$(TOP_SDC),abstract_slow)
+
+$(TOP)/zfeq_typical.lib: export FLOW_CORNERS = typ
+$(TOP)/zfeq_typical.lib: $(call hashed,$(TOP)/6_final.gds flow/zfeq/abstract.tcl $(TOP_SDC)) $(TOP_COMMON)
+	$(call layout_stage,flow/zfeq/abstract.tcl,$(TOP),,$(TOP_SDC),abstract_typ)
+
+$(TOP)/zfeq_fast.lib: export FLOW_CORNERS = fast
+$(TOP)/zfeq_fast.lib: $(call hashed,$(TOP)/6_final.gds flow/zfeq/abstract.tcl $(TOP_SDC)) $(TOP_COMMON)
+	$(call layout_stage,flow/zfeq/abstract.tcl,$(TOP),,$(TOP_SDC),abstract_fast)
+
 picture-top: $(TOP)/pictures/6_final.png
 
 $(TOP)/pictures/6_final.png: $(call hashed,$(TOP)/6_final.gds flow/zfeq/picture.tcl flow/kit.tcl)
@@ -298,3 +313,23 @@ include tests/checks/domain_layout.mk
 include tests/checks/scan_top.mk
 include tests/checks/flat_timing.mk
 include tests/checks/power_up.mk
+
+# SIGN-OFF
+# Every level from its RTL to GDS and its views, the sign-off command on zfeq_core and then on the top, and every own
+# check. Each part runs even when one before it fails, and the target fails if any did.
+OWN_CHECKS := check-floorplan check-floorplan-bad check-reset-x check-reset-x-bad check-reset-x-gates \
+  check-reset-x-gates-bad check-scan-shift check-scan-shift-bad eqcheck-core eqcheck-final check-west-ports \
+  check-west-ports-bad check-domain-layout check-domain-layout-bad check-scan-top check-scan-top-bad \
+  check-scan-top-small check-scan-top-small-bad check-flat-timing check-flat-timing-bad check-clock-figures \
+  check-clock-figures-bad check-power-up check-power-up-bad
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff own-checks
+signoff: gds-core abstract-core gds-top abstract-top picture-core picture-top
+	@status=0; \
+	signoff run signoff/zfeq_core.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/zfeq.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k own-checks THREADS=$(THREADS) || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)

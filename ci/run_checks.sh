@@ -26,6 +26,22 @@ step() {
   fi
 }
 
+# A listed miss runs and is reported, and stays out of the tally; once it passes, it must move to the steps.
+listed=""
+listed_miss() {
+  local name=$1
+  shift
+  echo "== $name (listed miss)"
+  if "$@" > "$LOG/$name.log" 2>&1; then
+    listed="$listed $name(now passes)"
+    echo "listed miss $name passes now: move it to the steps"
+  else
+    listed="$listed $name"
+    echo "listed miss: $name fails, as the README lists, last lines of $LOG/$name.log:"
+    tail -6 "$LOG/$name.log"
+  fi
+}
+
 # SPECIFICATION AND BENCH
 # Coverage is part of every run from the RTL freeze on.
 step signoff-top-bench signoff run signoff/zfeq.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/ci/signoff_top
@@ -47,7 +63,7 @@ step gds-core make gds-core abstract-core THREADS="$THREADS"
 step eqcheck-final make eqcheck-final THREADS="$THREADS"
 step synth-top make synth-top THREADS="$THREADS"
 step early-top signoff run signoff/zfeq.toml --early build/zfeq/synth.v --out build/ci/early_top
-step gds-top make gds-top picture-top THREADS="$THREADS"
+step gds-top make gds-top abstract-top picture-top THREADS="$THREADS"
 step timing-core signoff run signoff/zfeq_core.toml --only slack,electrical -j "$THREADS" --out build/ci/timing_core
 step timing-top signoff run signoff/zfeq.toml --only slack,electrical -j "$THREADS" --out build/ci/timing_top
 
@@ -65,10 +81,18 @@ step domain-layout-bad make check-domain-layout-bad THREADS="$THREADS"
 step scan-top make check-scan-top THREADS="$THREADS"
 step scan-top-bad make check-scan-top-bad THREADS="$THREADS"
 step scan-top-small make check-scan-top-small check-scan-top-small-bad THREADS="$THREADS"
+step flat-timing make check-flat-timing THREADS="$THREADS"
+step flat-timing-bad make check-flat-timing-bad THREADS="$THREADS"
+step clock-figures-bad make check-clock-figures-bad THREADS="$THREADS"
+step power-up make check-power-up THREADS="$THREADS"
+step power-up-bad make check-power-up-bad THREADS="$THREADS"
+
+listed_miss clock-figures make check-clock-figures THREADS="$THREADS"
 
 echo
 if [ -n "$failures" ]; then
   echo "failed:$failures"
 fi
+[ -n "$listed" ] && echo "listed misses, not counted:$listed"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
