@@ -31,8 +31,11 @@ Views handed off
 ================
 
 GDS, LEF, Liberty (slow, typical and fast corners, each written from its own session), the netlist, SPEF, the SDC by
-mode (func, domain_off, scan_shift) and the power intent (``upf/zfeq.upf``). The Makefile builds them; the current
-state of each is in the README.
+mode (func, domain_off, scan_shift) and the power intent (``upf/zfeq.upf``). The Makefile builds them: ``make gds-top``
+(``build/zfeq/6_final.gds``, ``6_final.v``, ``6_final.spef``) and ``make abstract-top`` (``build/zfeq/zfeq.lef`` and
+``zfeq_slow.lib``, ``zfeq_typical.lib``, ``zfeq_fast.lib``). The LEF has VDD on the strip's TopMetal1 straps and VDD_EQ
+and VSS on zfeq_core's TopMetal1 straps, where the chip's TopMetal2 straps land. The current state of each view is in
+the README.
 
 Open for the chip
 =================

@@ -127,7 +127,7 @@ Ports
      - out
      - 10
      -
-     - chain outputs
+     - chain outputs; 0 while test_mode is 0
 
 Streams
 =======
@@ -325,7 +325,9 @@ Resets
 
 Both resets are asserted asynchronously and released through two-flop synchronizers of their own clock. A reset of
 any length is seen by the other domain, because the register side's view of the datapath reset is a reset
-synchronizer driven by the datapath's combined reset. No port accepts a transfer while the logic behind it is in
+synchronizer driven by the datapath's combined reset. The configuration bus to the datapath is cleared through a
+synchronizer of the datapath's combined reset alone, so that ``reg_rst_n`` by itself cannot change it while the
+datapath samples it. No port accepts a transfer while the logic behind it is in
 reset: the register port acknowledges a request from the third ``reg_clk`` edge after ``reg_rst_n`` rises (a request
 presented earlier is held and served then), and samples and estimates are ignored until the datapath has left reset
 and READY has been seen. After ``rst_n`` rises the datapath takes samples from the third ``clk`` edge on.

@@ -353,7 +353,10 @@ two-port 256x32 at 96,267 um2). The first synthesis sets the core size, and the 
      - register port, power controller, clamps, output registers
 
 SRAM pins are all on the macro's bottom edge. North-edge macros are placed R0 and south-edge macros MX, so every pin
-edge faces the central band or a pin channel of at least 60 um that opens into it. The central band stays free of
+edge faces the central band or a pin channel of 80 um that opens into it. Each channel's open end has a placement
+density cap of 40% over its last 40 um, and the outer columns stand 25.92 um off the core edge, where wires pass a
+stack (the column edges then fall between the two TopMetal1 straps of a pair). With 60 um channels, no cap and flush
+columns, global routing overflowed at the mouths of the three-deep stacks. The central band stays free of
 macros over the whole width. Metal1, Metal3 and Metal5 run east-west in this kit, Metal2 and Metal4 north-south: the
 west-to-east datapath uses Metal3, and Metal5 inside the band but not over the macros.
 
@@ -365,8 +368,25 @@ Power grid
 
 Signals use Metal1 to Metal5. The grid uses the Metal1 rails, Metal5 straps running east-west (crossing the SRAMs'
 Metal4 supply pins) and TopMetal1 straps over the full height, with at least 75% of the Metal5 tracks left for
-signals. Each rail is fed at five TopMetal1 taps: VDD_EQ and VSS at 10, 30, 50, 70 and 90% of zfeq_core's width on the
+signals. The Metal5 straps are 2.6 um wide, midway between two rails, which keeps them 0.28 um from the Metal5 pads of
+the rails' via stacks (3.0 um straps broke the 0.21 um Metal5 spacing there). Each rail is fed at five TopMetal1 taps: VDD_EQ and VSS at 10, 30, 50, 70 and 90% of zfeq_core's width on the
 die's east-west centre line, VDD at 10 to 90% of the strip's height.
+
+Top level
+---------
+
+zfeq is 3,182.40 x 1,546.02 um. zfeq_core stands at (9.60, 7.56) um as a block with its own views, and the strip's
+rows fill the east end from 3,077.28 to 3,177.60 um (209 sites). The west pins stand exactly opposite zfeq_core's and
+run 9.6 um on Metal3 into its own port buffers, and the symbol pins on the east edge stand opposite zfeq_core's symbol
+pins. The north edge of the strip holds ``clk`` and ``rst_n``, then the register port and power handshake, and the
+south edge the scan pins, all on Metal2 two tracks apart. Every other strip port has a buffer beside its pin. Each
+zfeq_core input on its east edge and each gate that zfeq_core drives has an antenna diode beside it, because the
+block's abstract carries no antenna areas.
+
+The strip's grid has zfeq_core's rails, 2.6 um Metal5 straps and TopMetal1 pairs, which start with VSS. zfeq_core's
+east-most TopMetal1 strap is VDD_EQ, so VSS is joined to zfeq_core's last VSS strap beyond both of its ends: a stub on
+the strap reaches 2 um out of the block, and a 3 um bar outside the block runs east to the strip's first VSS strap.
+zfeq_core's TopMetal1 straps are pins of the top as well, because the chip feeds VDD_EQ and VSS straight into them.
 
 The static IR-drop limit is 2% at 1.25 times the full-slot power, which is 1.6% at the workload's power. The drops of
 the two levels add, so we give 1.3% to zfeq_core and 0.3% to the strip.
@@ -396,7 +416,12 @@ Clocking and modes
 
 Scan shift uses the functional clock ports at 20 MHz, so there is no clock mux. ``clk`` and ``rst_n`` enter at the
 strip; the strip's ``clk`` flops (symbol output registers, clamp and domain-reset stages) are balanced against
-zfeq_core's insertion delay, and zfeq_core takes ``clk`` and ``rst_n`` on its east edge inside the central band. Each
+zfeq_core's insertion delay, and zfeq_core takes ``clk`` and ``rst_n`` on its east edge inside the central band. The
+top's tree builder takes that delay from zfeq_core's timing views, which give the block's latest registers, so the
+strip's flops come out about 0.6 ns later than the mean of zfeq_core's registers at the slow corner. Flat timing
+counts the port budgets from that mean, so an input that reaches a strip ``clk`` flop through buffers alone
+(``scan_in[9]``) gets a delay cell ahead of it. Both levels repair the scan shift mode beside the function from the
+clock tree on. Each
 unit has its own clock gate (zfeq_clock_gate), enabled by the unit's busy state, with scan_en as test enable.
 
 Crossings: the configuration goes from ``reg_clk`` to ``clk`` as a held bus qualified by a synchronized 4-phase
@@ -421,7 +446,9 @@ Power domains
      - VDD, VSS, with VDD_EQ passed to zfeq_core
 
 Every zfeq_core output passes a zfeq_clamp (an AND gate of the kit) in the strip, which holds it at 0 while the domain
-is off; the symbol outputs are then registered in the strip on ``clk``. The power intent is in ``upf/zfeq.upf``
+is off; the symbol outputs are then registered in the strip on ``clk``. The scan outputs' clamps open on ``test_mode``
+alone, which holds the domain on: the chains end on flops without reset, which would otherwise leave the ports unknown
+and toggling in functional mode. The layout flow keeps every clamp and the net ahead of it from repair. The power intent is in ``upf/zfeq.upf``
 (domains PD_AON and PD_EQ, clamp at value 0); it is handed off and not read by sign-off.
 
 Test

@@ -28,14 +28,23 @@ associate_supply_set SS_AON -handle PD_AON.primary
 associate_supply_set SS_EQ -handle PD_EQ.primary
 
 # ISOLATION
-# Every PD_EQ output is clamped to 0 in PD_AON while clamp_open is 0. The clamps are kit
-# AND gates instantiated in the RTL (u_clamp_*/u_and), so no cell is inserted for this strategy.
+# Every PD_EQ output is clamped to 0 in PD_AON while clamp_open is 0, the scan outputs while
+# test_mode is 0. The clamps are kit AND gates instantiated in the RTL (u_clamp_*/u_and), so no
+# cell is inserted for these strategies.
 set_isolation ISO_EQ_OUTPUTS -domain PD_EQ -applies_to outputs \
   -clamp_value 0 \
   -isolation_supply_set SS_AON \
   -isolation_signal u_domain_stage/clamp_open -isolation_sense low \
   -location parent
 use_interface_cell ISO_EQ_CLAMPS -strategy ISO_EQ_OUTPUTS -domain PD_EQ \
+  -lib_cells {sg13g2_and2_1}
+
+set_isolation ISO_EQ_SCAN -domain PD_EQ -elements {u_core/scan_out} \
+  -clamp_value 0 \
+  -isolation_supply_set SS_AON \
+  -isolation_signal test_mode -isolation_sense low \
+  -location parent
+use_interface_cell ISO_EQ_SCAN_CLAMPS -strategy ISO_EQ_SCAN -domain PD_EQ \
   -lib_cells {sg13g2_and2_1}
 
 # POWER STATES
