@@ -106,11 +106,15 @@ $(CORE)/zfeq_core_fast.lib: export FLOW_CORNERS = fast
 $(CORE)/zfeq_core_fast.lib: $(call hashed,$(CORE)/6_final.gds flow/zfeq_core/abstract.tcl $(CORE_SDC)) $(STAGE_COMMON)
 	$(call layout_stage,flow/zfeq_core/abstract.tcl,$(CORE),,$(CORE_SDC),abstract_fast)
 
-picture-core: $(CORE)/pictures/3_place.png
+picture-core: $(CORE)/pictures/3_place.png $(CORE)/pictures/6_final.png
 
 $(CORE)/pictures/3_place.png: $(call hashed,$(CORE)/3_place.odb flow/zfeq_core/picture.tcl flow/kit.tcl)
 	@mkdir -p $(@D)
 	$(call picture,$(CORE)/3_place.def,$@)
+
+$(CORE)/pictures/6_final.png: $(call hashed,$(CORE)/6_final.gds flow/zfeq_core/picture.tcl flow/kit.tcl)
+	@mkdir -p $(@D)
+	$(call picture,$(CORE)/6_final.def,$@)
 
 # The placed netlist against the RTL.
 eqcheck-core: $(CORE)/eqcheck/$(EQCHECK_STAMP)

@@ -37,7 +37,7 @@ equivalent to the RTL by eqcheck in functional mode (scan_en and test_mode held 
 of 13 and failed the committed bad layout. The early sign-off checks of zfeq_core (placed DEF) and zfeq (synthesized
 netlist) ended SIGNOFF PARTIAL with lock, sdc, constrained and exceptions passing.
 
-The picture (doc/images/zfeq_core_placed.png) shows the rotation lanes as bands around win0 and win1 in the centre,
+The picture of this placement (``make picture-core`` on c183be5, no longer kept in doc/images/) showed the rotation lanes as bands around win0 and win1 in the centre,
 the back substitution east of them and the sample ring and response builder in the west. The congestion estimate
 concentrates beside the west macro stack, as in r02; it is the first thing to read at global routing.
 
