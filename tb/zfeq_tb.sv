@@ -52,7 +52,7 @@ module zfeq_tb;
 
   // PORTS
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        smp_valid = 1'b0;
   logic [47:0] smp_data = '0;
   logic        est_valid = 1'b0;
@@ -60,7 +60,7 @@ module zfeq_tb;
   logic        sym_valid;
   logic [47:0] sym_data;
   logic        reg_clk = 1'b0;
-  logic        reg_rst_n = 1'b0;
+  logic        reg_rst_n = 1'b1;
   logic        reg_req = 1'b0;
   logic        reg_we = 1'b0;
   logic [7:0]  reg_addr = '0;
@@ -974,7 +974,7 @@ module zfeq_tb;
   endtask
 
   // START-UP
-  // Both resets from time zero, with random input data and random valids that the block must ignore.
+  // Both resets from just after time zero, with random input data and random valids that the block must ignore.
   bit input_noise = 1'b0;
 
   initial begin
@@ -992,6 +992,8 @@ module zfeq_tb;
   task automatic start_up(bit power = 1'b1);
     real datapath_hold;
     real register_hold;
+    // A reset that is low from time zero has no falling edge, which registers that start at 1 would miss.
+    #1ps;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     outputs_zero = 1'b1;
