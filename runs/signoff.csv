@@ -1,0 +1,16 @@
+name,figure,value
+zfeq_core,bench_givens_cycles,50128
+zfeq_core,bench_latency_cycles,46656
+zfeq_core,cell_area_um2,1.72125e+06
+zfeq_core,core_area_um2,4.64387e+06
+zfeq_core,die_area_um2,4.68161e+06
+zfeq_core,excepted_endpoints,5622
+zfeq_core,exceptions,16
+zfeq_core,hold_slack_ns,0.119237
+zfeq_core,max_delays_ns,4.5
+zfeq_core,period_ns,7.233
+zfeq_core,power_mw,60.1562
+zfeq_core,setup_slack_ns,0.508122
+zfeq_core,synth_cells,78482
+zfeq_core,timed_endpoints,66241
+zfeq_core,wire_length_um,5.21713e+06
