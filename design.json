@@ -73,7 +73,8 @@
       "+test=errors",
       "+test=framing",
       "+test=resets +seed=2",
-      "+test=power +seed=3"
+      "+test=power +seed=3",
+      "+test=timing"
     ]
   },
   "spec": "doc/plan.rst",

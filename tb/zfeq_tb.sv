@@ -1787,6 +1787,56 @@ module zfeq_tb;
     check_flags(NO_FLAGS, "after the framing cases");
   endtask
 
+  // RUN: TIMING
+  // The engine's schedule depends only on K and on when the rows become available, not on the data or on when the
+  // estimates end, so a burst from idle takes the same number of factorization cycles every time. The count is the
+  // one the frozen RTL gives for this case. A deliberate change to the engine's scheduling must record its new count.
+  localparam int BURST_K3_CYCLES = 17275;
+
+  // The clamp enable passes a two-flop synchronizer and the clamp stage, so the clamps close on the third clk edge
+  // after the reg_clk edge that enters CLOSE (the fourth where a clk edge meets it), and the symbol outputs are 0
+  // from the sixth clk edge counted from the last one before that reg_clk edge. The core keeps its last word until
+  // the domain reset two cycles after the clamps, and the symbol registers must not take it in between.
+  localparam int CLAMP_EDGES = 6;
+
+  longint clk_at_reg_edge = 0;             // clk edges before the latest reg_clk edge
+
+  always @(posedge reg_clk)
+    clk_at_reg_edge = clk_edges;
+
+  task automatic test_timing();
+    int          w;
+    logic [31:0] value;
+    load_case(0);
+    start_up();
+    configure(0);
+    wait_ready("K 3 burst from idle");
+    burst_slot(0, random_between(1, 65));
+    w = expect_slot(0, EXACT);
+    wait_window(w, 40);
+    reg_read(ENGINE_CYCLES, value);
+    check(value[23:0] == 24'(BURST_K3_CYCLES),
+          $sformatf("K 3 burst from idle: ENGINE_CYCLES %0d (expected %0d)", value[23:0], BURST_K3_CYCLES));
+    expect_slot_count(1, "after the K 3 burst");
+    check_flags(NO_FLAGS, "after the K 3 burst");
+    expect_idle("after the K 3 burst");
+
+    // power-down from idle while the ports still show the slot's last word
+    check(sym_data !== '0, "symbol data holds the last word before the power-down, so the clamps have a word to cut");
+    reg_write(POWER, random_word() & 32'hFFFF_FFFE);
+    check(reg_edges == last_ack_edge, "REQUEST 0 taken on the reg_clk edge just seen");
+    outputs_zero = 1'b1;
+    outputs_zero_edge = clk_at_reg_edge + CLAMP_EDGES;
+    for (int i = 0; i < 40; i++) begin
+      int state;
+      read_power_state(state, value);
+      if (state == STATE_OFF)
+        break;
+    end
+    check(value[6:4] == 3'(STATE_OFF), "power-down from idle reaches OFF");
+    wait_clk(20);
+  endtask
+
   // MAIN
   int run_cycles = 0;
 
@@ -1840,6 +1890,7 @@ module zfeq_tb;
       "power":     run_cycles = 220_000;
       "errors":    run_cycles = 330_000;
       "framing":   run_cycles = 330_000;
+      "timing":    run_cycles = 90_000;
       default:     run_cycles = 1000;
     endcase
 
@@ -1852,6 +1903,7 @@ module zfeq_tb;
       "power":     test_power();
       "errors":    test_errors();
       "framing":   test_framing();
+      "timing":    test_timing();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finished = 1'b1;

@@ -28,6 +28,7 @@ RUNS = {
     "power": [1, 1, 1],
     "errors": [2, 6, 2, 3],
     "framing": [3, 4, 2, 5],
+    "timing": [3],
 }
 
 # FILE LAYOUT (48-bit words)
