@@ -1,4 +1,19 @@
 name,figure,value
+zfeq,bench_givens_cycles,50128
+zfeq,bench_latency_cycles,46656
+zfeq,cell_area_um2,41205
+zfeq,core_area_um2,153580
+zfeq,die_area_um2,4.92005e+06
+zfeq,excepted_endpoints,2983
+zfeq,exceptions,50
+zfeq,hold_slack_ns,0.13317
+zfeq,max_delays_ns,7
+zfeq,period_ns,7.233
+zfeq,power_mw,61.3069
+zfeq,setup_slack_ns,1.04167
+zfeq,synth_cells,1424
+zfeq,timed_endpoints,4378
+zfeq,wire_length_um,176387
 zfeq_core,bench_givens_cycles,50128
 zfeq_core,bench_latency_cycles,46656
 zfeq_core,cell_area_um2,1.72125e+06
