@@ -65,8 +65,18 @@ Runs
      - router: 0 on signals, 14,840 on the supply grid
      - 93,388 cells, 60%
      - r04_first_route.rst
+   * - r05
+     - zfeq_core 139a112, zfeq 905abad
+     - both levels routed, GDS and views; whole sign-off of each
+     - +0.508 (zfeq_core), +1.042 (zfeq), sign-off
+     - 0
+     - +0.119, +0.133 (fast corner)
+     - 10 tracks on 8 gcells at global route (zfeq_core), 0 (zfeq)
+     - 0 at both levels
+     - 95,477 cells, 60% (zfeq_core); 2,253 cells, 27% of the strip
+     - r05_both_levels.rst
 
 Slack is setup at the slow corner: with ideal clocks after detailed placement for r01 to r03, and from sign-off's
-extracted timing for r04. Overflow is the placer's congestion
-estimate, before any global route. Bench runs that decided something: b01_engine_cycles.rst. Cells per unit and the
+extracted timing for r04 and r05. Overflow is the placer's congestion estimate for r01 to r03 and the global route's
+for r04 and r05. Bench runs that decided something: b01_engine_cycles.rst. Cells per unit and the
 lane count: synthesis_cells.rst.
