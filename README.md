@@ -80,8 +80,8 @@ a review or a failing test, and a new whole sign-off of both levels.
 The test command is `.ci/run` (or `make ci`): the bench with coverage and mutants, the unit tests, both levels from RTL
 to GDS and views, the equivalence proofs of the placed and the routed zfeq_core, the early sign-off checks, the slack
 and electrical items of both levels, and every own check with its bad cases (doc/checks.rst), ending with a line
-`N passed, N failed` and the listed misses that it does not count. It took about 26 minutes with 8 threads
-(34 passed, 0 failed, on commit b38ffc7 from a clean checkout).
+`N passed, N failed` and the listed misses that it does not count. It took about 25 minutes with 8 threads
+(34 passed, 0 failed, on commit 0872217 from a clean checkout with an empty HOME).
 
 `make signoff` rebuilds every level from a clean checkout to GDS and views, runs `signoff run` on zfeq_core and then on
 zfeq, and runs every own check. A whole sign-off of zfeq_core takes about 66 minutes, of zfeq about 15 (r05, 8
