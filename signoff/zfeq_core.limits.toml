@@ -29,3 +29,7 @@ max = 46656
 [[goal]]
 figure = "bench_givens_cycles"
 max = 58000
+
+[[goal]]
+figure = "die_area_um2"
+max = 4690000
