@@ -56,6 +56,7 @@ synthesize -stages $out/stages
 if {$clock_gating} { write_hints $out/stages }
 
 write_netlist $out/synth.v
+write_register_record -declared $out/registers.txt
 report_results > $out/reports/synth_results.txt
 report_cell_usage > $out/reports/synth_cells.txt
 report_design_area > $out/reports/synth_area.txt

@@ -18,16 +18,28 @@ define synthesize
 endef
 
 # LAYOUT
-# $(1) stage script, $(2) output folder, $(3) netlist, $(4) SDC, $(5) log name if not the script's. A constraint that
-# matches nothing, or that the reader drops in part, stops the flow: laypnr only warns of it.
+# $(1) stage script, $(2) output folder, $(3) netlist, $(4) SDC, $(5) log name if not the script's, $(6) log folder if
+# not $(2)/logs, $(7) further environment of the script. A constraint that matches nothing, or that the reader drops
+# in part, stops the flow: laypnr only warns of it.
+stage_log = $(or $(6),$(2)/logs)/$(or $(5),$(basename $(notdir $(1)))).log
 define layout_stage
-	@mkdir -p $(2)/logs
-	FLOW_THREADS=$(THREADS) FLOW_OUT=$(2) FLOW_NETLIST=$(3) FLOW_SDC=$(4) FLOW_HOOKS=tools/layout_hooks.tcl \
-	$(LAYPNR) -exit -no_splash -log $(2)/logs/$(or $(5),$(basename $(notdir $(1)))).log $(1) > /dev/null \
-	  || { grep -E '^(Error|\[ERROR)' $(2)/logs/$(or $(5),$(basename $(notdir $(1)))).log | tail -5; exit 1; }
-	@if grep -E '\[WARNING STA-0(349|363|366|440|472|473)\]' $(2)/logs/$(or $(5),$(basename $(notdir $(1)))).log; then \
-	  echo "constraints that match nothing, see $(2)/logs/$(or $(5),$(basename $(notdir $(1)))).log"; exit 1; fi
+	@mkdir -p $(or $(6),$(2)/logs)
+	FLOW_THREADS=$(THREADS) FLOW_OUT=$(2) FLOW_NETLIST=$(3) FLOW_SDC=$(4) FLOW_HOOKS=tools/layout_hooks.tcl $(7) \
+	$(LAYPNR) -exit -no_splash -log $(stage_log) $(1) > /dev/null \
+	  || { grep -E '^(Error|\[ERROR)' $(stage_log) | tail -5; exit 1; }
+	@if grep -E '\[WARNING STA-0(349|363|366|440|472|473)\]' $(stage_log); then \
+	  echo "constraints that match nothing, see $(stage_log)"; exit 1; fi
 endef
+
+# A session of the place-and-route tool outside the stages, whose environment the caller gives. $(1) log, $(2) script
+layout_session = $(LAYPNR) -exit -no_splash -log $(1) $(2)
+
+# GENERATED VIEWS
+# laypnr opens every LEF and Liberty that it writes with a line naming itself. A view that the project keeps takes a
+# line naming its generator in place of that one. $(1) view, $(2) new first line; one shell command, which fails
+# unless the view starts with the tool's line.
+GENERATED_BY := generated-by: laypnr
+retitle = head -n 1 $(1) | grep -q '$(GENERATED_BY)' && { printf '%s\n' '$(2)'; tail -n +2 $(1); }
 
 # FLOORPLAN CHECK
 # $(1) placed database (.odb) or DEF, $(2) starting area file, $(3) log; one shell command, so that a recipe can test it.
@@ -37,10 +49,10 @@ check_floorplan = mkdir -p $(dir $(3)) && { CHECK_LAYOUT=$(1) CHECK_START_AREA=$
 
 # PICTURES
 # laypnr draws nothing, and OpenROAD cannot read its database, so OpenROAD draws from the DEF.
-# $(1) DEF, $(2) PNG
+# $(1) DEF, $(2) PNG, $(3) picture script
 define picture
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_OUT=$(2) \
-	$(OPENROAD) -exit -no_splash -no_init flow/zfeq_core/picture.tcl > $(basename $(2)).log 2>&1 \
+	$(OPENROAD) -exit -no_splash -no_init $(3) > $(basename $(2)).log 2>&1 \
 	  || { tail -5 $(basename $(2)).log; exit 1; }
 endef
 
@@ -52,9 +64,10 @@ EQCHECK_CONTROL_RULE ?= on
 # $(1) placed netlist, $(2) synthesis stages, $(3) job folder, $(4) RTL files, $(5) include folders, $(6) defines.
 # Only exit 0 is a proof, and only then is the stamp written. The stamp is named after the control rule, so that a
 # proof with the rule off never stands for one with it on.
-EQCHECK_STAMP = passed_control_$(EQCHECK_CONTROL_RULE)
+EQUIV_STAMP = passed_control_$(EQCHECK_CONTROL_RULE)
+EQUIV_SCRIPTS := tools/eqcheck_job.py
 EQCHECK_LIB_FILES := $(shell echo 'source flow/kit.tcl; puts [concat $$cell_lib(slow) $$sram_libs(slow)]' | tclsh)
-define eqcheck_core
+define equivalence
 	rm -f $(3)/passed $(3)/passed_control_*
 	$(PYTHON) tools/eqcheck_job.py --netlist $(1) --stages $(2) --out $(3) --threads $(THREADS) --control-rule $(EQCHECK_CONTROL_RULE) \
 	  $(addprefix --lib ,$(EQCHECK_LIB_FILES))
@@ -62,7 +75,7 @@ define eqcheck_core
 	  $(addprefix -I,$(5)) $(addprefix -D,$(6)) --findings $(3)/in/ref.found -o $(3)/in/ref.v $(4) > $(3)/ref.log 2>&1 \
 	  || { tail -5 $(3)/ref.log; exit 1; }
 	job=$$(realpath $(3)); cd $$job && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 $$job/run.log; \
-	  test $$status = 0 && date > $$job/$(EQCHECK_STAMP)
+	  test $$status = 0 && date > $$job/$(EQUIV_STAMP)
 endef
 
 # FLAT TIMING LOGS
