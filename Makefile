@@ -18,7 +18,7 @@ TOP_DEFINES ?= $(shell $(PYTHON) flow/file_list.py zfeq defines)
 TOP_SDC ?= constraints/zfeq_func.sdc
 TOP_SHIFT_SDC ?= constraints/zfeq_scan_shift.sdc
 
-.PHONY: all synth-core floorplan-core place-core cts-core route-core gds-core abstract-core picture-core eqcheck-core eqcheck-final synth-top \
+.PHONY: all synth-core floorplan-core place-core cts-core route-core gds-core abstract-core picture-core equiv-core equiv-final synth-top \
   check-floorplan check-floorplan-bad floorplan-top place-top cts-top route-top gds-top abstract-top picture-top FORCE
 
 all: place-core picture-core check-floorplan synth-top
@@ -65,7 +65,8 @@ $(CORE)/2_2_macros.odb: $(call hashed,$(CORE)/2_1_floorplan.odb flow/zfeq_core/m
 $(CORE)/2_3_pins.odb: $(call hashed,$(CORE)/2_2_macros.odb flow/zfeq_core/pins.tcl) $(STAGE_COMMON) $(call section,MACROS PINS)
 	$(call layout_stage,flow/zfeq_core/pins.tcl,$(CORE))
 
-$(CORE)/2_4_scan.odb: $(call hashed,$(CORE)/2_3_pins.odb flow/zfeq_core/scan_replace.tcl) $(STAGE_COMMON) $(call section,SCAN)
+$(CORE)/2_4_scan.odb: $(call hashed,$(CORE)/2_3_pins.odb flow/zfeq_core/scan_replace.tcl flow/scan_swap.tcl) $(STAGE_COMMON) \
+  $(call section,SCAN)
 	$(call layout_stage,flow/zfeq_core/scan_replace.tcl,$(CORE))
 
 $(CORE)/2_5_pdn.odb: $(call hashed,$(CORE)/2_4_scan.odb flow/zfeq_core/pdn.tcl) $(STAGE_COMMON) $(call section,FLOORPLAN POWER)
@@ -83,7 +84,8 @@ gds-core: $(CORE)/6_final.gds
 $(CORE)/4_cts.odb: $(call hashed,$(CORE)/3_place.odb flow/zfeq_core/cts.tcl $(CORE_SDC) $(CORE_SHIFT_SDC)) $(STAGE_COMMON) $(call section,TIMING CLOCK)
 	$(call layout_stage,flow/zfeq_core/cts.tcl,$(CORE),,$(CORE_SDC))
 
-$(CORE)/5_route.odb: $(call hashed,$(CORE)/4_cts.odb flow/zfeq_core/route.tcl $(CORE_SDC) $(CORE_SHIFT_SDC)) $(STAGE_COMMON) \
+$(CORE)/5_route.odb: $(call hashed,$(CORE)/4_cts.odb flow/zfeq_core/route.tcl flow/route.tcl $(CORE_SDC) $(CORE_SHIFT_SDC)) \
+  $(STAGE_COMMON) \
   $(call section,TIMING CLOCK POWER ROUTING)
 	$(call layout_stage,flow/zfeq_core/route.tcl,$(CORE),,$(CORE_SDC))
 
@@ -94,15 +96,15 @@ $(CORE)/6_final.gds: $(call hashed,$(CORE)/5_route.odb flow/zfeq_core/finish.tcl
 # Views for the top: the LEF and each corner's Liberty, one corner a session.
 abstract-core: $(CORE)/zfeq_core_slow.lib $(CORE)/zfeq_core_typical.lib $(CORE)/zfeq_core_fast.lib
 
-$(CORE)/zfeq_core_slow.lib: export FLOW_CORNERS = slow
+$(CORE)/zfeq_core_slow.lib: private export FLOW_CORNERS = slow
 $(CORE)/zfeq_core_slow.lib: $(call hashed,$(CORE)/6_final.gds flow/zfeq_core/abstract.tcl $(CORE_SDC)) $(STAGE_COMMON)
 	$(call layout_stage,flow/zfeq_core/abstract.tcl,$(CORE),,$(CORE_SDC),abstract_slow)
 
-$(CORE)/zfeq_core_typical.lib: export FLOW_CORNERS = typ
+$(CORE)/zfeq_core_typical.lib: private export FLOW_CORNERS = typ
 $(CORE)/zfeq_core_typical.lib: $(call hashed,$(CORE)/6_final.gds flow/zfeq_core/abstract.tcl $(CORE_SDC)) $(STAGE_COMMON)
 	$(call layout_stage,flow/zfeq_core/abstract.tcl,$(CORE),,$(CORE_SDC),abstract_typ)
 
-$(CORE)/zfeq_core_fast.lib: export FLOW_CORNERS = fast
+$(CORE)/zfeq_core_fast.lib: private export FLOW_CORNERS = fast
 $(CORE)/zfeq_core_fast.lib: $(call hashed,$(CORE)/6_final.gds flow/zfeq_core/abstract.tcl $(CORE_SDC)) $(STAGE_COMMON)
 	$(call layout_stage,flow/zfeq_core/abstract.tcl,$(CORE),,$(CORE_SDC),abstract_fast)
 
@@ -110,25 +112,25 @@ picture-core: $(CORE)/pictures/3_place.png $(CORE)/pictures/6_final.png
 
 $(CORE)/pictures/3_place.png: $(call hashed,$(CORE)/3_place.odb flow/zfeq_core/picture.tcl flow/kit.tcl)
 	@mkdir -p $(@D)
-	$(call picture,$(CORE)/3_place.def,$@)
+	$(call picture,$(CORE)/3_place.def,$@,flow/zfeq_core/picture.tcl)
 
 $(CORE)/pictures/6_final.png: $(call hashed,$(CORE)/6_final.gds flow/zfeq_core/picture.tcl flow/kit.tcl)
 	@mkdir -p $(@D)
-	$(call picture,$(CORE)/6_final.def,$@)
+	$(call picture,$(CORE)/6_final.def,$@,flow/zfeq_core/picture.tcl)
 
 # The placed netlist against the RTL.
-eqcheck-core: $(CORE)/eqcheck/$(EQCHECK_STAMP)
+equiv-core: $(CORE)/equiv/$(EQUIV_STAMP)
 
-$(CORE)/eqcheck/$(EQCHECK_STAMP): $(call hashed,$(CORE)/3_place.odb $(CORE_RTL) tools/eqcheck_job.py)
-	@mkdir -p $(CORE)/eqcheck
-	$(call eqcheck_core,$(CORE)/3_place.v,$(CORE)/stages,$(CORE)/eqcheck,$(CORE_RTL),$(CORE_INC),$(CORE_DEFINES))
+$(CORE)/equiv/$(EQUIV_STAMP): $(call hashed,$(CORE)/3_place.odb $(CORE_RTL) $(EQUIV_SCRIPTS))
+	@mkdir -p $(CORE)/equiv
+	$(call equivalence,$(CORE)/3_place.v,$(CORE)/stages,$(CORE)/equiv,$(CORE_RTL),$(CORE_INC),$(CORE_DEFINES))
 
 # The routed netlist against the RTL.
-eqcheck-final: $(CORE)/eqcheck_final/$(EQCHECK_STAMP)
+equiv-final: $(CORE)/equiv_final/$(EQUIV_STAMP)
 
-$(CORE)/eqcheck_final/$(EQCHECK_STAMP): $(call hashed,$(CORE)/6_final.gds $(CORE_RTL) tools/eqcheck_job.py)
-	@mkdir -p $(CORE)/eqcheck_final
-	$(call eqcheck_core,$(CORE)/6_final.v,$(CORE)/stages,$(CORE)/eqcheck_final,$(CORE_RTL),$(CORE_INC),$(CORE_DEFINES))
+$(CORE)/equiv_final/$(EQUIV_STAMP): $(call hashed,$(CORE)/6_final.gds $(CORE_RTL) $(EQUIV_SCRIPTS))
+	@mkdir -p $(CORE)/equiv_final
+	$(call equivalence,$(CORE)/6_final.v,$(CORE)/stages,$(CORE)/equiv_final,$(CORE_RTL),$(CORE_INC),$(CORE_DEFINES))
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(CORE)/3_place.odb
@@ -176,7 +178,7 @@ $(TOP)/3_place.odb: $(call hashed,$(TOP)/2_3_pdn.odb flow/zfeq/place.tcl $(TOP_S
 $(TOP)/4_cts.odb: $(call hashed,$(TOP)/3_place.odb flow/zfeq/cts.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(CORE)/reports/6_final_timing.txt) $(TOP_COMMON)
 	$(call layout_stage,flow/zfeq/cts.tcl,$(TOP),,$(TOP_SDC))
 
-$(TOP)/5_route.odb: $(call hashed,$(TOP)/4_cts.odb flow/zfeq/route.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)) $(TOP_COMMON)
+$(TOP)/5_route.odb: $(call hashed,$(TOP)/4_cts.odb flow/zfeq/route.tcl flow/route.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)) $(TOP_COMMON)
 	$(call layout_stage,flow/zfeq/route.tcl,$(TOP),,$(TOP_SDC))
 
 $(TOP)/6_final.gds: $(call hashed,$(TOP)/5_route.odb flow/zfeq/finish.tcl flow/def_to_gds.py $(TOP_SDC) $(TOP_SHIFT_SDC) $(CORE)/6_final.gds) \
@@ -186,15 +188,15 @@ $(TOP)/6_final.gds: $(call hashed,$(TOP)/5_route.odb flow/zfeq/finish.tcl flow/d
 # Views for the chip: the LEF and each corner's Liberty, one corner a session.
 abstract-top: $(TOP)/zfeq_slow.lib $(TOP)/zfeq_typical.lib $(TOP)/zfeq_fast.lib
 
-$(TOP)/zfeq_slow.lib: export FLOW_CORNERS = slow
+$(TOP)/zfeq_slow.lib: private export FLOW_CORNERS = slow
 $(TOP)/zfeq_slow.lib: $(call hashed,$(TOP)/6_final.gds flow/zfeq/abstract.tcl $(TOP_SDC)) $(TOP_COMMON)
 	$(call layout_stage,flow/zfeq/abstract.tcl,$(TOP),,$(TOP_SDC),abstract_slow)
 
-$(TOP)/zfeq_typical.lib: export FLOW_CORNERS = typ
+$(TOP)/zfeq_typical.lib: private export FLOW_CORNERS = typ
 $(TOP)/zfeq_typical.lib: $(call hashed,$(TOP)/6_final.gds flow/zfeq/abstract.tcl $(TOP_SDC)) $(TOP_COMMON)
 	$(call layout_stage,flow/zfeq/abstract.tcl,$(TOP),,$(TOP_SDC),abstract_typ)
 
-$(TOP)/zfeq_fast.lib: export FLOW_CORNERS = fast
+$(TOP)/zfeq_fast.lib: private export FLOW_CORNERS = fast
 $(TOP)/zfeq_fast.lib: $(call hashed,$(TOP)/6_final.gds flow/zfeq/abstract.tcl $(TOP_SDC)) $(TOP_COMMON)
 	$(call layout_stage,flow/zfeq/abstract.tcl,$(TOP),,$(TOP_SDC),abstract_fast)
 
@@ -202,10 +204,68 @@ picture-top: $(TOP)/pictures/6_final.png
 
 $(TOP)/pictures/6_final.png: $(call hashed,$(TOP)/6_final.gds flow/zfeq/picture.tcl flow/kit.tcl)
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/6_final.def PICTURE_OUT=$@ FLOW_BLOCK_VIEWS=$(CORE) \
-	$(OPENROAD) -exit -no_splash -no_init flow/zfeq/picture.tcl > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
+	$(call picture,$(TOP)/6_final.def,$@,flow/zfeq/picture.tcl)
+
+# HAND-OFF VIEWS
+# Each level's GDS, LEF, Liberty by corner, final netlist with and without supply pins, SPEF by corner and SDC by
+# mode, and the top's UPF. The top's LEF and Liberty are kept in views/ for the sign-off's rebuilt check: after a new
+# layout, make update-views refreshes them.
+VIEWS := build/views
+VIEW_CORNERS := slow typical fast
+CORE_MODES := func scan_shift
+TOP_MODES := func domain_off scan_shift
+KEPT_VIEWS := zfeq.lef $(VIEW_CORNERS:%=zfeq_%.lib)
+
+# $(1) level, $(2) its modes.
+level_views = $(addprefix $(VIEWS)/$(1)/$(1),.gds .v .lef _supplies.v $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) \
+  $(2:%=_%.sdc))
+
+# The sessions of flow/views.tcl: $(1) level, $(2) its build folder, $(3) mode, or none for the netlist and SPEFs.
+views_session = $(call layout_stage,flow/views.tcl,$(2),,$(if $(3),constraints/$(1)_$(3).sdc),views$(3:%=_%), \
+  $(VIEWS)/$(1)/logs,VIEWS_DESIGN=$(1) VIEWS_OUT=$(VIEWS)/$(1) VIEWS_MODE=$(3) FLOW_CORNERS="slow typ fast" \
+  FLOW_BLOCK_VIEWS=$(CORE))
+
+define views_of_level
+$(VIEWS)/$(1)/$(1).gds: $(2)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS)/$(1)/$(1).v: $(2)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $(2)/6_final.v $$@
+
+# The slow session writes the LEF. The tool's first line gives way to the generator's, as in views/.
+$(VIEWS)/$(1)/$(1).lef: $(2)/$(1)_slow.lib
+	@mkdir -p $$(@D)
+	$$(call retitle,$(2)/$(1).lef,# Written by make views from flow/$(1)/abstract.tcl) > $$@ || { rm -f $$@; exit 1; }
+
+$(VIEWS)/$(1)/$(1)_%.lib: $(2)/$(1)_%.lib
+	@mkdir -p $$(@D)
+	$$(call retitle,$$<,/* Written by make views from flow/$(1)/abstract.tcl */) > $$@ || { rm -f $$@; exit 1; }
+
+$(VIEWS)/$(1)/$(1)_supplies.v $(VIEW_CORNERS:%=$(VIEWS)/$(1)/$(1)_%.spef) &: $(2)/6_final.gds flow/views.tcl
+	$$(call views_session,$(1),$(2))
+
+$(VIEWS)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc $(VIEW_CORNERS:%=$(VIEWS)/$(1)/$(1)_%.spef)
+	$$(call views_session,$(1),$(2),$$*)
+endef
+
+$(eval $(call views_of_level,zfeq_core,$(CORE)))
+$(eval $(call views_of_level,zfeq,$(TOP)))
+
+$(VIEWS)/zfeq/zfeq.upf: upf/zfeq.upf
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: views update-views
+views: $(call level_views,zfeq_core,$(CORE_MODES)) $(call level_views,zfeq,$(TOP_MODES)) $(VIEWS)/zfeq/zfeq.upf
+
+update-views: views
+	cp $(addprefix $(VIEWS)/zfeq/,$(KEPT_VIEWS)) views/
 
 # CONTINUOUS INTEGRATION
+# The bench, the flow of zfeq_core to global placement and the checks that need no routed layout. THREADS is the
+# total that the run may take.
 .PHONY: ci
 ci:
 	THREADS=$(THREADS) bash ci/run_checks.sh
@@ -319,17 +379,17 @@ include tests/checks/flat_timing.mk
 include tests/checks/power_up.mk
 
 # SIGN-OFF
-# Every level from its RTL to GDS and its views, the sign-off command on zfeq_core and then on the top, and every own
-# check. Each part runs even when one before it fails, and the target fails if any did.
+# Every level from its RTL to GDS and its views, the hand-off views, the sign-off command on zfeq_core and then on the
+# top, and every own check. Each part runs even when one before it fails, and the target fails if any did.
 OWN_CHECKS := check-floorplan check-floorplan-bad check-reset-x check-reset-x-bad check-reset-x-gates \
-  check-reset-x-gates-bad check-scan-shift check-scan-shift-bad eqcheck-core eqcheck-final check-west-ports \
+  check-reset-x-gates-bad check-scan-shift check-scan-shift-bad equiv-core equiv-final check-west-ports \
   check-west-ports-bad check-domain-layout check-domain-layout-bad check-scan-top check-scan-top-bad \
   check-scan-top-small check-scan-top-small-bad check-flat-timing check-flat-timing-bad check-clock-figures \
   check-clock-figures-bad check-power-up check-power-up-bad
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff own-checks
-signoff: gds-core abstract-core gds-top abstract-top picture-core picture-top
+signoff: gds-core abstract-core gds-top abstract-top picture-core picture-top views
 	@status=0; \
 	signoff run signoff/zfeq_core.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/zfeq.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \

@@ -1,98 +1,87 @@
 #!/usr/bin/env bash
-# Runs every CI check in turn, records each result and ends with the tally line.
+# Runs every CI check, records each result and ends with the tally line. Routing, GDS, views and the checks of the
+# routed layouts run in make signoff.
 set -u
 cd "$(dirname "$0")/.."
 
-THREADS=${THREADS:-8}
+THREADS=${THREADS:-15}
 LOG=build/ci
-mkdir -p "$LOG"
-passed=0
-failed=0
-failures=""
+rm -rf "$LOG" && mkdir -p "$LOG"
+RESULTS=$LOG/results.txt
+
+# The two levels' bench runs take two fifths of the threads each, and the flow runs beside them on the rest.
+BENCH_JOBS=$((THREADS * 2 / 5))
+[ "$BENCH_JOBS" -ge 1 ] || BENCH_JOBS=1
+FLOW_THREADS=$((THREADS - 2 * BENCH_JOBS))
+[ "$FLOW_THREADS" -ge 1 ] || FLOW_THREADS=1
 
 step() {
   local name=$1
   shift
   local start=$SECONDS
-  echo "== $name"
+  echo "start $name" >> "$RESULTS"
   if "$@" > "$LOG/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo "pass $name" >> "$RESULTS"
     echo "pass: $name ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
+    echo "FAIL $name" >> "$RESULTS"
     echo "FAIL: $name ($((SECONDS - start)) s), last lines of $LOG/$name.log:"
     tail -15 "$LOG/$name.log"
   fi
 }
 
-# A listed miss runs and is reported, and stays out of the tally; once it passes, it must move to the steps.
-listed=""
-listed_miss() {
-  local name=$1
-  shift
-  echo "== $name (listed miss)"
-  if "$@" > "$LOG/$name.log" 2>&1; then
-    listed="$listed $name(now passes)"
-    echo "listed miss $name passes now: move it to the steps"
-  else
-    listed="$listed $name"
-    echo "listed miss: $name fails, as the README lists, last lines of $LOG/$name.log:"
-    tail -6 "$LOG/$name.log"
-  fi
-}
-
 # SPECIFICATION AND BENCH
 # Coverage is part of every run from the RTL freeze on.
-step signoff-top-bench signoff run signoff/zfeq.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/ci/signoff_top
-step signoff-core-bench signoff run signoff/zfeq_core.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/ci/signoff_core
+bench_top() {
+  step signoff-top-bench signoff run signoff/zfeq.toml --only lock,design,bench,coverage,mutants -j "$BENCH_JOBS" \
+    --out build/ci/signoff_top
+}
 
-# UNIT TESTS
-step unit-givens make -C tests/unit/givens all
-step unit-backsub make -C tests/unit/backsub
-step unit-core make -C tests/unit/core
-step unit-top bash tests/unit/top/run.sh build/ci/unit_top
+bench_core() {
+  step signoff-core-bench signoff run signoff/zfeq_core.toml --only lock,design,bench,coverage,mutants -j "$BENCH_JOBS" \
+    --out build/ci/signoff_core
+}
 
-# FLOW TO GDS
-step place-core make place-core THREADS="$THREADS"
-step eqcheck-core make eqcheck-core THREADS="$THREADS"
-step early-core signoff run signoff/zfeq_core.toml --early build/zfeq_core/3_place.def --out build/ci/early_core
-step floorplan-check make check-floorplan THREADS="$THREADS"
-step floorplan-check-bad make check-floorplan-bad THREADS="$THREADS"
-step gds-core make gds-core abstract-core THREADS="$THREADS"
-step eqcheck-final make eqcheck-final THREADS="$THREADS"
-step synth-top make synth-top THREADS="$THREADS"
-step early-top signoff run signoff/zfeq.toml --early build/zfeq/synth.v --out build/ci/early_top
-step gds-top make gds-top abstract-top picture-top THREADS="$THREADS"
-step timing-core signoff run signoff/zfeq_core.toml --only slack,electrical -j "$THREADS" --out build/ci/timing_core
-step timing-top signoff run signoff/zfeq.toml --only slack,electrical -j "$THREADS" --out build/ci/timing_top
+# FLOW TO GLOBAL PLACEMENT AND THE CHECKS THAT NEED NO ROUTED LAYOUT
+flow() {
+  local threads="THREADS=$FLOW_THREADS"
+  step unit-givens make -C tests/unit/givens all
+  step unit-backsub make -C tests/unit/backsub
+  step unit-core make -C tests/unit/core
+  step unit-top make -C tests/unit/top
 
-# OWN SIMULATION CHECKS
-step reset-x make check-reset-x THREADS="$THREADS"
-step reset-x-bad make check-reset-x-bad THREADS="$THREADS"
-step scan-shift make check-scan-shift THREADS="$THREADS"
-step scan-shift-bad make check-scan-shift-bad THREADS="$THREADS"
+  step place-core make place-core "$threads"
+  step equiv-core make equiv-core "$threads"
+  step early-core signoff run signoff/zfeq_core.toml --early build/zfeq_core/3_place.def --out build/ci/early_core
+  step floorplan-check make check-floorplan "$threads"
+  step floorplan-check-bad make check-floorplan-bad "$threads"
+  step synth-top make synth-top "$threads"
+  step early-top signoff run signoff/zfeq.toml --early build/zfeq/synth.v --out build/ci/early_top
 
-# OWN CHECKS OF THE ROUTED LEVELS
-step west-ports make check-west-ports THREADS="$THREADS"
-step west-ports-bad make check-west-ports-bad THREADS="$THREADS"
-step domain-layout make check-domain-layout THREADS="$THREADS"
-step domain-layout-bad make check-domain-layout-bad THREADS="$THREADS"
-step scan-top make check-scan-top THREADS="$THREADS"
-step scan-top-bad make check-scan-top-bad THREADS="$THREADS"
-step scan-top-small make check-scan-top-small check-scan-top-small-bad THREADS="$THREADS"
-step flat-timing make check-flat-timing THREADS="$THREADS"
-step flat-timing-bad make check-flat-timing-bad THREADS="$THREADS"
-step clock-figures-bad make check-clock-figures-bad THREADS="$THREADS"
-step power-up make check-power-up THREADS="$THREADS"
-step power-up-bad make check-power-up-bad THREADS="$THREADS"
+  step reset-x make check-reset-x "$threads"
+  step reset-x-bad make check-reset-x-bad "$threads"
+  step reset-x-gates make check-reset-x-gates "$threads"
+  step reset-x-gates-bad make check-reset-x-gates-bad "$threads"
+  step scan-shift make check-scan-shift "$threads"
+  step scan-shift-bad make check-scan-shift-bad "$threads"
+  step scan-top-small make check-scan-top-small check-scan-top-small-bad "$threads"
+}
 
-listed_miss clock-figures make check-clock-figures THREADS="$THREADS"
+echo "threads: $BENCH_JOBS for each bench run, $FLOW_THREADS for the flow"
+bench_top > "$LOG/group_top_bench.txt" &
+top_bench=$!
+bench_core > "$LOG/group_core_bench.txt" &
+core_bench=$!
+flow
+wait "$top_bench" "$core_bench"
+cat "$LOG/group_top_bench.txt" "$LOG/group_core_bench.txt"
 
+# A step that started and left no result counts as failed.
+started=$(grep -c '^start ' "$RESULTS")
+passed=$(grep -c '^pass ' "$RESULTS")
+failed=$((started - passed))
 echo
-if [ -n "$failures" ]; then
-  echo "failed:$failures"
-fi
-[ -n "$listed" ] && echo "listed misses, not counted:$listed"
+[ "$failed" -eq 0 ] || echo "failed:$(awk '$1 == "start" { state[$2] = "none" } $1 != "start" { state[$2] = $1 }
+  END { for (name in state) if (state[name] != "pass") printf " %s", name }' "$RESULTS")"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -33,7 +33,7 @@ lead of the SRAM clock pins is not built yet and will add to this margin.
 
 Slack is at the slow corner with 5% derates, 0.22 ns uncertainty and ideal clocks, with scan flops and clock gates
 in; the worst placed path is well inside the 5% bound (-0.36 ns). The placed, scan-stitched netlist is proved
-equivalent to the RTL by eqcheck in functional mode (scan_en and test_mode held at 0). The floorplan check passed 13
+equivalent to the RTL in functional mode (scan_en and test_mode held at 0). The floorplan check passed 13
 of 13 and failed the committed bad layout. The early sign-off checks of zfeq_core (placed DEF) and zfeq (synthesized
 netlist) ended SIGNOFF PARTIAL with lock, sdc, constrained and exceptions passing.
 

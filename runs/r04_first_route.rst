@@ -35,7 +35,7 @@ Sign-off (zfeq_core)
      - pass (coverage: lines 98.4%, branches 97.2%; mutants 27 of 30 and 17 of 20)
    * - rtl
      - failed first on 5,643 array registers that the reader could not pair by name; passes with them under
-       [[retimed]] (eqcheck proves the routed netlist equal to the RTL)
+       [[retimed]] (the equivalence check proves the routed netlist equal to the RTL)
    * - placement, macros, grid, antenna, routing
      - pass
    * - slack (every mode and corner), clocks, electrical, corners, parasitics, sdc, constrained, exceptions

@@ -193,3 +193,14 @@ reason = "Requests (reg_clk levels) and the held configuration bus into zfeq_cor
 sources.VDD = [["TopMetal1", 3094.280, 154.602], ["TopMetal1", 3094.280, 463.806], ["TopMetal1", 3094.280, 773.010], ["TopMetal1", 3094.280, 1082.214], ["TopMetal1", 3094.280, 1391.418]]
 sources.VDD_EQ = [["TopMetal1", 310.410, 773.010], ["TopMetal1", 922.010, 773.010], ["TopMetal1", 1533.610, 773.010], ["TopMetal1", 2145.210, 773.010], ["TopMetal1", 2756.810, 773.010]]
 sources.VSS = [["TopMetal1", 320.410, 773.010], ["TopMetal1", 932.010, 773.010], ["TopMetal1", 1543.610, 773.010], ["TopMetal1", 2155.210, 773.010], ["TopMetal1", 2766.810, 773.010]]
+
+# HAND-OFF VIEWS
+# The top's LEF and Liberty kept in views/ against those that make views has just built (make update-views refreshes
+# the kept ones after a new layout).
+[[rebuilt]]
+committed = "views/zfeq.lef"
+built = "build/views/zfeq/zfeq.lef"
+
+[[rebuilt]]
+committed = "views/zfeq_*.lib"
+built = "build/views/zfeq/zfeq_*.lib"

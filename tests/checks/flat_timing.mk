@@ -26,7 +26,7 @@ flat_sessions = mkdir -p $(1) && rm -f $(1)/*.txt $(1)/*.log $(1)/inputs.sha256 
     FLAT_EXTRA_SDC="$(FLAT_BOUNDARY_SDC) $(4)" FLAT_TOP_NETLIST=$(6) FLAT_TOP_SPEF=$(7) FLAT_CORE_NETLIST=$(8) \
     FLAT_CORE_SPEF=$(9) FLAT_REPORT=$(1)/$${mode}_$$corner.txt \
     FLAT_ARRIVALS=$(if $(5),$(1)/arrivals_$${mode}_$$corner.txt) \
-    timeout $(FLAT_TIME_LIMIT) $(LAYPNR) -exit -no_splash -log $(1)/$${mode}_$$corner.log flow/flat_timing.tcl \
+    timeout $(FLAT_TIME_LIMIT) $(call layout_session,$(1)/$${mode}_$$corner.log,flow/flat_timing.tcl) \
       > /dev/null || echo "session $$mode $$corner stopped, see $(1)/$${mode}_$$corner.log"; \
   done; done
 
@@ -84,7 +84,7 @@ FIGURES_LEAD_CORNERS ?= slow
 # Utilization of one level from its routed DEF. $(1) DEF, $(2) further LEFs, $(3) output file; one shell command.
 utilization = rm -f $(3) && test -f $(1) && sha256sum $(1) >> $(dir $(3))inputs.sha256 && \
   FIGURES_DEF=$(1) FIGURES_LEFS="$(2)" FIGURES_OUT=$(3) \
-  timeout $(FLAT_TIME_LIMIT) $(LAYPNR) -exit -no_splash -log $(basename $(3)).log flow/clock_figures.tcl > /dev/null \
+  timeout $(FLAT_TIME_LIMIT) $(call layout_session,$(basename $(3)).log,flow/clock_figures.tcl) > /dev/null \
   || echo "no utilization from $(1), see $(basename $(3)).log"
 
 # $(1) output folder of the func sessions, with the arrivals of each corner, $(2) corners, $(3) zfeq_core DEF.

@@ -3,7 +3,8 @@ ROOT     := $(abspath ../../..)
 BUILD    := $(ROOT)/build/backsub
 CASES    := $(ROOT)/tests/cases/backsub
 KIT      := $(ROOT)/tests/sim/kit_models.f
-VERILATE := verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 2
+
+include $(ROOT)/tools/sim.mk
 
 LIBRARY  := $(ROOT)/rtl/lib/zfeq_sram_1p_256x64.sv $(ROOT)/rtl/lib/zfeq_sram_1p_256x48.sv \
             $(ROOT)/rtl/lib/zfeq_clock_gate.sv
@@ -15,8 +16,8 @@ all: backsub backsub-in-order backsub-corrupt backsub-window
 
 $(BUILD)/backsub/back_substitution_tb: $(SOLVER) $(LIBRARY) back_substitution_tb.sv
 	mkdir -p $(BUILD)
-	$(VERILATE) -f $(KIT) $(LIBRARY) $(SOLVER) back_substitution_tb.sv --top-module back_substitution_tb \
-	  -Mdir $(BUILD)/backsub -o back_substitution_tb >$(BUILD)/backsub.build.log
+	$(call unit_bench,$@,back_substitution_tb,$(LIBRARY) $(SOLVER) back_substitution_tb.sv,$(KIT)) \
+	  >$(BUILD)/backsub.build.log
 
 # Slots of K = 8, 1, 3 and the extreme values back to back, so that each slot must take its own K. The retire
 # stream mixes the elements of up to three pivots, as the engine's three retire buffers do.
@@ -47,8 +48,8 @@ SCHEDULER := $(ROOT)/rtl/core/zfeq_output_scheduler.sv
 
 $(BUILD)/scheduler/output_scheduler_tb: $(SCHEDULER) $(LIBRARY) output_scheduler_tb.sv
 	mkdir -p $(BUILD)
-	$(VERILATE) -f $(KIT) $(LIBRARY) $(SCHEDULER) output_scheduler_tb.sv --top-module output_scheduler_tb \
-	  -Mdir $(BUILD)/scheduler -o output_scheduler_tb >$(BUILD)/scheduler.build.log
+	$(call unit_bench,$@,output_scheduler_tb,$(LIBRARY) $(SCHEDULER) output_scheduler_tb.sv,$(KIT)) \
+	  >$(BUILD)/scheduler.build.log
 
 output-scheduler: $(BUILD)/scheduler/output_scheduler_tb
 	cd $(ROOT) && $<

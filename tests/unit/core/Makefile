@@ -2,7 +2,8 @@
 ROOT     := $(abspath ../../..)
 BUILD    := $(ROOT)/build/core/unit
 KIT      := $(ROOT)/tests/sim/kit_models.f
-VERILATE := verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 2
+
+include $(ROOT)/tools/sim.mk
 
 FRONT_END := $(addprefix $(ROOT)/,$(shell cat front_end.f))
 CONTROL   := $(ROOT)/rtl/lib/zfeq_sync.sv $(ROOT)/rtl/core/zfeq_slot_control.sv slot_control_tb.sv
@@ -17,8 +18,7 @@ cases:
 
 $(BUILD)/front_end/front_end_tb: $(FRONT_END)
 	mkdir -p $(BUILD)
-	$(VERILATE) -f $(KIT) $(FRONT_END) --top-module front_end_tb -Mdir $(BUILD)/front_end -o front_end_tb \
-	  > $(BUILD)/front_end.build.log
+	$(call unit_bench,$@,front_end_tb,$(FRONT_END),$(KIT)) > $(BUILD)/front_end.build.log
 
 # Estimates before samples at K = 3; two slots of K = 8 and 2 with a commit in between and one early
 # estimate; constant estimates that saturate a response.
@@ -33,8 +33,7 @@ front-end-corrupt: $(BUILD)/front_end/front_end_tb
 
 $(BUILD)/slot_control/slot_control_tb: $(CONTROL)
 	mkdir -p $(BUILD)
-	$(VERILATE) $(CONTROL) --top-module slot_control_tb -Mdir $(BUILD)/slot_control -o slot_control_tb \
-	  > $(BUILD)/slot_control.build.log
+	$(call unit_bench,$@,slot_control_tb,$(CONTROL)) > $(BUILD)/slot_control.build.log
 
 slot-control: $(BUILD)/slot_control/slot_control_tb
 	cd $(ROOT) && $<
@@ -45,8 +44,7 @@ slot-control-late: $(BUILD)/slot_control/slot_control_tb
 
 $(BUILD)/sample_ring/sample_ring_tb: $(RING)
 	mkdir -p $(BUILD)
-	$(VERILATE) -f $(KIT) $(RING) --top-module sample_ring_tb -Mdir $(BUILD)/sample_ring -o sample_ring_tb \
-	  > $(BUILD)/sample_ring.build.log
+	$(call unit_bench,$@,sample_ring_tb,$(RING),$(KIT)) > $(BUILD)/sample_ring.build.log
 
 sample-ring: $(BUILD)/sample_ring/sample_ring_tb
 	cd $(ROOT) && $<

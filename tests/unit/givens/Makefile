@@ -1,11 +1,11 @@
-# Unit tests of the Givens engine. Run from this folder: make (all checks), make cycles, make poppy.
+# Unit tests of the Givens engine. Run from this folder: make (all checks), make cycles, make four-state.
 ROOT     := $(abspath ../../..)
 BUILD    := $(ROOT)/build/engine
 CASES    := $(ROOT)/tests/cases/givens
 KIT      := $(ROOT)/tests/sim/kit_models.f
 PYTHON   ?= python3
-VERILATE := verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2
-POPPY    := poppy sim --threads 2
+
+include $(ROOT)/tools/sim.mk
 
 ENGINE_RTL := $(ROOT)/rtl/lib/zfeq_sram_2p_256x32.sv $(ROOT)/rtl/lib/zfeq_clock_gate.sv \
               $(ROOT)/rtl/core/zfeq_vectoring.sv $(ROOT)/rtl/core/zfeq_rotation_lane.sv \
@@ -17,7 +17,7 @@ LANE_BENCH      := $(BUILD)/lane/lane_tb
 ENGINE_BENCH    := $(BUILD)/engine/engine_tb
 
 .PHONY: all vectoring vectoring-corrupt lane lane-corrupt engine engine-stress engine-corrupt \
-        cycles poppy cases
+        cycles four-state cases
 
 all: vectoring vectoring-corrupt lane lane-corrupt engine engine-stress engine-corrupt
 
@@ -34,16 +34,15 @@ cases:
 # BENCHES
 $(VECTORING_BENCH): $(ROOT)/rtl/core/zfeq_vectoring.sv vectoring_tb.sv
 	mkdir -p $(BUILD)
-	$(VERILATE) $^ --top-module vectoring_tb -Mdir $(dir $@) -o vectoring_tb >$(BUILD)/vectoring.build.log
+	$(call unit_bench,$@,vectoring_tb,$^) >$(BUILD)/vectoring.build.log
 
 $(LANE_BENCH): $(ROOT)/rtl/core/zfeq_rotation_lane.sv lane_tb.sv
 	mkdir -p $(BUILD)
-	$(VERILATE) $^ --top-module lane_tb -Mdir $(dir $@) -o lane_tb >$(BUILD)/lane.build.log
+	$(call unit_bench,$@,lane_tb,$^) >$(BUILD)/lane.build.log
 
 $(ENGINE_BENCH): $(ENGINE_RTL) engine_tb.sv
 	mkdir -p $(BUILD)
-	$(VERILATE) -f $(KIT) $(ENGINE_RTL) engine_tb.sv --top-module engine_tb -Mdir $(dir $@) -o engine_tb \
-	  >$(BUILD)/engine.build.log
+	$(call unit_bench,$@,engine_tb,$(ENGINE_RTL) engine_tb.sv,$(KIT)) >$(BUILD)/engine.build.log
 
 # VECTORING UNIT
 vectoring: $(VECTORING_BENCH)
@@ -89,10 +88,10 @@ cycles: $(ENGINE_BENCH)
 	done
 
 # The same benches in the four-state simulator.
-poppy:
-	cd $(ROOT) && $(POPPY) $(ROOT)/rtl/core/zfeq_vectoring.sv $(CURDIR)/vectoring_tb.sv --top vectoring_tb \
+four-state:
+	cd $(ROOT) && $(call four_state_bench,vectoring_tb,$(ROOT)/rtl/core/zfeq_vectoring.sv $(CURDIR)/vectoring_tb.sv) \
 	  +stimulus=$(CASES)/vectoring_stimulus.hex +expected=$(CASES)/vectoring_expected.hex
-	cd $(ROOT) && $(POPPY) $(ROOT)/rtl/core/zfeq_rotation_lane.sv $(CURDIR)/lane_tb.sv --top lane_tb \
+	cd $(ROOT) && $(call four_state_bench,lane_tb,$(ROOT)/rtl/core/zfeq_rotation_lane.sv $(CURDIR)/lane_tb.sv) \
 	  +stimulus=$(CASES)/lane_stimulus.hex +expected=$(CASES)/lane_expected.hex
-	cd $(ROOT) && $(POPPY) -f $(KIT) $(ENGINE_RTL) $(CURDIR)/engine_tb.sv --top engine_tb \
+	cd $(ROOT) && $(call four_state_bench,engine_tb,$(ENGINE_RTL) $(CURDIR)/engine_tb.sv,$(KIT)) \
 	  +rows=$(CASES)/engine_k6_rows.hex +expected=$(CASES)/engine_k6_expected.hex +k=6 +gap=30 +fin_busy=30
