@@ -53,8 +53,19 @@ synth-core: $(CORE)/synth.v
 floorplan-core: $(CORE)/2_5_pdn.odb
 place-core: $(CORE)/3_place.odb
 
-$(CORE)/synth.v: $(call hashed,$(CORE_RTL) $(CORE_SDC) $(CORE_SYNTH_SDC) tools/synth.tcl flow/kit.tcl)
+# Sign-off pairs the netlist's registers by name with a Yosys reading of the RTL, which names a bit of an array as
+# one index over the array unless the array stays a memory. The flops are renamed after that reading.
+KIT_VERILOG := $(shell echo 'source flow/kit.tcl; puts [concat $$cell_verilog $$sram_verilog]' | tclsh)
+
+$(CORE)/synth.v: $(call hashed,$(CORE_RTL) $(CORE_SDC) $(CORE_SYNTH_SDC) tools/synth.tcl flow/kit.tcl \
+  flow/rtl_registers.py flow/register_names.py)
 	$(call synthesize,zfeq_core,$(CORE),$(CORE_RTL),$(CORE_SDC) $(CORE_SYNTH_SDC),,$(CORE_INC),$(CORE_DEFINES),1)
+	$(PYTHON) flow/rtl_registers.py --top zfeq_core --files $(CORE)/files.txt $(addprefix --include ,$(CORE_INC)) \
+	  $(addprefix --model ,$(KIT_VERILOG)) --work $(CORE)/rtl_registers --out $(CORE)/rtl_registers.txt \
+	  || { rm -f $@; exit 1; }
+	$(PYTHON) flow/register_names.py --netlist $@ --record $(CORE)/registers.txt --rtl-registers $(CORE)/rtl_registers.txt \
+	  --out $(CORE)/synth_named.v --report $(CORE)/reports/register_names.txt && mv $(CORE)/synth_named.v $@ \
+	  || { rm -f $@; exit 1; }
 
 $(CORE)/2_1_floorplan.odb: $(call hashed,$(CORE)/synth.v flow/zfeq_core/floorplan.tcl) $(STAGE_COMMON) $(call section,FLOORPLAN)
 	$(call layout_stage,flow/zfeq_core/floorplan.tcl,$(CORE),$(CORE)/synth.v)

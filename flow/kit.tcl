@@ -33,6 +33,10 @@ foreach corner {slow typ fast} {
   set cell_lib($corner) $platform_dir/lib/sg13g2_stdcell_$corner_suffix(cell,$corner).lib
 }
 
+# Verilog models, for the port lists of cells and memories that the RTL instantiates.
+set cell_verilog $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+set sram_verilog [lmap master $sram_masters { expr {"$sram_dir/verilog/$master.v"} }]
+
 # CELLS NEVER USED
 # sg13g2_dfrbp_2 is barred by the platform, sighold and antennanp have no logic use.
 set kit_dont_use {sg13g2_dfrbp_2 sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1}

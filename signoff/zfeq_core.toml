@@ -95,11 +95,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops are swapped in after the floorplan and chains 0 to 7 are stitched by location after global placement. The RTL leaves scan_in unread and ties scan_out to 0."
 
-# RETIMED
-[[retimed]]
-registers = ["u_givens_control.*", "u_back_substitution.u_datapath.*"]
-reason = "Multi-dimensional register arrays (the pending-row banks, retire queues, diagonal store, lane tags and the y store) are named by synthesis with one index per dimension and by the sign-off reader as one flat index, so 5,643 registers find no partner by name. The routed netlist is proved equal to the RTL by eqcheck (make eqcheck-final, functional mode) and to the synthesized netlist by the equiv check."
-
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
