@@ -21,7 +21,7 @@ proc write_timing_reports {stage} {
 # CHANNEL MOUTHS
 # Every read and write net of a stacked memory leaves its pin channel through the channel's open end, and logic that
 # the placer packs there overflowed global routing by a track at the mouths of the three-deep stacks. The mouths get
-# a density cap.
+# a density cap, inside the channel and as far again outside it, where the wires turn (r05 overflowed there).
 set core [$block getCoreArea]
 set memories [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
   [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]]
@@ -37,8 +37,12 @@ foreach lower $memories {
     set x1 [expr {min([$low xMax], [$high xMax])}]
     if {$x1 <= $x0} continue
     set ends {}
-    if {$x0 - [$core xMin] > [um $macro_halo]} { lappend ends [list $x0 [expr {$x0 + [um $mouth_depth]}]] }
-    if {[$core xMax] - $x1 > [um $macro_halo]} { lappend ends [list [expr {$x1 - [um $mouth_depth]}] $x1] }
+    if {$x0 - [$core xMin] > [um $macro_halo]} {
+      lappend ends [list [expr {$x0 - [um $mouth_depth]}] [expr {$x0 + [um $mouth_depth]}]]
+    }
+    if {[$core xMax] - $x1 > [um $macro_halo]} {
+      lappend ends [list [expr {$x1 - [um $mouth_depth]}] [expr {$x1 + [um $mouth_depth]}]]
+    }
     foreach end $ends {
       lassign $end left right
       create_blockage -region [list [dbu $left] [dbu [$low yMax]] [dbu $right] [dbu [$high yMin]]] -max_density $mouth_density
@@ -46,6 +50,7 @@ foreach lower $memories {
     }
   }
 }
+
 puts "channel mouths with a density cap: $mouths"
 
 # GLOBAL PLACEMENT

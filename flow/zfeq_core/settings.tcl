@@ -49,8 +49,9 @@ set macro_orient(north) R0
 set macro_orient(south) MX
 set pin_channel 80.0                            ;# between a pin edge and the next macro; 60 overflowed at global route
 set macro_halo 20.0                             ;# on sides without pins
-set macro_edge_gap 25.92                        ;# between an outer column and the core edge, for wires that pass a stack;
+set macro_edge_gap 56.50                        ;# between an outer column and the core edge, for wires that pass a stack;
                                                 ;# the column edges fall between the two TopMetal1 straps of a pair, 2 um from each
+                                                ;# (25.92, one strap pitch less, overflowed beside the reorder memory)
 set pin_keepout 5.0                             ;# along the pin edge itself
 
 # PINS
@@ -97,7 +98,7 @@ set tap_fractions {0.1 0.3 0.5 0.7 0.9}
 
 # PLACEMENT
 set place_density 0.60
-set channel_mouth {40.0 40}                     ;# depth in um and density cap in percent at a pin channel's open end
+set channel_mouth {40.0 40}                     ;# depth in um each side of a pin channel's open end, and density cap in percent
 set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # CLOCK TREE
@@ -117,6 +118,7 @@ set sram_clock_aim 0.85                         ;# the tap choice errs early, an
 set sram_tree_buffer sg13g2_buf_16
 set sram_tree_step 500.0                        ;# between repeaters of the memory tree, in um
 set sram_stage_delay 0.2                        ;# estimate of one repeater with its wire, in ns
+set sram_gate_delay 0.25                        ;# estimate of a copied clock gate with its buffer, in ns
 set sram_delay_cell sg13g2_dlygate4sd1_1
 set hold_margin 0.1                             ;# the memories' data hold
 set setup_margin 0.0
@@ -130,6 +132,8 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 30                           ;# percent below the antenna ratios
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Wider pin channels, density caps at their mouths and routing gaps beside the outer columns took the overflow from
-# 474 tracks on 242 gcells to about 10 tracks on 8 gcells, none over by more than 3. The detailed router clears those.
-set route_overflow_limit 16                     ;# tracks over the adjusted capacity
+# 474 tracks on 242 gcells to 10 tracks on 8 gcells (r05). Wider gaps at the die edges and caps on both sides of each
+# mouth left one track, beside the band-side corner of the north-east stack, in every layout tried since; the detailed
+# router clears it. The gate lets that one through and stops on anything more.
+set route_overflow_limit 1                      ;# tracks over the adjusted capacity
 set route_wns_floor -0.2                        ;# least setup slack at global route that goes on to detailed routing
