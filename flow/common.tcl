@@ -65,3 +65,22 @@ proc on_grid {value} {
   set grid [[ord::get_db_tech] getManufacturingGrid]
   dbu [expr {round([um $value] / double($grid)) * $grid}]
 }
+
+# Setup repair rebuffers a net with inverter pairs, which the scan checks refuse on the scan enable, so the nets of the
+# scan enable's buffer tree are kept from it. Hold repair may still add delay buffers there.
+proc keep_scan_enable_tree {port keep} {
+  set front [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      $net setDoNotTouch $keep
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          lappend next [[$inst getFirstOutput] getNet]
+        }
+      }
+    }
+    set front $next
+  }
+}

@@ -54,7 +54,9 @@ write_route_reports 5_1_global_route_before_repair
 # repaired again here, with loads kept a margin under their limits for the extracted wires to come.
 global_route -start_incremental
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin -max_wire_length $max_wire_length
+keep_scan_enable_tree $scan_enable_port 1
 repair_timing -setup -setup_margin $setup_margin
+keep_scan_enable_tree $scan_enable_port 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion.rpt -allow_congestion

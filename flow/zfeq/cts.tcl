@@ -88,7 +88,9 @@ estimate_parasitics -placement
 puts "inputs delayed for flat hold: $delayed"
 
 # REPAIR
+keep_scan_enable_tree $scan_enable_port 1
 repair_timing -setup -setup_margin $setup_margin
+keep_scan_enable_tree $scan_enable_port 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

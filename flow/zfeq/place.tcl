@@ -187,7 +187,9 @@ if {[string match "*Warning*" $text]} { error "place: constraints leave endpoint
 repair_design -case_ports
 detailed_placement
 estimate_parasitics -placement
+keep_scan_enable_tree $scan_enable_port 1
 repair_timing -setup
+keep_scan_enable_tree $scan_enable_port 0
 detailed_placement
 check_placement -verbose
 foreach net [list $power_net $ground_net] {
