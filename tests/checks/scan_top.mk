@@ -5,6 +5,7 @@ SCAN_TOP_CHAINS ?= $(TOP)/scan_chains.txt
 SCAN_TOP_CORE_CHAINS ?= $(CORE)/scan_chains.txt
 SCAN_TOP_SEED ?= 1
 SCAN_TOP_SMALL := tests/cases/scan_top
+SCAN_TOP_LIBERTY := $(shell echo 'source flow/kit.tcl; puts $$cell_lib(slow)' | tclsh)
 
 .PHONY: check-scan-top check-scan-top-bad check-scan-top-small check-scan-top-small-bad
 
@@ -13,7 +14,8 @@ SCAN_TOP_SMALL := tests/cases/scan_top
 # $(3) top chain report, $(4) zfeq_core chain report, $(5) output folder; one shell command, so that a recipe can
 # test it.
 scan_top = mkdir -p $(5) && { $(PYTHON) tests/checks/scan_top.py --netlist $(1) --core-netlist $(2) --chains $(3) \
-  --core-chains $(4) --plusargs $(5)/lengths.f > $(5)/chains.log 2>&1; chains=$$?; \
+  --core-chains $(4) --plusargs $(5)/lengths.f $(addprefix --liberty ,$(SCAN_TOP_LIBERTY)) > $(5)/chains.log 2>&1; \
+  chains=$$?; \
   grep -E '^(FAIL|scan chains)' $(5)/chains.log | head -12; \
   $(SIM_CHECK) $(5)/shift.log scan_top_tb $(SCAN_TOP_SEED) --netlist -f $(KIT_MODELS) $(1) $(2) \
   tests/checks/scan_top_tb.sv -f $(5)/lengths.f; shift=$$?; test $$chains = 0 && test $$shift = 0; }
@@ -43,14 +45,18 @@ endef
 
 # A swap keeps every length, so only the trace against the report sees it. A flop moved to the other clock
 # shortens its chain by one in the shift. A clamp enable taken from open_q alone closes that clamp on random chain 9
-# data, which only the shift sees.
+# data, which both parts see. A clamp enable taken from scan_en, and an inverter pair on the scan enable, shift
+# correctly, so only the trace sees them.
 define scan_top_bad_cases
 $(call scan_top_bad,cut,chains.log:^FAIL.chain.8: shift.log:^FAIL.chain.8:,$(1),$(2),$(3),$(4),$(5))
 $(call scan_top_bad,swap,chains.log:^FAIL.chain.9:.position,$(1),$(2),$(3),$(4),$(5))
 $(call scan_top_bad,cross,chains.log:^FAIL.chain.8: chains.log:^FAIL.chain.9: shift.log:^FAIL.chain.8: \
   shift.log:^FAIL.chain.9:,$(1),$(2),$(3),$(4),$(5))
 $(call scan_top_bad,clock,chains.log:^FAIL.chain.9:.flops.on shift.log:^FAIL.chain.9:,$(1),$(2),$(3),$(4),$(5))
-$(call scan_top_bad,clamp,chains.log:^scan.chains:.PASS shift.log:^FAIL.chain.2:,$(1),$(2),$(3),$(4),$(5))
+$(call scan_top_bad,clamp,chains.log:^FAIL.chain.2:.clamp.*u_domain_stage.open_q shift.log:^FAIL.chain.2:,$(1),$(2),$(3),$(4),$(5))
+$(call scan_top_bad,clamp_scan_en,chains.log:^FAIL.chain.2:.clamp.*port.scan_en shift.log:^scan_top_tb.PASS,$(1),$(2),$(3),$(4),$(5))
+$(call scan_top_bad,scan_en_inverters,chains.log:^FAIL.the.scan.enable.of.1.scan.flops.in.top.*scan_en_inverter_b \
+  shift.log:^scan_top_tb.PASS,$(1),$(2),$(3),$(4),$(5))
 endef
 
 # The inputs are copied first, since the flow may rewrite them while the cases run.

@@ -3,10 +3,9 @@ import argparse
 import re
 import sys
 
+from domain_layout import CheckError, Cone, evaluate, is_buffer, logic_of, read_liberty
 from scan_chains import BUFFER, INVERTER, OUTPUT_PINS, SCAN_FLOP, plain, read_report
 
-CLAMP = re.compile(r"sg13g2_and2_\d+$")
-CLAMP_NAME = re.compile(r"(^|\.)u_clamp_scan_out\.u_and$")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+$")
 ANY_FLOP = re.compile(r"sg13g2_s?df\w*$")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bhd][0-9a-fA-FxXzZ_]+|\d+|[().,;\[\]:{}=]")
@@ -208,9 +207,85 @@ class Design:
         return pins.get(port_bit)
 
 
-def trace_chain(design, index, scan_in, scan_out, errors):
+# CLAMP ENABLE
+# Rows of a scan clamp's truth table: (data, test_mode), data the most significant.
+CLAMP_DATA = 0b1100
+CLAMP_TEST_MODE = 0b1010
+CLAMP_MASK = 0b1111
+
+
+def top_driver(design, net):
+    """Driver of a top net for a cone: (instance, cell, pin), ('PORT', None, name), ('CONST', None, value) or None."""
+    for _ in range(TRACE_LIMIT):
+        if net in ("1'b0", "1'b1"):
+            return ("CONST", None, net[-1])
+        found = design.step_back("top", net)
+        if found is None:
+            return None
+        if found[0] == "alias":
+            net = found[2]
+            continue
+        if found[0] == "port":
+            return ("PORT", None, found[2])
+        name, pin = found[2], found[3]
+        return (name, design.levels["top"].instances[name][0], pin)
+    return None
+
+
+def from_core(design, library, net):
+    """Whether a top net comes from a zfeq_core output through buffers and inverters alone."""
+    for _ in range(TRACE_LIMIT):
+        found = top_driver(design, net)
+        if found is None or found[0] in ("PORT", "CONST"):
+            return False
+        name, cell, pin = found
+        if name == design.core_instance:
+            return True
+        logic = logic_of(library, cell)
+        if logic is None or len(logic[0]) != 1:
+            return False
+        net = design.levels["top"].instances[name][1].get(logic[0][0])
+    return False
+
+
+def judge_clamp(design, library, name, test_mode):
+    """Reason why a top cell on a chain is not a clamp that opens on test_mode alone, or None, and its data pin."""
+    cell, pins = design.levels["top"].instances[name]
+    logic = logic_of(library, cell)
+    if logic is None or len(logic[1]) != 1:
+        return f"passes through {cell} {name} in top", None
+    inputs, functions = logic
+    data = [pin for pin in inputs if pins.get(pin) and from_core(design, library, pins[pin])]
+    if len(data) != 1:
+        return f"passes through {cell} {name} in top, which has {len(data)} inputs from zfeq_core", None
+
+    def leaf(found):
+        return CLAMP_TEST_MODE if found[0] == "PORT" and found[2] == test_mode else None
+
+    cone = Cone(library, lambda net: top_driver(design, net), lambda instance, pin:
+                design.levels["top"].instances[instance][1].get(pin), leaf, CLAMP_MASK)
+    values = {}
+    for pin in inputs:
+        if pin == data[0]:
+            values[pin] = CLAMP_DATA
+            continue
+        if pins.get(pin) is None:
+            return f"clamp {name} ({cell}) has input {pin} open", data[0]
+        try:
+            values[pin] = cone.column(pins[pin])
+        except CheckError as error:
+            return f"clamp {name} ({cell}) input {pin} is not from {test_mode} alone: {error}", data[0]
+    table = evaluate(next(iter(functions.values())), values, CLAMP_MASK)
+    if table != CLAMP_DATA & CLAMP_TEST_MODE:
+        return (f"clamp {name} ({cell}) gives {table:04b} over (data, {test_mode}) = 11 10 01 00, not data & "
+                f"{test_mode}"), data[0]
+    return None, data[0]
+
+
+def trace_chain(design, library, index, scan_in, scan_out, errors, test_mode):
     """Flops of one chain from the top's scan_out bit back to its scan_in bit, as (level, name), scan input first,
-    with the clamps and core crossings on the way."""
+    with the clamps and core crossings on the way. A gate other than a buffer or inverter on the way must be a
+    clamp: one input from zfeq_core, the others from the test_mode port, passing data in test mode alone."""
     level, net = "top", scan_out
     order = []
     clamps = []
@@ -252,9 +327,15 @@ def trace_chain(design, index, scan_in, scan_out, errors):
         elif INVERTER.match(cell):
             inversions += 1
             net = pins.get("A")
-        elif level == "top" and CLAMP.match(cell) and CLAMP_NAME.search(name):
+        elif level == "top":
+            reason, data = judge_clamp(design, library, name, test_mode)
+            if data is None:
+                errors.append(f"chain {index}: {reason}")
+                return None
+            if reason:
+                errors.append(f"chain {index}: {reason}")
             clamps.append(name)
-            net = pins.get("A")
+            net = pins.get(data)
         else:
             errors.append(f"chain {index}: passes through {cell} {name} in {level}")
             return None
@@ -302,7 +383,49 @@ def source_port(design, level, net, allowed, limit=256):
     return None, f"more than {limit} cells"
 
 
-SCAN_ENABLE_PATH = [(BUFFER, "A", 0), (INVERTER, "A", 1)]
+def scan_enable_source(design, library, level, net, known):
+    """Port that a scan enable net comes from through buffers alone, as (port, None), or (None, the first other
+    cell met going back from the flop)."""
+    path = []
+    result = None
+    for _ in range(TRACE_LIMIT):
+        if (level, net) in known:
+            result = known[(level, net)]
+            break
+        path.append((level, net))
+        found = design.step_back(level, net)
+        if found is None:
+            result = (None, f"net {net} in {level} has no driver")
+            break
+        if found[0] == "alias":
+            net = found[2]
+            continue
+        if found[0] == "port":
+            if level == "core":
+                net = design.out_of_core(found[2])
+                level = "top"
+                if net is None:
+                    result = (None, f"core input {found[2]} is open at the top")
+                    break
+                continue
+            result = (net, None)
+            break
+        name, pin = found[2], found[3]
+        cell, pins = design.levels[level].instances[name]
+        if not is_buffer(library, cell):
+            result = (None, f"{cell} {name} in {level}")
+            break
+        net = pins.get(logic_of(library, cell)[0][0])
+        if net is None:
+            result = (None, f"an input of {name} in {level} is open")
+            break
+    else:
+        result = (None, f"more than {TRACE_LIMIT} cells")
+    for key in path:
+        known[key] = result
+    return result
+
+
 CLOCK_PATH = [(BUFFER, "A", 0), (INVERTER, "A", 1), (CLOCK_GATE, "CLK", 0)]
 
 
@@ -316,7 +439,16 @@ def main():
     parser.add_argument("--top", default="zfeq")
     parser.add_argument("--core", default="zfeq_core")
     parser.add_argument("--core-instance", default="u_core")
+    parser.add_argument("--liberty", action="append", required=True, help="cell functions of the kit")
+    parser.add_argument("--test-mode", default="test_mode")
+    parser.add_argument("--scan-enable", default="scan_en")
     args = parser.parse_args()
+
+    library = {}
+    for path in args.liberty:
+        read_liberty(path, library)
+    if not library:
+        raise NetlistError("the Liberty files hold no cells")
 
     top_modules = read_netlist(args.netlist)
     core_modules = read_netlist(args.core_netlist)
@@ -356,7 +488,7 @@ def main():
     for chain in report:
         index = chain["index"]
         level = "core" if index in CORE_CHAINS else "top"
-        traced = trace_chain(design, index, f"scan_in[{index}]", f"scan_out[{index}]", errors)
+        traced = trace_chain(design, library, index, f"scan_in[{index}]", f"scan_out[{index}]", errors, args.test_mode)
         if traced is None:
             print(f"chain {index}: not traced")
             continue
@@ -398,6 +530,7 @@ def main():
               f"netlist, {chain['length']} in the report, clocks {clocks}, {len(clamps)} clamps")
 
     # FLOPS OUTSIDE THE CHAINS
+    known = {}
     for level, module in design.levels.items():
         flops = [name for name, (cell, pins) in module.instances.items() if SCAN_FLOP.match(cell)]
         loose = [name for name in flops if (level, name) not in chained]
@@ -409,14 +542,19 @@ def main():
               f"{len(plain_flops)} flops without scan")
 
         # SCAN ENABLE
+        # Buffers only: an inverter pair passes the shift but leaves the tree to the router's repair.
+        blocked = {}
         for name in flops:
             net = module.instances[name][1].get("SCE")
-            found, reason = source_port(design, level, net, SCAN_ENABLE_PATH) if net else (None, "SCE is open")
-            if found is None or found[0] != "scan_en" or found[1] % 2:
-                why = reason or (f"{found[1]} inverters" if found[0] == "scan_en" else found[0])
-                errors.append(f"the scan enable of {name} in {level} does not come from scan_en through buffers "
-                              f"and inverter pairs ({why})")
-                break
+            port, reason = scan_enable_source(design, library, level, net, known) if net else (None, "SCE is open")
+            if port != args.scan_enable:
+                reason = reason or f"port {port}"
+                blocked.setdefault(reason, []).append(name)
+        for reason, names in sorted(blocked.items()):
+            errors.append(f"the scan enable of {len(names)} scan flops in {level}, such as {names[0]}, does not come "
+                          f"from {args.scan_enable} through buffers alone: it meets {reason}")
+        print(f"{module.name}: {len(flops) - sum(len(names) for names in blocked.values())} of {len(flops)} scan "
+              f"flops take {args.scan_enable} through buffers alone")
 
     for error in errors:
         print(f"FAIL {error}")
@@ -431,7 +569,7 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (OSError, ValueError, IndexError, KeyError, NetlistError) as error:
+    except (OSError, ValueError, IndexError, KeyError, NetlistError, CheckError) as error:
         print(f"FAIL {error}")
         print("scan chains: FAIL")
         sys.exit(1)

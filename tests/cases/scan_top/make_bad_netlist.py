@@ -9,6 +9,8 @@ import sys
 # cross: the middle flops of chains 8 and 9 exchange scan inputs, so each chain runs into the other's clock.
 # clock: the middle flop of chain 9 takes its clock from the first flop of chain 8, on reg_clk.
 # clamp: the clamp of scan_out[2] takes its enable from u_domain_stage.open_q alone, without test_mode.
+# clamp_scan_en: the clamp of scan_out[2] takes its enable from the scan_en port, which the shift cannot tell apart.
+# scan_en_inverters: the middle flop of chain 9 takes its scan enable through two added inverters.
 
 
 def read_chains(path):
@@ -50,7 +52,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="chain report of the top")
-    parser.add_argument("--mutation", choices=["cut", "swap", "cross", "clock", "clamp"], required=True)
+    parser.add_argument("--mutation", required=True,
+                        choices=["cut", "swap", "cross", "clock", "clamp", "clamp_scan_en", "scan_en_inverters"])
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -76,14 +79,30 @@ def main():
         changes = {(first, "SCD"): net_of(second, "SCD"), (second, "SCD"): net_of(first, "SCD")}
     elif args.mutation == "clock":
         changes = {(chains[9][len(chains[9]) // 2], "CLK"): net_of(chains[8][0], "CLK")}
+    elif args.mutation == "scan_en_inverters":
+        changes = {(chains[9][len(chains[9]) // 2], "SCE"): "scan_en_restored"}
     else:
         flop = re.search(r"\s(\\?u_domain_stage\.open_q(?:\$\S*)?)\s*\(", text)
         clamp = re.search(r"\s\\?(clamp_scan_out\[2\]\.u_clamp_scan_out\.u_and)\s*\(", text)
         if not flop or not clamp:
             raise SystemExit("no u_domain_stage.open_q flop or no clamp of scan_out[2]")
-        changes = {(clamp.group(1), "B"): net_of(flop.group(1).lstrip("\\"), "Q")}
+        if args.mutation == "clamp":
+            changes = {(clamp.group(1), "B"): net_of(flop.group(1).lstrip("\\"), "Q")}
+        else:
+            changes = {(clamp.group(1), "B"): "scan_en"}
 
     mutated = connect(text, changes)
+    if args.mutation == "scan_en_inverters":
+        name = chains[9][len(chains[9]) // 2]
+        source = net_of(name, "SCE")
+        declarations = re.search(r"^ *wire ", mutated, re.M)
+        if not declarations:
+            raise SystemExit("no wire declarations in the netlist")
+        mutated = (mutated[:declarations.start()] + " wire scan_en_inverted;\n wire scan_en_restored;\n" +
+                   mutated[declarations.start():])
+        end = mutated.rindex("endmodule")
+        mutated = (mutated[:end] + f" sg13g2_inv_1 scan_en_inverter_a (.A({source}), .Y(scan_en_inverted));\n"
+                   " sg13g2_inv_1 scan_en_inverter_b (.A(scan_en_inverted), .Y(scan_en_restored));\n" + mutated[end:])
     if mutated == text:
         raise SystemExit("the mutation changed nothing")
     with open(args.output, "w") as handle:

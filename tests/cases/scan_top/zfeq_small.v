@@ -1,5 +1,5 @@
 // Hand-written stand-in for the top netlist, for testing the top-level scan check: the clamps of the eight core
-// chains with their enable from open_q and test_mode, chain 8 of three kit scan flops on reg_clk, chain 9 of three
+// chains with their enable from test_mode alone, chain 8 of three kit scan flops on reg_clk, chain 9 of three
 // on clk, and the test-mode gates of pwr_req and of the core's reset.
 module zfeq (clk,
     rst_n,
@@ -51,9 +51,7 @@ module zfeq (clk,
  wire scan_en_tree;
  wire core_rst_n;
  wire domain_released;
- wire clamp_closed_n;
- wire clamp_open;
- wire clamp_open_tree;
+ wire test_mode_tree;
  wire [7:0] core_scan_out;
  wire \u_power_ctrl.pwr_req_q ;
  wire \u_regs.ctrl_q ;
@@ -87,21 +85,16 @@ module zfeq (clk,
     .scan_out(core_scan_out));
 
  // CLAMPS
- sg13g2_nor2_1 clamp_override (.A(test_mode),
-    .B(\u_domain_stage.open_q ),
-    .Y(clamp_closed_n));
- sg13g2_inv_1 clamp_open_inverter (.A(clamp_closed_n),
-    .Y(clamp_open));
- sg13g2_buf_2 clamp_open_buffer (.A(clamp_open),
-    .X(clamp_open_tree));
- sg13g2_and2_1 \clamp_scan_out[0].u_clamp_scan_out.u_and  (.A(core_scan_out[0]), .B(clamp_open_tree), .X(scan_out[0]));
- sg13g2_and2_1 \clamp_scan_out[1].u_clamp_scan_out.u_and  (.A(core_scan_out[1]), .B(clamp_open_tree), .X(scan_out[1]));
- sg13g2_and2_1 \clamp_scan_out[2].u_clamp_scan_out.u_and  (.A(core_scan_out[2]), .B(clamp_open_tree), .X(scan_out[2]));
- sg13g2_and2_1 \clamp_scan_out[3].u_clamp_scan_out.u_and  (.A(core_scan_out[3]), .B(clamp_open_tree), .X(scan_out[3]));
- sg13g2_and2_1 \clamp_scan_out[4].u_clamp_scan_out.u_and  (.A(core_scan_out[4]), .B(clamp_open_tree), .X(scan_out[4]));
- sg13g2_and2_1 \clamp_scan_out[5].u_clamp_scan_out.u_and  (.A(core_scan_out[5]), .B(clamp_open_tree), .X(scan_out[5]));
- sg13g2_and2_1 \clamp_scan_out[6].u_clamp_scan_out.u_and  (.A(core_scan_out[6]), .B(clamp_open_tree), .X(scan_out[6]));
- sg13g2_and2_1 \clamp_scan_out[7].u_clamp_scan_out.u_and  (.A(core_scan_out[7]), .B(clamp_open_tree), .X(scan_out[7]));
+ sg13g2_buf_2 test_mode_buffer (.A(test_mode),
+    .X(test_mode_tree));
+ sg13g2_and2_1 \clamp_scan_out[0].u_clamp_scan_out.u_and  (.A(core_scan_out[0]), .B(test_mode_tree), .X(scan_out[0]));
+ sg13g2_and2_1 \clamp_scan_out[1].u_clamp_scan_out.u_and  (.A(core_scan_out[1]), .B(test_mode_tree), .X(scan_out[1]));
+ sg13g2_and2_1 \clamp_scan_out[2].u_clamp_scan_out.u_and  (.A(core_scan_out[2]), .B(test_mode_tree), .X(scan_out[2]));
+ sg13g2_and2_1 \clamp_scan_out[3].u_clamp_scan_out.u_and  (.A(core_scan_out[3]), .B(test_mode_tree), .X(scan_out[3]));
+ sg13g2_and2_1 \clamp_scan_out[4].u_clamp_scan_out.u_and  (.A(core_scan_out[4]), .B(test_mode_tree), .X(scan_out[4]));
+ sg13g2_and2_1 \clamp_scan_out[5].u_clamp_scan_out.u_and  (.A(core_scan_out[5]), .B(test_mode_tree), .X(scan_out[5]));
+ sg13g2_and2_1 \clamp_scan_out[6].u_clamp_scan_out.u_and  (.A(core_scan_out[6]), .B(test_mode_tree), .X(scan_out[6]));
+ sg13g2_and2_1 \clamp_scan_out[7].u_clamp_scan_out.u_and  (.A(core_scan_out[7]), .B(test_mode_tree), .X(scan_out[7]));
 
  // CHAIN 8 ON REG_CLK
  sg13g2_sdfrbpq_1 \u_regs.ctrl_q$_DFFE_PN0P_  (.CLK(reg_clk_tree), .D(1'b0), .RESET_B(reg_rst_n), .SCD(scan_in[8]),
