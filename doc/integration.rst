@@ -2,46 +2,328 @@
 Integration notes
 =================
 
-zfeq is handed to the chip as one hard block per carrier. The block has its own supply domain for the datapath
-(VDD_EQ) and an always-on strip on the chip's VDD; the chip owns TopMetal2 and the off-chip switch.
+zfeq is handed to the chip as one hard block per carrier, 3,182.40 x 1,546.02 um. The datapath and its 13 SRAMs form
+zfeq_core on the switched supply VDD_EQ, which fills the block from the west edge. The always-on strip on VDD stands
+at the east end and holds the register port, the power controller, the clamps and the symbol output registers. The
+chip switches VDD_EQ off-chip and feeds all three rails on TopMetal2.
+
+The figures below come from run r05 and are kept in tables, each naming its run. Those marked as estimates rest on
+zfeq_core's abstract views or on the typical corner alone. The port-level behaviour is in :doc:`interface`.
+
+Pins
+====
+
+Samples and estimates enter on the west edge opposite zfeq_core's own pins, and the symbols leave on the east edge
+beside zfeq_core's symbol pins. The strip's north edge holds ``clk`` and ``rst_n``, then the register port and the
+power handshake, and its south edge holds the test pins.
+
+.. include:: pins.rst
+
+Supplies
+========
+
+The block draws no shape above TopMetal1. VDD, VDD_EQ and VSS are pins on their TopMetal1 straps (tables above), and
+the chip brings its TopMetal2 over them and drops TopVia2 onto them. The sign-off's IR-drop figures assume ideal
+sources at exactly the five taps per rail in the table, so the chip must feed each rail at least there:
+
+- VDD_EQ and VSS at five points on the die's east-west centre line (y = 773.01 um), at 10, 30, 50, 70 and 90% of
+  zfeq_core's width. zfeq_core's straps come in VDD_EQ and VSS pairs 10 um apart, so the chip's TopMetal2 over the
+  centre line must reach the strap of its own rail at each tap.
+- VDD at five heights (10 to 90% of the die height) on the strip's first VDD strap at x = 3,094.28 um.
+
+The drop of the chip's own TopMetal2 up to the taps is not in the figures below and adds to them. A feed at other
+points, or fewer of them, needs the IR analysis run again.
 
 What the chip provides
 ======================
 
-- ``clk`` at 138.24 MHz and ``reg_clk`` at 25 MHz, asynchronous to each other, both entering on the north edge above
-  the strip. Scan shift runs both at 20 MHz with ``test_mode`` and ``scan_en`` high.
-- VDD, VDD_EQ and VSS on its TopMetal2 straps, each rail fed into the block at five TopMetal1 taps: VDD_EQ and VSS
-  along the die's east-west centre line, VDD along the strip. The block draws nothing on TopMetal2.
-- The off-chip switch on VDD_EQ, driven by ``pwr_req`` and reporting through ``pwr_ack``. The switch must keep VDD_EQ
-  up for at least 50 ns after ``pwr_req`` falls, because ``reg_rst_n`` drops ``pwr_req`` at once while the clamps
-  close through two ``clk`` flops. ``clk`` must run during a power-down for the same reason.
-- Software that starts a slot at chip 0 only while STATUS.READY is 1 (see :doc:`interface`).
+- ``clk`` at 138.24 MHz and ``reg_clk`` at 25 MHz at most, asynchronous to each other. ``clk`` must run whenever
+  VDD_EQ may be on and during ``reg_rst_n``, because the clamps close on ``clk`` edges.
+- The off-chip switch on VDD_EQ, driven by ``pwr_req`` and reporting through ``pwr_ack`` (next section).
+- TopMetal2 and the supply feed described above.
+- Memory test. The 13 SRAMs are black boxes for scan and their BIST ports are tied off, so no memory test or BIST
+  runs inside the block.
+- Software that follows the sequence below and starts a slot at chip 0 only after it has seen STATUS.READY at 1.
 
-Power-up sequence
-=================
+Power sequence
+==============
 
-#. Release ``rst_n`` and ``reg_rst_n``; the controller is in OFF with the clamps closed.
+The power controller runs on ``reg_clk`` and reads ``pwr_ack`` through a two-flop synchronizer, so a change of
+``pwr_ack`` is seen at the third ``reg_clk`` edge after it. The sequence, with W the ``reg_clk`` edge that takes the
+POWER write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Block
+     - Switch
+   * - REQUEST = 1 written
+     - ``pwr_req`` rises at W+1, if the switch has been seen open
+     - closes, then raises ``pwr_ack`` once VDD_EQ has settled
+   * - ``pwr_ack`` seen at 1
+     - 64 ``reg_clk`` cycles (2.56 us) of SETTLE, then the domain reset releases; 16 cycles (0.64 us) later the clamps
+       open (POWER.STATE = 4)
+     - holds VDD_EQ on
+   * - REQUEST = 0 written
+     - the clamps close at the third ``clk`` edge after W+1 and the domain reset asserts two ``clk`` edges later;
+       ``pwr_req`` falls at W+9
+     - may open once ``pwr_req`` is 0, then drops ``pwr_ack``
+   * - next REQUEST = 1
+     - ``pwr_req`` rises only after ``pwr_ack`` has been seen at 0
+     - as above
+
+From ``pwr_ack`` rising to POWER.STATE = 4 takes 83 ``reg_clk`` cycles (3.3 us), and READY follows about four cycles
+later when ENABLE is committed. The switch must also meet these rules:
+
+- ``reg_rst_n`` drops ``pwr_req`` at once, while the clamps close through the strip's ``clk`` stage within four
+  ``clk`` cycles. The switch must therefore keep VDD_EQ up for at least 50 ns after ``pwr_req`` falls.
+- ``pwr_req`` is a flop output and is unknown until ``reg_rst_n`` has been asserted. The chip holds ``reg_rst_n`` low
+  from power-on, with ``test_mode`` at 0, until ``reg_clk`` runs.
+- The controller has no time-out. A switch that never raises ``pwr_ack`` leaves POWER.STATE at 1, and one that never
+  drops it blocks the next power-up, so software must time both.
+- ``pwr_ack`` falling while the domain is on is ignored. A supply failure must be handled by software, which powers
+  the block down.
+- ``test_mode`` forces ``pwr_req`` to 1 and opens the clamps at once, so a tester must wait for ``pwr_ack`` and the
+  rail to settle before it relies on chain data.
+
+The software sequence after power-on:
+
+#. Release ``rst_n`` and ``reg_rst_n`` in either order; the controller is in OFF with the clamps closed.
 #. Write CTRL, CODE_SEL and SCRAMBLE, then COMMIT. The commit waits until the datapath is on.
-#. Write POWER.REQUEST = 1 and wait for POWER.STATE = ON (4).
+#. Write POWER.REQUEST = 1 and wait for POWER.STATE = 4 (ON).
 #. Wait for STATUS.READY, then let the front end start a slot at data chip 0.
 
-Power-down is POWER.REQUEST = 0; the symbol outputs are 0 from the first ``clk`` edge after the clamps close.
+Power-down is POWER.REQUEST = 0. The symbol outputs are 0 from the ``clk`` edge after the clamps close.
 
-Views handed off
-================
+Resets
+======
 
-GDS, LEF, Liberty (slow, typical and fast corners, each written from its own session), the netlist, SPEF, the SDC by
-mode (func, domain_off, scan_shift) and the power intent (``upf/zfeq.upf``). The Makefile builds them: ``make gds-top``
-(``build/zfeq/6_final.gds``, ``6_final.v``, ``6_final.spef``) and ``make abstract-top`` (``build/zfeq/zfeq.lef`` and
-``zfeq_slow.lib``, ``zfeq_typical.lib``, ``zfeq_fast.lib``). The LEF has VDD on the strip's TopMetal1 straps and VDD_EQ
-and VSS on zfeq_core's TopMetal1 straps, where the chip's TopMetal2 straps land. The current state of each view is in
-the README.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - datapath, strip ``clk`` stages and symbol registers; registers and power state are kept
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles
+     - registers and power controller (OFF, ``pwr_req`` 0), which powers the datapath down
+
+Both resets are asserted asynchronously and released through synchronizers, in either order. After ``reg_rst_n`` the
+register port answers from the third ``reg_clk`` edge. After ``rst_n`` the datapath takes its configuration again by
+itself, and READY reads 1 about seven ``reg_clk`` cycles after the release.
+
+Clocks
+======
+
+The table gives the insertion delays that the top's Liberty views state. ``make abstract-top`` wrote them from the
+routed top of run r05 with zfeq_core's views. They are estimates, because the views are abstracts that rest on
+zfeq_core's own abstract. The values are for a rising clock at zero input transition, and at 0.17 ns they are 0.05 to
+0.09 ns larger.
+
+.. list-table:: Clock insertion delay (ns), run r05
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` min / max (views, estimate)
+     - ``reg_clk`` min / max (views, estimate)
+     - ``clk`` / ``reg_clk`` mean at the strip's port registers (sign-off)
+   * - slow, 1.08 V, 125 C
+     - 1.099 / 2.602
+     - 0.516 / 0.566
+     - 2.792 / 0.704
+   * - typical, 1.20 V, 25 C
+     - 0.740 / 1.694
+     - 0.332 / 0.364
+     - 1.728 / 0.442
+   * - fast, 1.32 V, -40 C
+     - 0.529 / 1.165
+     - 0.229 / 0.252
+     - 1.158 / 0.295
+
+Timed flat across both routed levels, the ``clk`` arrivals at the slow corner are 2.218 / 2.303 / 2.920 ns (least /
+mean / greatest, 5% derates) and those of ``reg_clk`` 0.674 / 0.702 / 0.727 ns, from the clock-figures check of r05.
+That check misses the project's own skew limit (0.702 ns against 0.35 ns), a listed miss with flat timing met.
+
+The port budgets count from the mean clock arrival at the block's registers. An input must change at the pin only
+between the two bounds after that edge. For an output, the budget is the time that the chip's own path after the pin
+may take before the next edge. The block's side of every budget is signed off with a sg13g2_buf_4 driving each input
+and 20 fF on each output.
+
+.. list-table:: Port budgets (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+   * - ``smp_valid``, ``smp_data``
+     - ``clk``
+     - input 0 to 3.3
+   * - ``est_valid``, ``est_data``
+     - ``clk``
+     - input 0 to 2.9
+   * - ``sym_valid``, ``sym_data``
+     - ``clk``
+     - output 3.6
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - input 0 to 16
+   * - ``reg_ack``, ``reg_rdata``, ``pwr_req``
+     - ``reg_clk``
+     - output 16
+   * - ``scan_in``, ``scan_out`` 0-7 and 9, function modes
+     - ``clk``
+     - 2.9
+   * - ``scan_in[8]``, ``scan_out[8]``, function modes
+     - ``reg_clk``
+     - 16
+   * - ``scan_in``, ``scan_out``, scan shift
+     - both at 20 MHz
+     - 20
+   * - ``rst_n``, ``reg_rst_n``, ``pwr_ack``
+     - asynchronous
+     - 7.0 ns inside the block (maximum delay)
+
+Test
+====
+
+``test_mode`` at 1 opens every clamp, holds ``pwr_req`` at 1 and passes both resets straight from the ports. Scan
+shift runs ``clk`` and ``reg_clk`` at 20 MHz with ``test_mode`` and ``scan_en`` at 1, through the functional clock
+pins (there is no clock mux). A load takes 1,760 shift cycles, set by the longest chain.
+
+.. list-table:: Scan chains, run r05
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Supply
+     - Flops
+   * - 0 to 6
+     - ``clk``
+     - VDD_EQ (zfeq_core)
+     - 1,759 each
+   * - 7
+     - ``clk``
+     - VDD_EQ (zfeq_core)
+     - 1,760
+   * - 8
+     - ``reg_clk``
+     - VDD (strip)
+     - 318
+   * - 9
+     - ``clk``
+     - VDD (strip)
+     - 59
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. ``scan_out[0-7]`` pass clamps that open on ``test_mode`` alone
+and read 0 otherwise. ``scan_out[8]`` and ``[9]`` come straight from the last flop of their chain and toggle with it
+in normal operation (a ``reg_rdata`` and a ``sym_data`` flop in r05).
+
+Clamps
+======
+
+Every output of zfeq_core passes an AND gate in the strip, which holds it at 0 while closed. The clamps open in
+POWER.STATE 4 or with ``test_mode`` at 1, except those of the scan outputs, which open on ``test_mode`` alone.
+
+.. list-table:: Clamps, run r05
+   :header-rows: 1
+
+   * - zfeq_core output
+     - Clamps
+     - Value when closed
+     - Seen at the ports
+   * - ``sym_valid``, ``sym_data``
+     - 49
+     - 0
+     - 0 from the next ``clk`` edge, through the strip's symbol registers
+   * - ``cfg_ack``, ``sts_ack``, ``sts_snapshot``
+     - 91
+     - 0
+     - no acknowledge, so the registers keep their last values
+   * - ``scan_out[0-7]``
+     - 8
+     - 0
+     - 0
+
+Power
+=====
+
+The power figures come from sign-off on the workload testbench run at the typical corner only, so they are
+estimates. The currents follow from them at 1.20 V.
+
+.. list-table:: Power and IR drop, run r05 (estimates)
+   :header-rows: 1
+
+   * - Figure
+     - Workload
+     - 1.25 times the workload
+   * - zfeq total
+     - 61.3 mW
+     - 76.6 mW
+   * - zfeq_core (VDD_EQ)
+     - 60.2 mW, 50 mA
+     - 75.2 mW, 63 mA
+   * - strip (VDD)
+     - 1.2 mW, 1 mA
+     - 1.4 mW, 1.2 mA
+   * - static IR drop, zfeq_core plus strip
+     - 0.33% (0.225% + 0.104%)
+     - 0.41%, scaled from the workload
+
+The limit is 2% at 1.25 times the full-slot power. zfeq_core's figure comes from its own run, and the top's run adds
+the strip to it.
+
+Views and their checks
+======================
+
+``make gds-top`` writes the GDS, netlist and SPEF of the top, and ``make abstract-top`` its LEF and one Liberty view
+per corner. All of them stand in ``build/zfeq/`` and are not committed.
+
+.. list-table:: Views of run r05
+   :header-rows: 1
+
+   * - View
+     - Checked by
+     - r05
+   * - GDS (``6_final.gds``, with zfeq_core's GDS)
+     - sign-off DRC (862 rules) and LVS (11,643 instances, 2,323 nets, 229 ports; zfeq_core from its own run)
+     - 0 markers, LVS clean
+   * - netlist (``6_final.v``)
+     - sign-off equivalence to the RTL (83 outputs, 377 registers) and gate-level runs of the 11 testbench runs from
+       three random starts and all ones, with zfeq_core from its RTL; own power-up and scan checks with zfeq_core's
+       routed netlist
+     - pass
+   * - SPEF (``6_final.spef``)
+     - sign-off timing in three modes at the slow, typical and fast corners; own flat timing with zfeq_core's SPEF
+     - pass (setup +1.042 ns, hold +0.133 ns; flat +0.472 / +0.042 ns)
+   * - DEF (``6_final.def``)
+     - sign-off routing, antenna and grid items; own domain-layout and west-port checks
+     - pass; 148 of 148 crossings clamped; port-buffer item open (a 'tool:' row, the west-port check stands in)
+   * - LEF (``zfeq.lef``)
+     - pin shapes and directions against the DEF by ``doc/gen_pin_table.py``; no other check reads it
+     - identical
+   * - Liberty (``zfeq_slow.lib``, ``zfeq_typical.lib``, ``zfeq_fast.lib``)
+     - no check
+     - unchecked
+   * - SDC (``constraints/zfeq_func.sdc``, ``zfeq_domain_off.sdc``, ``zfeq_scan_shift.sdc``)
+     - sign-off SDC, constraint and exception items
+     - pass
+   * - UPF (``upf/zfeq.upf``, domains PD_AON and PD_EQ, clamp value 0)
+     - no check reads it
+     - unchecked
+
+The own checks are described in :doc:`checks`. The mode files take the port budgets from the sign-off command's SDC
+helper, so a chip flow that reads them needs that helper or the budgets above.
 
 Open for the chip
 =================
 
-- Memory test: the 13 SRAMs are black boxes for scan, and no BIST is connected (the macros' BIST ports are tied
-  off). Memory test is outside this block.
-- The UPF is handed off as written and is not read by the block's sign-off.
-- A supply failure (``pwr_ack`` falling while the domain is on) is not handled by the controller; the chip must power
-  the block down by software.
+- Memory test and BIST, as above.
+- The UPF is handed off as written and was not read by any check, nor were the top's Liberty views.
+- A supply failure and a switch that never answers are left to software.
+- A COMMIT with ENABLE 0 in mid-slot followed by ENABLE 1 restarts the slot with its old configuration, a fault of
+  the frozen RTL (:doc:`interface`, Meeting points). Software should pulse ``rst_n`` after clearing ENABLE in
+  mid-slot.
