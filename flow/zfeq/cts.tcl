@@ -23,7 +23,7 @@ estimate_as_extracted $extraction_rules
 estimate_parasitics -placement
 
 # BALANCE
-# Arrival at the strip's clk flops against the arrival at zfeq_core's clock pin plus the block's insertion delay.
+# Arrival at the strip's clk flops against the arrival at zfeq_core's clock pin plus the block's mean insertion delay.
 proc arrivals {patterns} {
   set values {}
   foreach pin [get_pins -hierarchical */CLK] {
@@ -34,21 +34,81 @@ proc arrivals {patterns} {
   }
   return $values
 }
-set strip [arrivals $strip_clk_sinks]
 set block_pin [get_property [get_pins $block_instance/clk] arrival_max_rise]
 set channel [open $block_views/reports/6_final_timing.txt]
-regexp {insertion_mean ([0-9.]+)} [read $channel] -> block_insertion
+if {![regexp {insertion_mean_from_pin ([0-9.]+)} [read $channel] -> block_insertion]} {
+  error "cts: no insertion_mean_from_pin in $block_views/reports/6_final_timing.txt"
+}
 close $channel
+
+# The tree builder balances the strip against the block's Liberty insertion, which is its latest register's. The
+# strip's clk flops are to sit at the block's mean instead, so each branch of the tree that reaches strip flops and not
+# the block gets delay cells where it leaves the block's path, until the strip is within the tolerance of that mean.
+proc clock_stage {inst} {
+  regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
+}
+
+proc reaches_block {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[$inst getName] eq $::block_instance} { return 1 }
+    if {[clock_stage $inst] && [reaches_block [[$inst getFirstOutput] getNet]]} { return 1 }
+  }
+  return 0
+}
+
+proc strip_branches {} {
+  set branches {}
+  set net [[[ord::get_db_block] findBTerm clk] getNet]
+  while {$net ne {}} {
+    set next {}
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[$inst getName] eq $::block_instance} continue
+      if {[clock_stage $inst] && [reaches_block [[$inst getFirstOutput] getNet]]} {
+        set next [[$inst getFirstOutput] getNet]
+      } else {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {[llength $pins]} { lappend branches $pins }
+    set net $next
+  }
+  return $branches
+}
+
+set target [expr {$block_pin + $block_insertion}]
+set strip [arrivals $strip_clk_sinks]
 set strip_mean [expr {[tcl::mathop::+ {*}$strip] / [llength $strip]}]
+set balance_delays 0
+while {$strip_mean < $target - $balance_tolerance && $balance_delays < $balance_limit} {
+  foreach pins [strip_branches] {
+    insert_buffer -buffer_cell $clock_delay_cell -load_pins $pins -buffer_name strip_clock_delay_$balance_delays \
+      -net_name strip_clock_delay_${balance_delays}_net
+    incr balance_delays
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set strip [arrivals $strip_clk_sinks]
+  set strip_mean [expr {[tcl::mathop::+ {*}$strip] / [llength $strip]}]
+}
 set report [open $reports/4_cts_balance.txt w]
 puts $report [format "block_pin_arrival %.3f" $block_pin]
 puts $report [format "block_insertion %.3f" $block_insertion]
 puts $report [format "strip_clk_min %.3f" [tcl::mathfunc::min {*}$strip]]
 puts $report [format "strip_clk_mean %.3f" $strip_mean]
 puts $report [format "strip_clk_max %.3f" [tcl::mathfunc::max {*}$strip]]
-puts $report [format "balance_error %.3f" [expr {$strip_mean - $block_pin - $block_insertion}]]
+puts $report [format "balance_error %.3f" [expr {$strip_mean - $target}]]
+puts $report "balance_delay_cells $balance_delays"
 close $report
-puts [format "balance: strip clk flops at %.3f ns, zfeq_core registers at %.3f + %.3f ns" $strip_mean $block_pin $block_insertion]
+puts [format "balance: strip clk flops at %.3f ns, zfeq_core registers at %.3f + %.3f ns, %d delay cells" \
+  $strip_mean $block_pin $block_insertion $balance_delays]
+if {abs($strip_mean - $target) > $balance_tolerance} {
+  puts "\[WARNING\] cts: the strip's clk flops are [format %.3f [expr {$strip_mean - $target}]] ns from zfeq_core's mean"
+}
 
 # INPUTS INTO THE STRIP'S CLK FLOPS
 # Flat timing counts the port budgets from the mean arrival over both levels' registers, which zfeq_core's own set

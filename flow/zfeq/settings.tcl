@@ -97,6 +97,9 @@ set cts_cluster_size 8
 set cts_max_skew 0.2
 set strip_clk_sinks {u_domain_stage.* u_symbol_port.*}
 set balance_cell sg13g2_dlygate4sd3_1
+set clock_delay_cell sg13g2_dlygate4sd1_1
+set balance_tolerance 0.05                      ;# ns between the strip's clk flops and zfeq_core's mean register
+set balance_limit 12                            ;# delay cells at most
 set hold_margin 0.1
 set setup_margin 0.0
 

@@ -35,6 +35,12 @@ puts $channel "tns [format %.3f [sta::total_negative_slack -max]]"
 puts $channel "hold_wns [format %.3f [sta::worst_slack -min]]"
 puts $channel "hold_tns [format %.3f [sta::total_negative_slack -min]]"
 puts $channel "insertion_mean [format %.3f [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]"
+
+# The same, counted from the input of the clock port's first cell: the port's own driving model is not part of the
+# block, and at the top the tree drives that cell.
+set first_cell [lindex [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction == input"] 0]
+set from_pin [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [get_property $first_cell arrival_max_rise]}]
+puts $channel "insertion_mean_from_pin [format %.3f $from_pin]"
 puts $channel "insertion_min [format %.3f [tcl::mathfunc::min {*}$arrivals]]"
 puts $channel "insertion_max [format %.3f [tcl::mathfunc::max {*}$arrivals]]"
 close $channel
