@@ -257,8 +257,8 @@ proc pin_exit {iterm} {
   list $mouth [expr {$py + $step_out}] $px
 }
 
-# The latest tap whose estimated arrival at the pin, plus a delay on the way, stays ahead of the target.
-proc latest_tap {taps target mouth y px delay} {
+# The latest tap whose estimated arrival at the pin stays ahead of the target.
+proc latest_tap {taps target mouth y px} {
   global sram_stage_delay sram_tree_step cts_cluster_size
   set best {}
   set best_arrival -1e9
@@ -266,7 +266,7 @@ proc latest_tap {taps target mouth y px delay} {
     lassign $tap net x tap_y arrival
     if {[llength [$net getITerms]] > $cts_cluster_size} continue
     set length [expr {abs($x - $mouth) + abs($tap_y - $y) + abs($mouth - $px)}]
-    set estimate [expr {$arrival + $delay + $sram_stage_delay * (1 + floor($length / $sram_tree_step))}]
+    set estimate [expr {$arrival + $sram_stage_delay * (1 + floor($length / $sram_tree_step))}]
     if {$estimate <= $target && $estimate > $best_arrival} {
       set best $tap
       set best_arrival $estimate
@@ -275,64 +275,17 @@ proc latest_tap {taps target mouth y px delay} {
   return $best
 }
 
-# The tap with the earliest estimated arrival at the pin.
-proc earliest_tap {taps mouth y px delay} {
-  global sram_stage_delay sram_tree_step cts_cluster_size
-  set best {}
-  set best_arrival 1e9
-  foreach tap $taps {
-    lassign $tap net x tap_y arrival
-    if {[llength [$net getITerms]] > $cts_cluster_size} continue
-    set length [expr {abs($x - $mouth) + abs($tap_y - $y) + abs($mouth - $px)}]
-    set estimate [expr {$arrival + $delay + $sram_stage_delay * (1 + floor($length / $sram_tree_step))}]
-    if {$estimate < $best_arrival} {
-      set best $tap
-      set best_arrival $estimate
-    }
-  }
-  return $best
-}
-
-# The net of the clock port that a net hangs from through buffers.
-proc root_net {net} {
-  while {[$net get1stBTerm] eq "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} { return {} }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return $net
-}
-
 lassign $sram_clock_lead least most
 set taps_by_source {}
-set gate_clone_count 0
 foreach entry $sram_pins {
   lassign $entry iterm source_name
-  set source [$block findNet $source_name]
   if {![dict exists $taps_by_source $source_name]} {
-    dict set taps_by_source $source_name [tree_taps $source]
+    dict set taps_by_source $source_name [tree_taps [$block findNet $source_name]]
   }
   set macro [[$iterm getInst] getName]
   lassign [pin_exit $iterm] mouth y px
   set target [expr {[capture_arrival $macro] - $sram_clock_aim}]
-  set best [latest_tap [dict get $taps_by_source $source_name] $target $mouth $y $px 0.0]
-
-  # A memory behind a clock gate whose own tree is too deep for the lead gets a copy of the gate beside its pin, fed
-  # from the main tree: in r05 the response builder's gate spread its registers over the core's width, and no tap
-  # below it reached the resp memory in time.
-  set gate {}
-  set driver [$source getFirstOutput]
-  if {$best eq {} && $driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $clock_gate_cell} {
-    set gate [$driver getInst]
-    set root [root_net [[$gate findITerm CLK] getNet]]
-    if {$root eq {}} { error "cts: no clock port above [$gate getName]" }
-    if {![dict exists $taps_by_source [$root getName]]} {
-      dict set taps_by_source [$root getName] [tree_taps $root]
-    }
-    set taps [dict get $taps_by_source [$root getName]]
-    set best [latest_tap $taps $target $mouth $y $px $sram_gate_delay]
-    if {$best eq {}} { set best [earliest_tap $taps $mouth $y $px $sram_gate_delay] }
-  }
+  set best [latest_tap [dict get $taps_by_source $source_name] $target $mouth $y $px]
 
   # With none early enough, the earliest tap serves and the lead check below reports the pin.
   if {$best eq {}} {
@@ -344,27 +297,6 @@ foreach entry $sram_pins {
   }
   lassign $best net x tap_y
   set net [repeat_along $net [list [list $x $tap_y] [list $mouth $tap_y] [list $mouth $y] [list $px $y]]]
-  if {$gate ne {}} {
-    set clone [odb::dbInst_create $block [$gate getMaster] sram_clock_gate_$gate_clone_count]
-    set gated [odb::dbNet_create $block sram_clock_gate_${gate_clone_count}_net]
-    $gated setSigType CLOCK
-    incr gate_clone_count
-    foreach pin [$gate getITerms] {
-      set name [[$pin getMTerm] getName]
-      if {[$pin isOutputSignal]} {
-        [$clone findITerm $name] connect $gated
-      } elseif {$name eq "CLK"} {
-        [$clone findITerm $name] connect $net
-      } elseif {[$pin getNet] ne "NULL"} {
-        [$clone findITerm $name] connect [$pin getNet]
-      }
-    }
-    $clone setLocation [um [on_grid $px]] [um [on_grid $y]]
-    $clone setPlacementStatus PLACED
-    $clone setDoNotTouch 1
-    set net $gated
-    puts "memory tree: [$clone getName] copies [$gate getName] for $macro"
-  }
   set net [add_repeater $net $px $y]
   $iterm connect $net
 }
