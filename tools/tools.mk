@@ -61,16 +61,18 @@ endef
 # for it, and eqcheck then stops on a control hazard unless EQCHECK_CONTROL_RULE is off (glitches go unchecked).
 EQCHECK_CONTROL_RULE ?= on
 
-# $(1) placed netlist, $(2) synthesis stages, $(3) job folder, $(4) RTL files, $(5) include folders, $(6) defines.
+# $(1) placed netlist, $(2) synthesis stages, $(3) job folder, $(4) RTL files, $(5) include folders, $(6) defines,
+# $(7) the map of flops renamed after synthesis, which the job's copy of the netlist takes backwards to meet the stages.
 # Only exit 0 is a proof, and only then is the stamp written. The stamp is named after the control rule, so that a
 # proof with the rule off never stands for one with it on.
 EQUIV_STAMP = passed_control_$(EQCHECK_CONTROL_RULE)
-EQUIV_SCRIPTS := tools/eqcheck_job.py
+EQUIV_SCRIPTS := tools/eqcheck_job.py flow/register_names.py
 EQCHECK_LIB_FILES := $(shell echo 'source flow/kit.tcl; puts [concat $$cell_lib(slow) $$sram_libs(slow)]' | tclsh)
 define equivalence
 	rm -f $(3)/passed $(3)/passed_control_*
 	$(PYTHON) tools/eqcheck_job.py --netlist $(1) --stages $(2) --out $(3) --threads $(THREADS) --control-rule $(EQCHECK_CONTROL_RULE) \
 	  $(addprefix --lib ,$(EQCHECK_LIB_FILES))
+	$(if $(7),$(PYTHON) flow/register_names.py --apply-backwards $(7) $(3)/in/net.v)
 	$(GATESYN) ref --top zfeq_core $(addprefix --lib ,$(EQCHECK_LIB_FILES)) --remove-port scan_out \
 	  $(addprefix -I,$(5)) $(addprefix -D,$(6)) --findings $(3)/in/ref.found -o $(3)/in/ref.v $(4) > $(3)/ref.log 2>&1 \
 	  || { tail -5 $(3)/ref.log; exit 1; }
