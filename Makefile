@@ -64,8 +64,8 @@ $(CORE)/synth.v: $(call hashed,$(CORE_RTL) $(CORE_SDC) $(CORE_SYNTH_SDC) tools/s
 	  $(addprefix --model ,$(KIT_VERILOG)) --work $(CORE)/rtl_registers --out $(CORE)/rtl_registers.txt \
 	  || { rm -f $@; exit 1; }
 	$(PYTHON) flow/register_names.py --netlist $@ --record $(CORE)/registers.txt --rtl-registers $(CORE)/rtl_registers.txt \
-	  --out $(CORE)/synth_named.v --report $(CORE)/reports/register_names.txt && mv $(CORE)/synth_named.v $@ \
-	  || { rm -f $@; exit 1; }
+	  --out $(CORE)/synth_named.v --map $(CORE)/register_names.map --report $(CORE)/reports/register_names.txt \
+	  && mv $(CORE)/synth_named.v $@ || { rm -f $@; exit 1; }
 
 $(CORE)/2_1_floorplan.odb: $(call hashed,$(CORE)/synth.v flow/zfeq_core/floorplan.tcl) $(STAGE_COMMON) $(call section,FLOORPLAN)
 	$(call layout_stage,flow/zfeq_core/floorplan.tcl,$(CORE),$(CORE)/synth.v)
@@ -134,14 +134,14 @@ equiv-core: $(CORE)/equiv/$(EQUIV_STAMP)
 
 $(CORE)/equiv/$(EQUIV_STAMP): $(call hashed,$(CORE)/3_place.odb $(CORE_RTL) $(EQUIV_SCRIPTS))
 	@mkdir -p $(CORE)/equiv
-	$(call equivalence,$(CORE)/3_place.v,$(CORE)/stages,$(CORE)/equiv,$(CORE_RTL),$(CORE_INC),$(CORE_DEFINES))
+	$(call equivalence,$(CORE)/3_place.v,$(CORE)/stages,$(CORE)/equiv,$(CORE_RTL),$(CORE_INC),$(CORE_DEFINES),$(CORE)/register_names.map)
 
 # The routed netlist against the RTL.
 equiv-final: $(CORE)/equiv_final/$(EQUIV_STAMP)
 
 $(CORE)/equiv_final/$(EQUIV_STAMP): $(call hashed,$(CORE)/6_final.gds $(CORE_RTL) $(EQUIV_SCRIPTS))
 	@mkdir -p $(CORE)/equiv_final
-	$(call equivalence,$(CORE)/6_final.v,$(CORE)/stages,$(CORE)/equiv_final,$(CORE_RTL),$(CORE_INC),$(CORE_DEFINES))
+	$(call equivalence,$(CORE)/6_final.v,$(CORE)/stages,$(CORE)/equiv_final,$(CORE_RTL),$(CORE_INC),$(CORE_DEFINES),$(CORE)/register_names.map)
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(CORE)/3_place.odb
@@ -389,6 +389,16 @@ include tests/checks/scan_top.mk
 include tests/checks/flat_timing.mk
 include tests/checks/power_up.mk
 
+# FORMAL PROOFS
+# Each proof of tests/proofs runs with its bad case, which must fail.
+.PHONY: check-proofs check-engine-cycles
+check-proofs:
+	tests/proofs/run_all.sh $(CHECKS)/proofs
+
+# The bench's expected engine cycle counts are generated from the schedule model of the specification.
+check-engine-cycles:
+	$(PYTHON) tests/cases/gen_engine_cycles.py --check
+
 # SIGN-OFF
 # Every level from its RTL to GDS and its views, the hand-off views, the sign-off command on zfeq_core and then on the
 # top, and every own check. Each part runs even when one before it fails, and the target fails if any did.
@@ -396,7 +406,7 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-reset-x check-reset-x-ba
   check-reset-x-gates-bad check-scan-shift check-scan-shift-bad equiv-core equiv-final check-west-ports \
   check-west-ports-bad check-domain-layout check-domain-layout-bad check-scan-top check-scan-top-bad \
   check-scan-top-small check-scan-top-small-bad check-flat-timing check-flat-timing-bad check-clock-figures \
-  check-clock-figures-bad check-power-up check-power-up-bad
+  check-clock-figures-bad check-power-up check-power-up-bad check-proofs check-engine-cycles
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff own-checks

@@ -65,6 +65,8 @@ flow() {
   step scan-shift make check-scan-shift "$threads"
   step scan-shift-bad make check-scan-shift-bad "$threads"
   step scan-top-small make check-scan-top-small check-scan-top-small-bad "$threads"
+  step proofs make check-proofs "$threads"
+  step engine-cycles make check-engine-cycles "$threads"
 }
 
 echo "threads: $BENCH_JOBS for each bench run, $FLOW_THREADS for the flow"

@@ -11,12 +11,50 @@ def split_name(name):
     return match.group(1), [int(index) for index in re.findall(r"\[(-?\d+)\]", match.group(2))]
 
 
+def rename_text(text, renames, used):
+    def rename(match):
+        name = match.group(1)
+        base, dollar, tag = name.partition("$_")
+        if base in renames:
+            used[base] += 1
+            return "\\" + renames[base] + dollar + tag
+        return match.group(0)
+    return re.sub(r"\\(\S+)", rename, text)
+
+
+# The equivalence proof's hints name the flops as synthesis did, so its copy of a netlist takes the map backwards.
+def apply_map(map_path, files, backwards):
+    renames = {}
+    with open(map_path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2:
+                raise SystemExit(f"{map_path} line {number}: unread line {line.strip()!r}")
+            old, new = fields
+            if backwards:
+                old, new = new, old
+            renames[old] = new
+    used = collections.Counter()
+    for path in files:
+        with open(path) as handle:
+            text = handle.read()
+        with open(path, "w") as handle:
+            handle.write(rename_text(text, renames, used))
+    print(f"register names: {sum(used.values())} names in {len(files)} files taken from {map_path}")
+    if renames and not used:
+        raise SystemExit(f"register names: no name of {map_path} found in {' '.join(files)}")
+
+
 def main():
+    if len(sys.argv) > 2 and sys.argv[1] in ("--apply", "--apply-backwards"):
+        apply_map(sys.argv[2], sys.argv[3:], sys.argv[1] == "--apply-backwards")
+        return
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--record", required=True, help="register record with declared bit names")
     parser.add_argument("--rtl-registers", required=True, help="register bit names of the RTL reading")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--map", required=True, help="old and new name of each renamed flop, for other files")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -77,20 +115,13 @@ def main():
     with open(args.netlist) as handle:
         text = handle.read()
     used = collections.Counter()
-
-    def rename(match):
-        name = match.group(1)
-        base, dollar, tag = name.partition("$_")
-        if base in renames:
-            used[base] += 1
-            return "\\" + renames[base] + dollar + tag
-        return match.group(0)
-
-    text = re.sub(r"\\(\S+)", rename, text)
+    text = rename_text(text, renames, used)
     targets = collections.Counter(renames.values())
     clashes = [name for name, count in targets.items() if count > 1]
     with open(args.out, "w") as handle:
         handle.write(text)
+    with open(args.map, "w") as handle:
+        handle.writelines(f"{old}\t{new}\n" for old, new in sorted(renames.items()))
     with open(args.report, "w") as handle:
         handle.write(f"kept register bits {kept}\n")
         handle.write(f"named as in the RTL reading {kept - len(unmatched)}\n")
