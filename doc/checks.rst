@@ -54,39 +54,174 @@ must. CI runs both, except where the table says otherwise. Figures are from run 
 Scan shift through the whole top
 ================================
 
-The check traces chains 0 to 7 from the top's scan ports through the clamps into zfeq_core, and chains 8 and 9 in the
-strip, against the chain reports of both levels. It checks that chain 8 is on ``reg_clk``, the others on ``clk``, and
-every scan enable on ``scan_en``. It then shifts all ten chains with random data, ``test_mode`` and ``scan_en`` high.
-Every step pulses ``clk`` and then ``reg_clk``, so a flop on the wrong clock shortens its chain, and two hold phases
-pulse one clock alone, so a whole chain on the wrong clock moves when it must hold. ``pwr_req`` must stay high
-throughout. The bad target mutates the top netlist (cut, swap and cross in chains 8 and 9, a chain 9 flop on
-``reg_clk``, a clamp enable without ``test_mode``). ``check-scan-top-small`` runs the same check on the hand-written
-netlists and chain reports in tests/cases/scan_top.
+The check reads the placed netlists of both levels with the kit's slow Liberty file. It traces chains 0 to 7 from the
+top's scan ports through the clamps into zfeq_core, and chains 8 and 9 in the strip, against the chain reports of both
+levels. Chain 8 must be on ``reg_clk`` and the others on ``clk``. It then shifts all ten chains with random data,
+``test_mode`` and ``scan_en`` high. Every step pulses ``clk`` and then ``reg_clk``, so a flop on the wrong clock
+shortens its chain, and two hold phases pulse one clock alone, so a whole chain on the wrong clock moves when it must
+hold. ``pwr_req`` must stay high throughout. Both parts always run.
 
-Weaknesses: the trace does not follow the clamp enable (the shift and the domain check cover it), inverter pairs on the
-scan enable tree are allowed, and flops without scan are counted but never fail.
+The trace also checks two things that the shift cannot see:
+
+- A gate on a chain other than a buffer or inverter must be a scan output clamp. Exactly one of its inputs comes from
+  zfeq_core, and every other input must come from the ``test_mode`` port alone, through any combinational cells. The
+  gate is judged by its Liberty function and must give ``data & test_mode``, since the scan outputs' clamps open on
+  ``test_mode`` alone. A clamp enable taken from ``scan_en`` shifts correctly and fails only here.
+- The scan enable of every scan flop, at both levels, must come from the ``scan_en`` port through buffers alone. A
+  buffer is a one-input cell whose Liberty function is its input. Inverter pairs are not accepted.
+
+The bad target mutates the top netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Must fail in
+   * - cut
+     - scan input of a chain 8 flop left open
+     - trace and shift, chain 8
+   * - swap
+     - three neighbouring chain 9 flops reordered
+     - trace, chain 9
+   * - cross
+     - chains 8 and 9 exchange scan inputs halfway
+     - trace and shift, chains 8 and 9
+   * - clock
+     - a chain 9 flop on ``reg_clk``
+     - trace and shift, chain 9
+   * - clamp
+     - clamp of ``scan_out[2]`` enabled by ``open_q`` alone
+     - trace and shift, chain 2
+   * - clamp_scan_en
+     - clamp of ``scan_out[2]`` enabled by ``scan_en``
+     - trace, chain 2 (the shift must pass)
+   * - scan_en_inverters
+     - two inverters added ahead of one chain 9 flop's scan enable
+     - trace, naming the added inverter (the shift must pass)
+
+``check-scan-top-small`` and ``check-scan-top-small-bad`` run the same check and cases on the hand-written netlists
+and chain reports in tests/cases/scan_top, which pass as written.
+
+On r05 the shift passed (5,392 steps) and all ten chains matched their reports, with one clamp on each of chains 0 to
+7 opening on ``test_mode`` alone, but the trace failed on the scan enable tree: the top's setup repair had rebuilt it
+with inverter pairs ahead of u_core's ``scan_en`` pin and among the strip flops. The flow now keeps the tree's nets
+out of setup repair, and the check's result on the release layout is in its run record.
+
+Weaknesses:
+
+- The chain path itself, and the clock paths, still pass buffers, inverters and clock gates that are recognized by
+  cell name.
+- Flops without scan are counted but never fail.
+- The clamp enable is judged in test mode only. The functional enable of the scan clamps is left to the power-domain
+  layout check.
 
 Power-domain layout
 ===================
 
-The check reads the routed DEFs of zfeq and zfeq_core with the kit's and zfeq_core's LEFs.
+The check reads the routed DEFs of zfeq and zfeq_core with the kit's and zfeq_core's LEFs and the kit's slow Liberty
+file. Clamps are found by connectivity and judged by their Liberty functions, never by instance or cell name. It
+gives four verdicts: clamps, rails of zfeq_core, rails of zfeq and overlap.
 
-- Every net driven by a u_core output reaches only the A input of a clamp (the kit AND gate inside a zfeq_clamp), and
-  antenna diodes, which are listed.
-- Each clamp's enable computes ``open_q | test_mode`` from u_domain_stage's clamp-enable flop and the ``test_mode``
-  port, and the scan outputs' clamps ``test_mode`` alone. The enable may pass only buffers, delay cells, inverters and
-  2-input AND, OR, NAND or NOR gates, and it is judged by its truth table.
-- Every strip cell has its supply pins on VDD and VSS, u_core on VDD_EQ and VSS, and every cell of zfeq_core on VDD_EQ
-  and VSS. An explicit connection takes precedence over a wildcard one.
-- No cell overlaps u_core's outline.
+Clamps. Every net driven by a u_core output is a crossing. Its sinks may be antenna diodes (LEF class CORE
+ANTENNACELL), which are listed, and clamps, and nothing else.
 
-A file that cannot be read, a pin on two supply nets, or a net without exactly one driver fails the check. The bad
-target builds seven bad layouts from the good DEFs (a bypassed clamp, a clamp on VDD_EQ, a cell over the core, a core
-cell on VSS, a clamp enable from ``test_mode`` alone, a wildcard on two nets, a cut file). Each must fail in its own
-part, and the other parts must keep their verdict.
+- A clamp is a single-output combinational gate with the crossing on one input. Every other input is traced back
+  through combinational cells to the two allowed sources, the Q or Q_N pin of u_domain_stage's clamp-enable flop
+  (``open_q``) and the ``test_mode`` port. Any other source fails, as does a loop or a cone of more than 256 cells.
+- The gate's truth table over (data, ``open_q``, ``test_mode``) must be ``data & (open_q | test_mode)``, and for the
+  scan outputs ``data & test_mode``. A gate that is not held at 0 while its enable is closed is reported as an
+  unclamped crossing. A gate that is held at 0 but opens in the wrong modes is reported as a clamp on the wrong
+  enable.
+- Every crossing must reach at least one clamp, and a clamp may guard only one crossing.
 
-Weaknesses: clamps are recognized by name and cell, so a clamp that repair rebuilt fails even when it still works,
-and the outline test uses the block's rectangle without halos.
+Rails. The region of a cell sets its rails: VDD_EQ and VSS for every cell of zfeq_core and for u_core, VDD and VSS
+for every other cell of the top.
+
+- Every supply pin must be connected to its region's net in the routed database. An explicit connection in
+  SPECIALNETS or NETS takes precedence over a wildcard one, and a pin on two nets fails.
+- Every standard cell's supply pins, placed by the cell's location and orientation, must overlap Metal1 special wires
+  of that same net and of no other net. These wires are the followpin rails that the router drew.
+
+Overlap. No cell of the top may overlap u_core's outline.
+
+A file that cannot be read, a section that is cut short, a net without exactly one driver, or a pin on two supply nets
+fails the check.
+
+.. list-table:: Results on r05
+   :header-rows: 1
+
+   * - Part
+     - Result
+   * - clamps
+     - pass, 148 of 148 u_core outputs clamped by 148 gates (all ``sg13g2_and2_1``), 148 antenna diodes
+   * - clamp enable
+     - 36 nets, 40 cells in the cone (36 ``buf_1``, one each of ``buf_4``, ``buf_8``, ``inv_1`` and ``nor2_1``)
+   * - rails of zfeq_core
+     - pass, 252,167 components on VDD_EQ and VSS, 252,154 standard cells on their rails, 13 SRAMs by connection
+   * - rails of zfeq
+     - pass, 11,643 components, 11,642 standard cells on the VDD and VSS rails, u_core on VDD_EQ and VSS
+   * - overlap
+     - pass, 11,642 cells outside u_core
+
+The bad target builds eleven bad layouts from copies of the good DEFs. Each must fail in its own part with a FAIL
+line that the good layout lacks, and every other part must keep its verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Must fail in
+   * - bypass
+     - the sinks of the ``sym_valid`` clamp moved onto the crossing
+     - clamps, unclamped crossing
+   * - enable
+     - that clamp enabled by ``test_mode`` alone
+     - clamps, clamp on the wrong enable
+   * - wrong_flop
+     - that clamp enabled by u_domain_stage's ``release_q`` flop
+     - clamps, enable from a wrong source
+   * - rail
+     - that clamp's VDD pin connected to VDD_EQ
+     - rails of zfeq
+   * - flip
+     - that clamp mirrored in its row, its VDD pin on the VSS rail
+     - rails of zfeq
+   * - strip_rail
+     - the VDD rail segment under that clamp moved onto VDD_EQ
+     - rails of zfeq, for every cell of that row
+   * - wildcard
+     - VDD_EQ of the top also takes every VDD pin
+     - rails of zfeq
+   * - core_rail
+     - one logic cell of zfeq_core connected to VSS on its VDD pin
+     - rails of zfeq_core
+   * - core_flip
+     - one logic cell of zfeq_core mirrored in its row
+     - rails of zfeq_core
+   * - overlap
+     - one strip cell placed over u_core
+     - overlap, and rails of zfeq, since the cell also leaves the strip's rails
+   * - cut
+     - the top DEF ends halfway through its nets
+     - every part
+
+One more case must pass. The ``sym_valid`` clamp is renamed and swapped for the stronger AND gate, and every part must
+keep its verdict, with the new gate counted among the clamps.
+
+Weaknesses:
+
+- The clamp-enable flop is recognized by its instance name, and its own input logic is not checked. The test_mode
+  source is recognized by its port name.
+- A clamp must be one gate that holds 0. A clamp rebuilt as a NAND and an inverter fails, although it isolates.
+- The truth tables are static, so a glitch on the enable cone and the order of clamp closing and supply switching are
+  not seen here. The power-up simulation covers part of that.
+- The rails are checked for standard cells only. The SRAMs and u_core are checked by their connections, not by their
+  pin shapes. A rail is not followed through its via stacks to the supply pins, so a rail segment that is cut off from
+  its grid passes.
+- The overlap test uses u_core's rectangle without halos.
+- Only the slow Liberty file is read, and the cells' functions are taken to be the same at every corner.
 
 Power-up simulation
 ===================

@@ -95,7 +95,16 @@ keeps each fault that held, with the fix now in the specification and the test o
      - medium
      - A slot starts at its first sample or first estimate, whichever comes first.
      - framing run (both orders after a change)
+   * - 15
+     - A COMMIT that clears ENABLE in mid-slot, followed by one that sets it with a new configuration, restarts the
+       slot at chip 0 with the descriptor of its first start, so the slot is solved with the old K, codes and
+       scramble (found by reading the frozen RTL against the interface specification, and shown by a probe).
+     - medium
+     - None in the frozen RTL. The interface specification states the behaviour and the workaround: a ``rst_n`` pulse
+       after the COMMIT that clears ENABLE. A fix re-arms the slot start on the restart and needs a new sign-off.
+     - open: the bench's reenable run fails on the RTL and is kept out of the sign-off's run lists; the workaround
+       variant passes in a listed run
 
-The bench runs, the unit tests and the first placement named above have been run (see runs/). The scan shift
-simulation, flat timing, the power-up gate-level simulation and hold after the clock tree (findings 4, 5 and 8)
-belong to the first full pass and have not been run yet.
+The bench runs, the unit tests and the first placement named above have been run (see runs/), and so have the scan
+shift simulation, flat timing, the power-up gate-level simulation and hold after the clock tree (findings 4, 5 and 8),
+from the first full pass (r05) on.
