@@ -238,6 +238,41 @@ one ahead of the symbol register) and flips one expected bit.
 Weaknesses: the core's logic keeps running while it is off and only its outputs are forced, values are sampled 1 ps
 after each edge (glitches are not seen), there is one seed and one K = 1 slot at zero delay, and the UPF is not read.
 
+Formal proofs
+=============
+
+tests/proofs holds bounded and inductive proofs (SymbiYosys, smtbmc with z3 or abc pdr) that three of the surviving
+mutants of the sign-off's all-modules draw change no output under the inputs the specification allows. Each proof
+makes its mutated copy from rtl/ by script into its build folder and compares it with the original, and each has a
+bad case that must fail. ``make check-proofs`` runs them all (tests/proofs/run_all.sh, about 80 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Shows
+     - Rests on
+   * - backsub_idle_decode
+     - survivor 0: pending is never 1 in ROW_INIT, where the mutated decode differs (k-induction, depth 8)
+     - fin_guard
+   * - fin_guard
+     - an engine run ends only while fin_held is 0, on the slot control, Givens control and back substitution
+     - scan_en at 0, start in reset
+   * - builder_reset_clock
+     - survivor 10: the original and mutated response builders give equal outputs and equal read data from the
+       first memory read after reset (k-induction, 12 steps)
+     - the row generator reads response data only after READY, argued from the RTL
+   * - domain_reset_window
+     - survivor 5, in part: the clamps match and stay closed while the two designs' domain resets differ (pdr)
+     - a supply switch whose pwr_ack follows pwr_req, which the specification does not promise
+   * - stubs_free
+     - the free stubs that the other proofs use are free in every output
+     - none
+
+Weaknesses: the steps from survivor 5's proof to equal ports, and survivor 10's consumer rule, are argued by reading.
+domain_reset_order (both strips compared whole) and diag_queue_depth (survivor 19) did not decide and stay out of the
+run; survivors 8, 12, 13 and 19 have no proof (signoff/pending).
+
 West ports
 ==========
 

@@ -1,0 +1,10 @@
+#!/usr/bin/env bash
+# tests/proofs/run_all.sh [OUT]: every proof, then every bad case. Stops at the first that does not end as it must.
+set -eu
+here=$(cd "$(dirname "$0")" && pwd)
+out=${1:-build/proofs}
+
+for name in stubs_free fin_guard backsub_idle_decode builder_reset_clock domain_reset_window; do
+  "$here/run.sh" "$name" "$out/$name"
+  "$here/run.sh" "$name" "$out/${name}_bad" --bad
+done

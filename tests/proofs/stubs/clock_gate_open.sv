@@ -1,0 +1,11 @@
+// Clock gate for proofs: the gated clock runs in every cycle.
+module zfeq_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  assign gated_clk = clk;
+
+endmodule
