@@ -19,10 +19,11 @@ if ! command -v poppy > /dev/null; then
   exit 1
 fi
 
+# SIM_TIME_LIMIT bounds a run, 1800 s unless a check asks for more.
 # A run passes only if the simulator exits 0 and the bench prints its own PASS line, so a bench that stops early,
 # or a build that runs nothing, fails.
 start=$SECONDS
-timeout 1800 poppy sim --threads "${THREADS:-3}" --seed "$seed" --top "$top" "${options[@]}" "$@" > "$log" 2>&1
+timeout "${SIM_TIME_LIMIT:-1800}" poppy sim --threads "${THREADS:-3}" --seed "$seed" --top "$top" "${options[@]}" "$@" > "$log" 2>&1
 status=$?
 seconds=$((SECONDS - start))
 if [ "$status" -eq 0 ] && grep -q "^$top PASS" "$log"; then

@@ -80,6 +80,13 @@ define equivalence
 	  test $$status = 0 && date > $$job/$(EQUIV_STAMP)
 endef
 
+# ROUTED DELAYS IN SIMULATION
+# $(1) SDF file, $(2) min or max, $(3) instance of the netlist in the bench. Timing checks leave every notifier at rest
+# and go to a report beside the SDF.
+sim_sdf = -sdf $(2):$(3)=$(1) +no_notifier -tchk_report $(basename $(1))_checks.txt
+# An SDF annotation that the simulator could not complete
+SIM_SDF_MISSED = 'were not applied|[1-9][0-9]* not found'
+
 # FLAT TIMING LOGS
 # A flat session fails on any warning of the router's timer but the one for the two crossing bounds that the mode files
 # end at zfeq_core's pins, which are hierarchical pins in the flat netlist.
