@@ -63,7 +63,9 @@
       "+test=errors",
       "+test=framing",
       "+test=resets +seed=2",
-      "+test=power +seed=3"
+      "+test=power +seed=3 +reg_period_ns=100",
+      "+test=timing",
+      "+test=extremes"
     ]
   },
   "spec": "doc/plan.rst",

@@ -213,7 +213,8 @@ Factorization start and row pacing
 ----------------------------------
 
 The engine starts a slot when its responses are complete, data chip 448 of the slot has been taken (or all its
-samples are in), and the back substitution has released the finished-row memories. The rows of chip n are generated
+samples are in), and the back substitution has released the finished-row memories. At chip rate the start comes two
+cycles after the cycle in which the ring takes data chip 448. The rows of chip n are generated
 only once sample 352+n (block 2) of that slot is in the ring. At chip rate with K = 8 the engine is slower than the
 samples from chip 448 on, so it never waits for one and ENGINE_CYCLES counts the factorization alone. With K <= 4 the
 engine is faster than the samples, and the row rule keeps it behind them.
@@ -252,23 +253,120 @@ generated.
 Engine
 ======
 
-The Givens engine has one vectoring unit and two rotation lanes (LANES = 2). Columns are assigned by absolute column
-index mod 4: {0, 3} to win0 and lane 0, {1, 2} to win1 and lane 1. Column c of a full row is rotated once per pivot
-left of it, so each side carries 60 band pairs per full row; the block-1 right-hand side goes with lane 0 and the
-block-2 one with lane 1, 76 pairs per lane per full row.
+The Givens engine has one vectoring unit and two rotation lanes (LANES = 2). A column goes to a lane by its absolute
+index mod 4: {0, 3} to lane 0 and win0, {1, 2} to lane 1 and win1. Column c of a full row is rotated once for every
+pivot left of it, which gives each lane 60 band pairs per full row at K = 8. The block-1 right-hand side goes with
+lane 0 and the block-2 one with lane 1, so each lane rotates 76 pairs per full row.
 
-A pivot task (row i, pivot p) is one vectoring pair followed by the rotation of all other pairs of that pivot. The
-element of column p+1 is rotated first and returned straight to the vectoring unit, so one pivot of a row costs the
-vectoring latency plus the lane latency, about 32 cycles. A full row stays in the engine for about 500 cycles while
-each lane spends 76 cycles on it, so up to min(2K, 8) rows are in flight on a wavefront, each at least one pivot
-behind the row ahead. Their elements wait in the pending-row store of zfeq_givens_control.
+A pivot task (row i, pivot p) is one vectoring pair followed by the rotation of every other pair of that pivot. The
+element of column p+1 is rotated first and goes straight back to the vectoring unit as the x of pivot p+1. Up to
+min(2K, 8) rows are in flight, each behind the row ahead of it, and their elements wait in the pending-row store.
 
-Window read-modify-write: a lane reads an R element on port A at cycle t, the SRAM data is captured at t+1, and the
-lane writes back on port B at t+1+L. A task may not read an R element whose write-back is still in a lane; the
-control stalls it. RTL assertions check that no window word is read while its write is pending and that no port pair
-reads and writes one address in the same cycle (the kit's two-port macro has no collision handling). Finished
-elements retire from the final row's last write-back, so retiring costs no window read. The diagonals live in the
-vectoring unit and never enter the window.
+The schedule below fixes every cycle of a run. It depends on K and on when the samples arrive, never on the data. We
+number the cycles of a run from the cycle in which the slot control asserts the engine start (cycle 0). A decision in
+cycle t is made from the state at the start of cycle t and takes effect at the ``clk`` edge that ends it, so its
+result is seen from cycle t+1 unless a rule says otherwise.
+
+Row supply
+----------
+
+The row generator hands the rows to the engine as one stream of elements, in the order of the section Rows. Each row
+gives its span elements in column order, then its block-1 and block-2 right-hand sides.
+
+* It requests elements in stream order from cycle 1, at most one a cycle, and never has more than four requested
+  elements that have not yet reached its output register.
+* An element requested in cycle t can move into the output register at the end of cycle t+4, so the engine sees it
+  from cycle t+5. The register takes the next element in the cycle in which the engine takes the current one.
+* The elements of chip n are requested only once the ring has taken sample 352+n of the slot in an earlier cycle.
+* A right-hand side is read from ring macro e mod 4, where e is the ring entry (the chip's own for block 1, 352
+  entries on for block 2). The request is refused, and made again in the next cycle, when the ring takes a sample into
+  the same macro in that cycle. The response memory has no other user during a run, so band elements never wait.
+
+The engine takes an offered element in the cycle it is offered. The one exception is the first element of a row,
+which waits while min(2K, 8) rows are in flight. A row is in flight from the cycle after its first element is taken
+up to and including the cycle of its release. The first element becomes the x of the row's first pivot. Every other
+element joins the row's queue in the pending-row store, band elements in the bank of their lane and right-hand side b
+in bank b. A bank therefore holds a row's elements in column order, with the right-hand side last.
+
+Pivot admission
+---------------
+
+The vectoring unit takes one pair a cycle. Row i may enter its next pivot p in cycle t when all of these hold:
+
+#. the row's last element was taken before cycle t,
+#. its x is there, which is the row's first element for its first pivot and otherwise the lane output of column p
+   (usable in the cycle in which it leaves the lane),
+#. the row's previous pivot has been announced and has issued its last pair in both lanes,
+#. R row p is free in both lanes (R rows are held by pivot mod 24, so p and p+24 share one),
+#. the row ahead, while it is in flight, has entered pivot p already or ends before column p,
+#. for a finishing pivot, the diagonal's retire queue has a credit.
+
+When several rows may enter, the oldest row in flight enters. The admission makes R row p busy in both lanes, and
+each lane frees it 7 cycles after it issued the pivot's last pair. The next row's pair of that pivot then reaches the
+vectoring unit only once this diagonal is in its write stage, and the next row's window reads come after this row's
+write-backs. This release is the only interlock on the window. RTL assertions check that no window word is read while
+its write is still in a lane and that no port pair reads and writes one address in the same cycle (the kit's two-port
+macro has no collision handling).
+
+A finishing pivot is the last update of its R row: pivots f to f+K-1 of the branch-1 row of chip 16m+14 (m >= 1) and
+of the branch-1 row of chip 351, where f is the row's first column.
+
+Lane issue
+----------
+
+When a pivot is announced, each lane starts a stream for it: the lane's columns c with p < c <= l, where l is the
+row's last column, in ascending order, then the lane's right-hand side. Each lane issues one pair a cycle. A stream
+may issue while its row's bank for that lane is not empty, and for a finishing pivot only while the lane holds a
+retire credit. A stream whose next pair is column p+1 goes first. Among equals the stream whose pivot was announced
+earliest goes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - pivot admitted to the vectoring unit
+     - t
+   * - pivot announced
+     - t+5
+   * - first pair of the pivot may issue, with the phase bits taken straight from the vectoring unit
+     - t+6
+   * - new diagonal leaves the vectoring unit
+     - t+13
+   * - pair issued to a lane
+     - u
+   * - R element read on port A
+     - u+7
+   * - lane output
+     - u+17
+   * - R element written back on port B
+     - u+18
+   * - R row free in that lane, after the lane's last pair of the pivot
+     - u+7
+
+At the lane output, the element of column p+1 becomes the x of pivot p+1. Every other row element goes back to the
+tail of its bank, except at the row's last pivot, whose outputs are right-hand sides that are final. The R elements of
+a finishing pivot, right-hand sides included, enter the lane's retire queue and leave 0 in their window word. The
+right-hand-side outputs of a row's last pivot mark the row done in their lane.
+
+Release, retire and the end of a run
+------------------------------------
+
+Rows are released in row order. The oldest row in flight is released in the cycle after both lanes have marked it
+done.
+
+Finished elements reach the back substitution through three queues (lane 0, lane 1 and the diagonal) with 8, 8 and
+4 credits. A lane takes a credit when it issues a pair of a finishing pivot, the vectoring unit when it admits a
+finishing pivot, and the credit returns when the element leaves its queue. An element can leave in the cycle after it
+entered. One element leaves per cycle, round robin in the order lane 0, lane 1, diagonal, with the search starting
+after the source served last, and it is on the retire port in the next cycle. The back substitution takes every
+element during a run, because the engine starts only once the finished-row memories are free. The diagonals live in
+the vectoring unit and never enter the window.
+
+The run ends in the first cycle after both the release of the slot's last row and the last element on the retire
+port. ENGINE_CYCLES is the number of that cycle. The window is cleared in the 216 cycles after a run, which
+ENGINE_CYCLES does not count. A start during the clear would wait for it and count the wait, but the start also waits
+for the back substitution to free the finished-row memories, which takes longer.
 
 Derived sizes
 =============
@@ -304,19 +402,85 @@ reaches one symbol back across a symbol boundary, so three symbols (3K rows) are
 Engine cycle bounds
 -------------------
 
-Lane bound: 704 rows x K(2K+3)/2 pairs per lane, with short rows counted, about 49,500 at K = 8. Loop bound:
-704 x 2K pivots x 32 cycles / min(2K, 8) rows in flight, 45,056 at K = 8. The budget is 58,000 cycles at K = 8,
-read back from ENGINE_CYCLES.
+The schedule model ``model/engine_schedule.py`` applies the rules of the section Engine cycle by cycle and gives
+ENGINE_CYCLES for any K and any sample timing. The table gives its counts for two cases. In a burst from idle every
+sample is in before the start. At chip rate the start comes two cycles after the cycle in which the ring takes data
+chip 448, the samples are one chip position (108 cycles) apart, and the next slot follows after the guard.
+``tests/cases/engine_cycles.hex`` holds the same counts for the testbench and is generated from the model.
+
+Two lower bounds show what sets the pace. The lane bound is the busier lane's pairs in a slot, one a cycle. The loop
+bound takes the slot's 1,334K pivots (630 full rows of 2K, 74 short rows of K) at 23 cycles each, from a pivot's
+admission to the forwarded x of the next, over min(2K, 8) rows in flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - K
+     - Burst from idle
+     - Chip rate
+     - Lane bound
+     - Loop bound
+   * - 1
+     - 17,438
+     - 27,587
+     - 1,664
+     - 15,341
+   * - 2
+     - 17,651
+     - 27,612
+     - 4,610
+     - 15,341
+   * - 3
+     - 17,275
+     - 27,637
+     - 8,902
+     - 15,341
+   * - 4
+     - 18,362
+     - 27,684
+     - 14,378
+     - 15,341
+   * - 5
+     - 24,609
+     - 27,736
+     - 21,264
+     - 19,176
+   * - 6
+     - 30,839
+     - 30,839
+     - 29,364
+     - 23,011
+   * - 7
+     - 41,692
+     - 41,693
+     - 38,908
+     - 26,846
+   * - 8
+     - 50,118
+     - 50,128
+     - 49,508
+     - 30,682
+
+In a burst up to K = 4 the row loop and the R-row release set the pace. From K = 6 on the lanes are busy for 93 to
+99% of the run. At chip rate up to K = 5 the samples set it, since the last data chip is taken 27,538 cycles after the
+start. At K = 7 and 8 a few right-hand-side reads are refused behind sample writes, which costs 1 and 10 cycles
+against the burst. The budget is 58,000 cycles at K = 8, read back from ENGINE_CYCLES.
+
+The counts come from ``python3 model/engine_schedule.py``. The RTL gave the same count in all 70 engine runs that
+ended in the testbench's runs workload, burst, codes, registers, resets, power, errors, framing, timing and extremes,
+and in the timing and workload runs with K changed in their case files, which cover every entry of the table. The runs
+include starts delayed by late estimates and samples of the next slot arriving during the run.
 
 Latency budget
 --------------
 
-At chip rate and K = 8 the engine starts at data chip 448, 27,648 cycles before the last chip, and needs about
-50,000 cycles (152 cycles of lane work per chip against 108 cycles per chip of input, so it never waits for a sample),
-finishing about 22,500 cycles after the last chip. Back substitution takes up to 8,000 cycles (5,900 measured at K = 8), so the results are ready about 18,000 cycles
-ahead of the output time of 46,656. In a burst at K = 6 the estimates end 256 cycles after the last chip, the responses about 3,500 cycles
-later, the factorization needs about 34,000 (loop bound) and the back substitution about 4,000, which ends near
-42,000. At K = 7 the lane bound alone is about 39,000, so the total passes 46,656 and the slot is dropped.
+At chip rate and K = 8 the engine starts at data chip 448, 27,648 cycles before the last chip, and needs 50,128
+cycles by the schedule model (152 cycles of lane work per chip against 108 cycles per chip of input, so it never waits
+for a sample), finishing about 22,500 cycles after the last chip. Back substitution takes up to 8,000 cycles (5,900
+measured at K = 8), so the results are ready about 18,000 cycles ahead of the output time of 46,656. In a burst at
+K = 6 the estimates end 256 cycles after the last chip and the responses about 3,500 cycles later; the factorization
+then needs 30,839 cycles (schedule model) and the back substitution about 4,000, which ends near 39,000. At K = 7 the
+factorization alone needs 41,692 cycles, so the total passes 46,656 and the slot is dropped.
 
 SRAM timing
 -----------
@@ -450,6 +614,19 @@ is off; the symbol outputs are then registered in the strip on ``clk``. The scan
 alone, which holds the domain on: the chains end on flops without reset, which would otherwise leave the ports unknown
 and toggling in functional mode. The layout flow keeps every clamp and the net ahead of it from repair. The power intent is in ``upf/zfeq.upf``
 (domains PD_AON and PD_EQ, clamp at value 0); it is handed off and not read by sign-off.
+
+Power sequence timing
+---------------------
+
+A write to POWER takes effect at the ``reg_clk`` edge that raises ``reg_ack``, and the power controller changes state
+at the next ``reg_clk`` edge. Its clamp-open and domain-release requests are flops on that edge. Each request passes
+a two-flop synchronizer on ``clk`` and then one flop of zfeq_domain_stage, so the clamps close on the third ``clk``
+edge after the ``reg_clk`` edge that enters CLOSE. The domain reset asserts two ``clk`` edges after the clamps close
+(later only where the two synchronizers resolve on different edges). At power-up the domain reset releases in
+RELEASE and the clamps open on the third ``clk`` edge after the ``reg_clk`` edge that enters ON, never less than two
+``clk`` edges after the release. The symbol output registers take the clamped outputs one ``clk`` edge later, so
+``sym_valid`` and ``sym_data`` are 0 from the fourth ``clk`` edge after the ``reg_clk`` edge that enters CLOSE. A
+``clk`` edge that coincides with that ``reg_clk`` edge can fall on either side of it, which moves these edges by one.
 
 Test
 ====

@@ -13,8 +13,8 @@ module zfeq_tb;
   localparam int SYMBOLS        = 22;
   localparam int ENGINE_BUDGET  = 58000;
   localparam int RING_CHIPS     = 1024;
-  localparam real REG_PERIOD    = 40.0;
   localparam int SNAPSHOT_SETTLE = 20;     // reg_clk cycles, well above the snapshot's few cycles of age
+  localparam int SNAPSHOT_EDGES = 12;      // reg_clk cycles from an event until its counter shows it
 
   // CASE FILE LAYOUT
   localparam int CASE_WORDS    = 'h480;
@@ -103,6 +103,8 @@ module zfeq_tb;
   string       test_name;
   int unsigned seed;
   real         clk_period;
+  real         reg_period;
+  real         reg_rise_time = 0.0;
   real         clk_half;              // mean half period
   real         clk_high;
   real         clk_low;
@@ -112,7 +114,15 @@ module zfeq_tb;
   int unsigned random_state;
   longint      clk_edges = 0;
   longint      reg_edges = 0;
-  longint      reg_edge3 = 0;         // third reg_clk edge after reg_rst_n rose
+
+  // Filled by the probes bound into the RTL below. They stay at -1 on a netlist, which has no such modules.
+  int          largest_diagonal = -1;
+  int          deepest_diagonal_queue = -1;
+  int          deepest_lane_queue = -1;
+  int          domain_resets_checked = 0;
+  bit          register_side_bound = 1'b0;
+  int          commit_meetings = 0;
+  int          flag_meetings = 0;
 
   real         pwr_on_delay = 500.0;
   real         pwr_off_delay = 500.0;
@@ -228,9 +238,6 @@ module zfeq_tb;
   always @(posedge reg_clk)
     reg_edges <= reg_edges + 1;
 
-  always @(posedge reg_rst_n)
-    reg_edge3 = reg_edges + 3;
-
   task automatic run_clk(real phase);
     #(phase);
     forever begin
@@ -245,9 +252,10 @@ module zfeq_tb;
     #(phase);
     forever begin
       reg_clk = 1'b1;
-      #(REG_PERIOD / 2.0);
+      reg_rise_time = $realtime;
+      #(reg_period / 2.0);
       reg_clk = 1'b0;
-      #(REG_PERIOD / 2.0);
+      #(reg_period / 2.0);
     end
   endtask
 
@@ -271,28 +279,44 @@ module zfeq_tb;
       wait (pwr_req === 1'b1);
       #(pwr_on_delay);
       if (pwr_req === 1'b1) begin
+        clear_of_reg_edge();
         pwr_ack = 1'b1;
         wait (pwr_req !== 1'b1);
         #(pwr_off_delay);
+        clear_of_reg_edge();
         pwr_ack = 1'b0;
         pwr_ack_fall_time = $realtime;
       end
     end
   end
 
+  // A pwr_ack change on a reg_clk edge would leave the port model a cycle apart from the synchronizer, so the switch
+  // moves half a nanosecond off the edge.
+  task automatic clear_of_reg_edge();
+    real since;
+    since = $realtime - reg_rise_time;
+    if (since < 0.05 || reg_period - since < 0.05)
+      #0.5;
+  endtask
+
+  // The switch reports open for a while and closes again, with the rail kept up.
+  task automatic switch_glitch(real length);
+    clear_of_reg_edge();
+    pwr_ack = 1'b0;
+    #(length);
+    clear_of_reg_edge();
+    pwr_ack = 1'b1;
+  endtask
+
   // A power-up may close the switch only after the controller has seen it open.
   always @(posedge pwr_req) begin
     if (test_mode == 1'b0 && reg_rst_n === 1'b1) begin
       if (pwr_ack !== 1'b0)
         fail("pwr_req rose while pwr_ack was still 1");
-      else if ($realtime - pwr_ack_fall_time < REG_PERIOD)
+      else if ($realtime - pwr_ack_fall_time < reg_period)
         fail("pwr_req rose less than one reg_clk cycle after pwr_ack fell");
     end
   end
-
-  always @(negedge reg_clk)
-    if (reg_rst_n === 1'b0 && pwr_req !== 1'b0)
-      fail("pwr_req is 1 during reg_rst_n");
 
   // SYMBOL SCOREBOARD
   typedef enum int {EXACT, DROPPED, EXACT_OR_DROPPED, UNDEFINED, TRUNCATED} outcome_t;
@@ -310,7 +334,10 @@ module zfeq_tb;
   int       window_bad [WINDOWS];
   int       window_valid [WINDOWS];
   string    window_first_error [WINDOWS];
+  longint   window_closed_reg_edge [WINDOWS];
   bit       outputs_zero = 1'b0;
+  bit          symbols_may_clear = 1'b1;  // a reset or power-down since the last valid word
+  logic [47:0] held_word = '0;
   longint   outputs_zero_edge = 0;
   longint   latency_measured = -1;
   longint   latency_from_edge = -1;
@@ -339,6 +366,7 @@ module zfeq_tb;
 
   // A datapath reset ends every slot in progress: later windows must stay silent, a running one may stop.
   function automatic void cancel_windows();
+    symbols_may_clear = 1'b1;
     for (int w = 0; w < window_total; w++) begin
       if (!window_done[w]) begin
         window_cancelled[w] = 1'b1;
@@ -379,6 +407,7 @@ module zfeq_tb;
     string name;
     name = case_name[window_slot[w]];
     window_done[w] = 1'b1;
+    window_closed_reg_edge[w] = reg_edges;
     case (window_kind[w])
       EXACT:
         if (window_bad[w] == 0)
@@ -413,6 +442,21 @@ module zfeq_tb;
     if ((rst_n === 1'b0 || (outputs_zero && take >= outputs_zero_edge)) && (sym_valid !== 1'b0 || sym_data !== '0))
       fail($sformatf("symbol outputs not 0 %s: valid %b data %h", rst_n === 1'b0 ? "during rst_n" :
                      "with the domain off", sym_valid, sym_data));
+
+    // last word held between slots
+    if (rst_n !== 1'b1 || reg_rst_n !== 1'b1 || outputs_zero)
+      symbols_may_clear = 1'b1;
+    if (sym_valid === 1'b1) begin
+      held_word = sym_data;
+      symbols_may_clear = 1'b0;
+    end else if (sym_data !== held_word) begin
+      if (!(sym_data === '0 && symbols_may_clear))
+        fail($sformatf("sym_data %s between slots, last word %s", symbol_text(sym_data), symbol_text(held_word)));
+      held_word = sym_data;
+    end
+
+    if (test_mode === 1'b0 && scan_out[7:0] !== 8'h00)
+      fail($sformatf("scan_out[7:0] %h outside test mode", scan_out[7:0]));
 
     if (latency_from_edge >= 0 && latency_measured < 0 && sym_valid === 1'b1)
       latency_measured = take - latency_from_edge;
@@ -462,46 +506,179 @@ module zfeq_tb;
   always @(negedge clk)
     check_symbols();
 
-  // REGISTER PORT MONITOR
-  bit     request_open = 1'b0;
-  longint request_seen = 0;
-  bit     ack_before = 1'b0;
-  bit     ack_overdue = 1'b0;
+  // REGISTER PORT AND POWER CONTROLLER MODEL
+  // Follows the port from its inputs at each reg_clk edge: requests taken, the working registers, POWER.REQUEST and
+  // the power state with its counts, so that every acknowledge, read value and pwr_req level is checked at once.
+  localparam int STATE_CLOSE = 5;
+  localparam int STATE_DROP  = 6;
+
+  localparam int SETTLE_CYCLES  = 64;
+  localparam int RELEASE_CYCLES = 16;
+  localparam int CLOSE_CYCLES   = 8;
+
+  bit          port_checked = 1'b0;        // from the first reg_rst_n on
+  bit [1:0]    model_reset_sync = '0;      // reg_rst_n release, two edges
+  bit          model_ack = 1'b0;
+  bit          model_read = 1'b0;
+  logic [7:0]  model_read_address = '0;
+  logic [31:0] model_read_value = '0;
+  logic [31:0] model_read_mask = '0;
+  int          model_read_state = 0;
+  bit          model_enable = 1'b0;
+  logic [2:0]  model_k_minus_1 = '0;
+  logic [31:0] model_codes = '0;
+  logic [15:0] model_scramble = '0;
+  bit          model_request = 1'b0;
+  int          model_state = STATE_OFF;
+  int          model_count = 0;
+  bit [1:0]    model_open_seen = '0;       // pwr_ack seen at 0, two edges
+  bit          model_pwr_req = 1'b0;
+  int          model_taken_state = 0;      // power state at the edge that took the last request
+  longint      port_accesses = 0;
+  int          power_reads_at_change = 0;
+
+  function automatic void reset_port_model();
+    model_reset_sync = '0;
+    model_ack = 1'b0;
+    model_read = 1'b0;
+    model_enable = 1'b0;
+    model_k_minus_1 = '0;
+    model_codes = '0;
+    model_scramble = '0;
+    model_request = 1'b0;
+    model_state = STATE_OFF;
+    model_count = 0;
+    model_open_seen = '0;
+    model_pwr_req = 1'b0;
+  endfunction
+
+  // A reset asserted on a falling reg_clk edge is checked from the next one on.
+  bit register_reset_seen = 1'b0;
+
+  always @(negedge reg_rst_n) begin
+    port_checked = 1'b1;
+    reset_port_model();
+  end
+
+  function automatic int next_power_state(output int count);
+    int state;
+    state = model_state;
+    count = (model_count > 0) ? model_count - 1 : 0;
+    case (model_state)
+      STATE_OFF:
+        if (model_request && model_open_seen[1])
+          state = STATE_WAIT_ON;
+      STATE_WAIT_ON, STATE_SETTLE, STATE_RELEASE, STATE_ON:
+        if (!model_request) begin
+          state = STATE_CLOSE;
+          count = CLOSE_CYCLES - 1;
+        end else if (model_state == STATE_WAIT_ON && !model_open_seen[1]) begin
+          state = STATE_SETTLE;
+          count = SETTLE_CYCLES - 1;
+        end else if (model_state == STATE_SETTLE && model_count == 0) begin
+          state = STATE_RELEASE;
+          count = RELEASE_CYCLES - 1;
+        end else if (model_state == STATE_RELEASE && model_count == 0) begin
+          state = STATE_ON;
+        end
+      STATE_CLOSE:
+        if (model_count == 0)
+          state = STATE_DROP;
+      default:
+        state = STATE_OFF;
+    endcase
+    return state;
+  endfunction
+
+  // Value and mask of a read taken now; fields that follow the datapath are masked.
+  function automatic void expected_read(logic [7:0] address, output logic [31:0] value, output logic [31:0] mask);
+    value = '0;
+    mask = 32'hFFFF_FFFF;
+    case (address)
+      CTRL:          value = {25'd0, model_k_minus_1, 3'd0, model_enable};
+      CODE_SEL:      value = model_codes;
+      SCRAMBLE:      value = {16'd0, model_scramble};
+      COMMIT:        mask = 32'hFFFF_FFFE;
+      POWER:         value = {25'd0, 3'(model_state), 3'd0, model_request};
+      STATUS:        mask = 32'hFFFF_F8F0;
+      SLOT_COUNT:    mask = 32'h0000_0000;
+      ENGINE_CYCLES: mask = 32'hFF00_0000;
+      default:       value = '0;
+    endcase
+  endfunction
+
+  always @(posedge reg_clk) begin
+    bit released;
+    bit access;
+    int state;
+    int count;
+    released = model_reset_sync[1];
+    if (reg_rst_n !== 1'b1) begin
+      reset_port_model();
+    end else if (!released) begin
+      model_ack = 1'b0;
+      model_read = 1'b0;
+      model_reset_sync = {model_reset_sync[0], 1'b1};
+    end else begin
+      access = (reg_req === 1'b1) && !model_ack;
+      state = next_power_state(count);
+      model_read = access && reg_we !== 1'b1;
+      if (access) begin
+        port_accesses++;
+        model_taken_state = model_state;
+      end
+      if (model_read) begin
+        model_read_address = reg_addr;
+        model_read_state = model_state;
+        expected_read(reg_addr, model_read_value, model_read_mask);
+        if (reg_addr == POWER && state != model_state)
+          power_reads_at_change++;
+      end
+      if (access && reg_we === 1'b1) begin
+        case (reg_addr)
+          CTRL: begin
+            model_enable = reg_wdata[0];
+            model_k_minus_1 = reg_wdata[6:4];
+          end
+          CODE_SEL: model_codes = reg_wdata;
+          SCRAMBLE: model_scramble = reg_wdata[15:0];
+          POWER:    model_request = reg_wdata[0];
+          default: ;
+        endcase
+      end
+      model_ack = access;
+      model_state = state;
+      model_count = count;
+      model_pwr_req = state != STATE_OFF && state != STATE_DROP;
+      model_open_seen = {model_open_seen[0], pwr_ack !== 1'b1};
+    end
+  end
 
   always @(negedge reg_clk) begin
-    longint take;
-    take = reg_edges + 1;
-    if (reg_rst_n !== 1'b1) begin
-      if (reg_ack !== 1'b0)
-        fail("reg_ack during reg_rst_n");
-      ack_before = 1'b0;
-      request_seen = 0;
-    end else begin
-      if (reg_ack === 1'b1 && reg_req !== 1'b1)
-        fail("reg_ack without a request");
-      if (reg_ack === 1'b1 && ack_before)
-        fail("reg_ack high for two cycles");
-      if (reg_req === 1'b1 && !request_open && !ack_before) begin
-        request_open = 1'b1;
-        request_seen = take;
-        ack_overdue = 1'b0;
+    if (port_checked && reg_rst_n !== 1'b1 && register_reset_seen) begin
+      if (reg_ack !== 1'b0 || reg_rdata !== '0)
+        fail($sformatf("reg_ack %b, reg_rdata %h during reg_rst_n", reg_ack, reg_rdata));
+      if (pwr_req !== 1'b0 && test_mode === 1'b0)
+        fail("pwr_req is 1 during reg_rst_n");
+    end else if (port_checked && reg_rst_n === 1'b1) begin
+      if (reg_ack !== model_ack)
+        fail($sformatf("reg_ack %b where the port takes %s", reg_ack, model_ack ?
+                       "a request at the edge before" : "no request"));
+      if (model_read) begin
+        if ((reg_rdata & model_read_mask) !== (model_read_value & model_read_mask))
+          fail($sformatf("read of %02h returned %h, expected %h (mask %h)", model_read_address, reg_rdata,
+                         model_read_value, model_read_mask));
+        if (model_read_address == STATUS && reg_rdata[CORE_ON] === 1'b1 && model_read_state != STATE_ON)
+          fail($sformatf("STATUS reads CORE_ON 1 in power state %0d", model_read_state));
+        if (model_read_address == STATUS && reg_rdata[READY] === 1'b1 && reg_rdata[CORE_ON] !== 1'b1)
+          fail("STATUS reads READY 1 with CORE_ON 0");
+      end else if (reg_rdata !== '0) begin
+        fail($sformatf("reg_rdata %h outside the acknowledge of a read", reg_rdata));
       end
-      if (request_open && request_seen < reg_edge3)
-        request_seen = reg_edge3;
-      if (reg_ack === 1'b1) begin
-        if (!request_open)
-          fail("reg_ack in the cycle after an acknowledge");
-        else if (take > request_seen + 2)
-          fail($sformatf("reg_ack %0d reg_clk cycles after the request was first seen", take - request_seen));
-        else if (take < request_seen)
-          fail("reg_ack before the third reg_clk edge after reg_rst_n");
-        request_open = 1'b0;
-      end else if (request_open && take > request_seen + 2 && !ack_overdue) begin
-        ack_overdue = 1'b1;
-        fail($sformatf("no reg_ack within two reg_clk cycles of request to %02h", reg_addr));
-      end
-      ack_before = (reg_ack === 1'b1);
+      if (pwr_req !== (model_pwr_req | test_mode))
+        fail($sformatf("pwr_req %b in power state %0d (test_mode %b)", pwr_req, model_state, test_mode));
     end
+    register_reset_seen = reg_rst_n !== 1'b1;
   end
 
   // REGISTER ACCESS
@@ -698,7 +875,9 @@ module zfeq_tb;
     follow_power_up(label, timed);
   endtask
 
-  task automatic follow_power_up(string label, bit timed);
+  longint on_read_edge = 0;               // edge that took the first read of STATE ON
+
+  task automatic follow_power_up(string label, bit timed, bit core_on = 1'b1);
     logic [31:0] value;
     int          state;
     int          previous;
@@ -723,6 +902,7 @@ module zfeq_tb;
       previous = state;
       if (state == STATE_ON) begin
         reached = 1'b1;
+        on_read_edge = last_ack_edge - 1;
         break;
       end
     end
@@ -750,8 +930,10 @@ module zfeq_tb;
     end else if (timed) begin
       fail($sformatf("%s: SETTLE or RELEASE never seen during power-up", label));
     end
-    wait_status(CORE_ON, 1'b1, 20, label, reached);
-    outputs_zero = 1'b0;
+    if (core_on) begin
+      wait_status(CORE_ON, 1'b1, 20, label, reached);
+      outputs_zero = 1'b0;
+    end
   endtask
 
   // Drops REQUEST and waits for OFF.
@@ -768,6 +950,29 @@ module zfeq_tb;
         reached = 1'b1;
         break;
       end
+    end
+    if (!reached)
+      fail($sformatf("%s: POWER.STATE never reached OFF", label));
+    outputs_zero = 1'b1;
+    outputs_zero_edge = clk_edges + 2;
+  endtask
+
+  // REQUEST 0, then POWER and STATUS read in the two cycles after its acknowledge.
+  task automatic power_down_read_back(string label);
+    logic [31:0] value;
+    int          state;
+    bit          reached;
+    cancel_windows();
+    reg_write(POWER, random_word() & 32'hFFFF_FFFE);
+    reg_access(1'b0, POWER, 32'h0, value, 1'b1);
+    check(value[6:4] == 3'(STATE_CLOSE) && value[0] == 1'b0, $sformatf("%s: POWER %h right after REQUEST 0", label,
+                                                                        value));
+    reg_access(1'b0, STATUS, 32'h0, value, 1'b1);
+    check(value[CORE_ON] == 1'b0 && value[READY] == 1'b0, $sformatf("%s: STATUS %h in CLOSE", label, value));
+    reached = 1'b0;
+    for (int i = 0; i < 100 && !reached; i++) begin
+      read_power_state(state, value);
+      reached = state == STATE_OFF;
     end
     if (!reached)
       fail($sformatf("%s: POWER.STATE never reached OFF", label));
@@ -823,12 +1028,17 @@ module zfeq_tb;
     rst_n = 1'b1;
   endtask
 
+  // reg_rst_n clears the clamp-open request at once. The request synchronizer and the clamp stage close the clamps
+  // at the third clk edge, the symbol registers take 0 at the fourth, and the monitor indexes that output by the
+  // fifth.
+  localparam int REGISTER_RESET_EDGES = 5;
+
   task automatic pulse_reg_rst_n(int cycles);
     cancel_windows();
     reg_rst_n = 1'b0;
     outputs_zero = 1'b1;
-    outputs_zero_edge = clk_edges + 6;
-    #(REG_PERIOD * cycles);
+    outputs_zero_edge = clk_edges + REGISTER_RESET_EDGES;
+    #(reg_period * cycles);
     reg_rst_n = 1'b1;
   endtask
 
@@ -1000,7 +1210,7 @@ module zfeq_tb;
     outputs_zero_edge = 6;
     input_noise = 1'b1;
     datapath_hold = 2.0 * clk_half * random_between(4, 40) + random_fraction() * 10.0;
-    register_hold = REG_PERIOD * random_between(4, 12) + random_fraction() * 10.0;
+    register_hold = reg_period * random_between(4, 12) + random_fraction() * 10.0;
     fork
       begin
         #(datapath_hold);
@@ -1024,6 +1234,7 @@ module zfeq_tb;
   // RUN: WORKLOAD
   task automatic test_workload();
     int          windows [2];
+    int          expected;
     logic [31:0] value;
     longint      engine_cycles;
     load_case(0);
@@ -1062,6 +1273,10 @@ module zfeq_tb;
     check(engine_cycles > 0 && engine_cycles <= ENGINE_BUDGET,
           $sformatf("ENGINE_CYCLES %0d after the first eight-code slot (budget %0d)", engine_cycles,
                     ENGINE_BUDGET));
+    expected_engine_cycles(case_k[0], 1'b1, expected);
+    check(engine_cycles == longint'(expected),
+          $sformatf("ENGINE_CYCLES %0d after the first eight-code slot at chip rate (expected %0d)", engine_cycles,
+                    expected));
 
     wait_window(windows[1], 40);
     expect_slot_count(2, "after two slots");
@@ -1178,24 +1393,29 @@ module zfeq_tb;
   endtask
 
   // RUN: REGISTERS
+  function automatic bit unmapped(logic [7:0] address);
+    return address > ENGINE_CYCLES || address[1:0] != 2'b00;
+  endfunction
+
   task automatic test_registers();
     logic [31:0] value;
     logic [31:0] pattern;
     logic [31:0] chained [8];
     logic [7:0]  addresses [8];
-    int          windows [2];
+    int          windows [3];
     bit          reached;
-    load_case(0);
-    load_case(1);
+    for (int slot = 0; slot < 3; slot++)
+      load_case(slot);
     start_up(1'b0);
 
     // reset values
     addresses = '{CTRL, CODE_SEL, SCRAMBLE, COMMIT, POWER, STATUS, SLOT_COUNT, ENGINE_CYCLES};
     foreach (addresses[i])
       expect_read(addresses[i], 32'h0, 32'hFFFF_FFFF, "reset value");
-    for (int address = 'h20; address < 'h100; address += 4)
-      expect_read(8'(address), 32'h0, 32'hFFFF_FFFF, "unmapped address");
-    pass("every register and unmapped address reads 0 after reg_rst_n");
+    for (int address = 0; address < 'h100; address++)
+      if (unmapped(8'(address)))
+        expect_read(8'(address), 32'h0, 32'hFFFF_FFFF, "unmapped address");
+    pass("every register and all 248 unmapped byte addresses read 0 after reg_rst_n");
 
     // read-write fields
     reg_write(CTRL, 32'hFFFF_FFFF);
@@ -1220,13 +1440,21 @@ module zfeq_tb;
     expect_read(SLOT_COUNT, 32'h0, 32'hFFFF_FFFF, "SLOT_COUNT is read-only");
     reg_write(ENGINE_CYCLES, random_word());
     expect_read(ENGINE_CYCLES, 32'h0, 32'hFFFF_FFFF, "ENGINE_CYCLES is read-only");
-    for (int address = 'h20; address < 'h100; address += 4)
-      reg_write(8'(address), random_word());
-    for (int address = 'h20; address < 'h100; address += 4)
-      expect_read(8'(address), 32'h0, 32'hFFFF_FFFF, "unmapped address after a write");
+    for (int address = 0; address < 'h100; address++)
+      if (unmapped(8'(address)))
+        reg_write(8'(address), random_word());
+    for (int address = 0; address < 'h100; address++)
+      if (unmapped(8'(address)))
+        expect_read(8'(address), 32'h0, 32'hFFFF_FFFF, "unmapped address after a write");
     expect_read(CTRL, 32'h50, 32'hFFFF_FFFF, "CTRL after unmapped writes");
     expect_read(SCRAMBLE, pattern & 32'hFFFF, 32'hFFFF_FFFF, "SCRAMBLE after unmapped writes");
     pass("access types of every field and of unmapped addresses");
+
+    // a read in the cycle after a write's acknowledge sees the write
+    pattern = random_word();
+    reg_write(CODE_SEL, pattern);
+    reg_access(1'b0, CODE_SEL, 32'h0, value, 1'b1);
+    check(value === pattern, "read of CODE_SEL presented in the acknowledge cycle of its write returns the new value");
 
     // back-to-back requests
     reg_write(CTRL, 32'h31);
@@ -1268,11 +1496,15 @@ module zfeq_tb;
     // status reads across the slot's output must be old or new, never a mixture
     begin
       longint previous;
+      longint counted_edge;
       previous = 0;
+      counted_edge = 0;
       while (clk_edges < window_end(windows[0]) + 400) begin
         reg_read(SLOT_COUNT, value);
         if (value < previous || value > 1)
           fail($sformatf("SLOT_COUNT read %0d after %0d while one slot completes", value, previous));
+        if (value == 1 && previous == 0)
+          counted_edge = last_ack_edge - 1;
         previous = value;
         read_status(value);
         if (value[3:0] != 0)
@@ -1283,6 +1515,9 @@ module zfeq_tb;
           fail("BUSY 1 after the slot's output");
       end
       check(previous == 1, "SLOT_COUNT steps from 0 to 1 across the output, no other value read");
+      check(counted_edge - window_closed_reg_edge[windows[0]] <= SNAPSHOT_EDGES + 3,
+            $sformatf("SLOT_COUNT first read 1 at %0d reg_clk edges after the last symbol, bound %0d and 3 for reads every fourth edge",
+                      counted_edge - window_closed_reg_edge[windows[0]], SNAPSHOT_EDGES));
     end
 
     // commit while the datapath is in reset, replaced by a second commit before the transfer
@@ -1301,7 +1536,7 @@ module zfeq_tb;
     reg_write(CODE_SEL, random_word());
     wait_reg(20);
     expect_read(COMMIT, 32'h1, 32'hFFFF_FFFF, "PENDING until the datapath leaves reset");
-    #(random_fraction() * REG_PERIOD);
+    #(random_fraction() * reg_period);
     rst_n = 1'b1;
     wait_not_pending(100, "commit after rst_n", reached);
     wait_ready("after rst_n");
@@ -1318,7 +1553,7 @@ module zfeq_tb;
       end
       begin
         wait_clk(60);
-        for (int i = 0; i < 6; i++) begin
+        for (int i = 0; i < 24 && flag_meetings < 2; i++) begin
           reg_write(STATUS, 32'h4);
           wait_reg(random_between(0, 3));
         end
@@ -1328,7 +1563,129 @@ module zfeq_tb;
     clear_flags(EST_EARLY, "EST_EARLY");
     wait_window(windows[1], 40);
     expect_slot_count(1, "second slot after rst_n");
-    pass("W1C racing continuous events leaves the flag set; the exact same-cycle case is not visible at the ports");
+    pass("W1C racing continuous events leaves the flag set");
+    if (register_side_bound)
+      check(flag_meetings > 0, $sformatf("a write of 1 met the setting of its flag at %0d edges, the flag stayed set",
+                                         flag_meetings));
+    else
+      note("no register-side check in this design view, same-edge W1C hits not counted");
+
+    // second COMMIT close behind the first, with the domain on
+    commit_sweep(windows[2]);
+
+    // reg_rst_n clears the flags and the committed ENABLE
+    make_junk(case_k[2]);
+    drive_estimates(JUNK, random_between(100, 400), 1, 0, 16);
+    expect_flags(EST_EARLY, NO_FLAGS, "early estimates after the last slot");
+    wait_window(windows[2], 40);
+    expect_slot_count(1, "slot after the commit sweeps");
+    pulse_reg_rst_n(4);
+    wait_reg(3);
+    expect_read(STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after reg_rst_n with EST_EARLY set");
+    power_up("power-up after reg_rst_n");
+    begin
+      bit wrong;
+      wrong = 1'b0;
+      for (int i = 0; i < 25; i++) begin
+        read_status(value);
+        wrong |= value[CORE_ON] !== 1'b1 || value[READY] !== 1'b0 || value[BUSY] !== 1'b0;
+      end
+      check(!wrong, "after reg_rst_n and a power-up: CORE_ON 1, READY and BUSY 0 for 50 reg_clk cycles");
+    end
+    reg_write(CTRL, ctrl_word(case_k[2], 1'b1));
+    reg_write(COMMIT, random_word());
+    wait_ready("COMMIT with ENABLE 1 after reg_rst_n");
+  endtask
+
+  // Reads COMMIT and STATUS back to back after a COMMIT. PENDING falls once, READY never reads 1 ahead of a PENDING
+  // read of 1, and the STATUS read right after the first PENDING read of 0 shows the last committed ENABLE.
+  task automatic follow_commit(bit enable, string label);
+    logic [31:0] value;
+    bit          settled;
+    bit          ready_seen;
+    settled = 1'b0;
+    ready_seen = 1'b0;
+    for (int i = 0; i < 40 && !settled; i++) begin
+      reg_access(1'b0, COMMIT, 32'h0, value, i > 0);
+      settled = value[0] == 1'b0;
+      if (!settled && ready_seen)
+        fail($sformatf("%s: PENDING reads 1 after READY read 1", label));
+      reg_access(1'b0, STATUS, 32'h0, value, 1'b1);
+      if (settled && (value[READY] !== enable || value[CORE_ON] !== 1'b1))
+        fail($sformatf("%s: STATUS %h right after PENDING read 0, READY expected %0d", label, value, enable));
+      if (value[READY] === 1'b1)
+        ready_seen = 1'b1;
+    end
+    if (!settled)
+      fail($sformatf("%s: PENDING still 1 after 40 reads", label));
+    reg_read(COMMIT, value);
+    if (value[0] !== 1'b0)
+      fail($sformatf("%s: PENDING reads 1 again with no COMMIT", label));
+  endtask
+
+  // The second COMMIT is taken 4 to 10 reg_clk edges after the first, across the first one's transfer and the edge
+  // at which its acknowledge is taken. Then the same with the first COMMIT waiting in rst_n and the second taken 1
+  // to 15 edges after the release. The two differ in ENABLE, so one sample shows which the datapath holds.
+  task automatic commit_sweep(output int window);
+    logic [31:0] unused;
+    bit          first_enable;
+    bit          reached;
+    int          misses;
+    misses = errors;
+    for (int trial = 0; trial < 21; trial++) begin
+      first_enable = 1'(random_word());
+      make_junk(random_between(1, 8));
+      reg_write(CTRL, ctrl_word(case_k[JUNK], first_enable));
+      reg_write(CODE_SEL, code_sel_of(JUNK));
+      reg_write(COMMIT, random_word());
+      reg_access(1'b1, CTRL, ctrl_word(random_between(1, 8), !first_enable), unused, 1'b1);
+      wait_reg(trial % 7);
+      reg_access(1'b1, COMMIT, random_word(), unused, 1'b1);
+      follow_commit(!first_enable, $sformatf("second COMMIT %0d edges after the first", 4 + trial % 7));
+      probe_enable(!first_enable, $sformatf("second COMMIT %0d edges after the first", 4 + trial % 7));
+      wait_status(CORE_ON, 1'b1, 20, "after the probe", reached);
+      wait_reg(20);
+    end
+    check(errors == misses, "second COMMIT 4 to 10 edges after the first: PENDING and READY in order, last ENABLE held");
+
+    misses = errors;
+    for (int offset = 0; offset < 14; offset++) begin
+      first_enable = offset[0];
+      rst_n = 1'b0;
+      cancel_windows();
+      wait_reg(2);
+      make_junk(random_between(1, 8));
+      reg_write(CTRL, ctrl_word(case_k[JUNK], first_enable));
+      reg_write(CODE_SEL, code_sel_of(JUNK));
+      reg_write(COMMIT, random_word());
+      reg_write(CTRL, ctrl_word(random_between(1, 8), !first_enable));
+      #(1.0 + random_fraction() * (reg_period - 2.0));
+      rst_n = 1'b1;
+      @(negedge reg_clk);
+      wait_reg(offset);
+      reg_access(1'b1, COMMIT, random_word(), unused, 1'b1);
+      follow_commit(!first_enable, $sformatf("second COMMIT %0d cycles after rst_n", offset));
+      probe_enable(!first_enable, $sformatf("second COMMIT %0d cycles after rst_n", offset));
+      wait_status(CORE_ON, 1'b1, 20, "after the probe", reached);
+      wait_reg(20);
+    end
+    check(errors == misses, "second COMMIT 1 to 15 edges after rst_n: PENDING and READY in order, last ENABLE held");
+
+    // last round with slot 2's codes in both, the first with another K and ENABLE 0, then the slot
+    reg_write(CTRL, ctrl_word(random_between(1, 8), 1'b0));
+    reg_write(CODE_SEL, code_sel_of(2));
+    reg_write(SCRAMBLE, scramble_of(2));
+    reg_write(COMMIT, random_word());
+    reg_access(1'b1, CTRL, ctrl_word(case_k[2], 1'b1), unused, 1'b1);
+    reg_access(1'b1, COMMIT, random_word(), unused, 1'b1);
+    follow_commit(1'b1, "second COMMIT with slot 2's configuration");
+    burst_slot(2, random_between(1, 65));
+    window = expect_slot(2, EXACT);
+    if (register_side_bound)
+      check(commit_meetings > 0, $sformatf("a COMMIT met the taking of an earlier transfer's acknowledge at %0d edges",
+                                           commit_meetings));
+    else
+      note("no register-side check in this design view, COMMIT meetings not counted");
   endtask
 
   // RUN: RESETS
@@ -1387,19 +1744,19 @@ module zfeq_tb;
 
   // reg_rst_n (with rst_n as well when both is set), at minimum length, in traffic; then a request and a
   // sample in the first cycle after the release.
-  task automatic register_reset_in_traffic(bit both, string label);
+  task automatic register_reset_in_traffic(bit both, string label, bit register_first = 1'b0);
     logic [31:0] value;
     make_junk(random_between(1, 8));
     fork
       stream_through(1, 1'b0);
       begin
         wait_clk(random_between(20, 200));
-        #(random_fraction() * REG_PERIOD);
+        #(random_fraction() * reg_period);
         fork
           pulse_reg_rst_n(4);
           if (both) begin
-            #(random_fraction() * 3.0 * REG_PERIOD);
-            pulse_rst_n(4);
+            #(random_fraction() * 3.0 * reg_period);
+            pulse_rst_n(register_first ? 30 : 4);
           end
         join
       end
@@ -1448,11 +1805,20 @@ module zfeq_tb;
 
   // The register side learns that the datapath has left reset through a two-flop reset synchronizer on reg_clk, so
   // a STATUS read taken at the first or second reg_clk edge after rst_n rises must show CORE_ON and READY at 0.
-  task automatic status_across_release(int edge_number, string label);
+  // reg_clk edges from the rst_n release to the edge that takes the first STATUS read with READY 1: about four until
+  // the datapath holds the configuration and three more for READY, one edge for each of the three synchronizers on
+  // the way (domain release, the register side's reset, the acknowledge) and one for a STATUS read every second
+  // edge. With COMMIT read in between, STATUS is read every fourth edge and the bound grows by four.
+  localparam int READY_AFTER_RST_N = 11;
+  longint latest_ready = 0;
+
+  task automatic status_across_release(int edge_number, bit with_commit, string label);
     logic [31:0] value;
     bit          reached;
+    longint      release_edge;
+    longint      ready_edges;
     @(negedge reg_clk);
-    #(random_fraction() * REG_PERIOD / 2.0);
+    #(random_fraction() * reg_period / 2.0);
     cancel_windows();
     rst_n = 1'b0;
     read_status(value);
@@ -1465,21 +1831,43 @@ module zfeq_tb;
         read_status(value);
         begin
           @(negedge reg_clk);
-          #(0.5 + random_fraction() * (REG_PERIOD / 2.0 - 1.0));
+          #(0.5 + random_fraction() * (reg_period / 2.0 - 1.0));
           rst_n = 1'b1;
+          release_edge = reg_edges;
         end
       join
     end else begin
-      #(0.5 + random_fraction() * (REG_PERIOD / 2.0 - 1.0));
+      #(0.5 + random_fraction() * (reg_period / 2.0 - 1.0));
       rst_n = 1'b1;
+      release_edge = reg_edges;
       read_status(value);
     end
     if (value[CORE_ON] !== 1'b0 || value[READY] !== 1'b0)
       fail($sformatf("%s: STATUS %h in the read taken at reg_clk edge %0d after rst_n rose, CORE_ON or READY set",
                      label, value, edge_number));
 
-    wait_status(CORE_ON, 1'b1, 20, label, reached);
-    wait_ready(label);
+    // The configuration goes out again by itself, with PENDING 0. READY rises once, within the bound.
+    reached = 1'b0;
+    for (int i = 0; i < 12 && !reached; i++) begin
+      if (with_commit) begin
+        reg_read(COMMIT, value);
+        if (value[0] !== 1'b0)
+          fail($sformatf("%s: PENDING reads 1 while the configuration is sent again after rst_n", label));
+      end
+      read_status(value);
+      reached = value[READY];
+    end
+    ready_edges = last_ack_edge - 1 - release_edge;
+    if (!reached || ready_edges > READY_AFTER_RST_N + (with_commit ? 4 : 0))
+      fail($sformatf("%s: READY %s %0d reg_clk edges after rst_n rose, bound %0d", label, reached ? "first read" :
+                     "not read", ready_edges, READY_AFTER_RST_N));
+    if (!with_commit && ready_edges > latest_ready)
+      latest_ready = ready_edges;
+    for (int i = 0; i < 3; i++) begin
+      read_status(value);
+      if (value[READY] !== 1'b1)
+        fail($sformatf("%s: READY fell again after rst_n", label));
+    end
   endtask
 
   task automatic test_resets();
@@ -1525,8 +1913,12 @@ module zfeq_tb;
     power_up("after reg_rst_n");
     configure(2);
     run_checked_burst(2, "slot after reg_rst_n");
-    register_reset_in_traffic(1'b1, "both resets");
+    // both in traffic, rst_n released first with odd seeds and reg_rst_n first with even ones
+    register_reset_in_traffic(1'b1, "both resets", seed % 2 == 0);
     power_up("after both resets");
+    configure(3);
+    run_checked_burst(3, $sformatf("slot after both resets, %s released first", seed % 2 == 0 ? "reg_rst_n" :
+                                   "rst_n"));
 
     // rst_n swept over the clk cycles of a COMMIT transfer
     misses = errors;
@@ -1557,7 +1949,7 @@ module zfeq_tb;
         reg_write(COMMIT, random_word());
         begin
           @(ack_seen_flag);
-          #((offset + random_fraction()) * REG_PERIOD);
+          #((offset + random_fraction()) * reg_period);
           pulse_reg_rst_n(4);
         end
       join
@@ -1574,14 +1966,51 @@ module zfeq_tb;
     // STATUS reads taken at the first and second reg_clk edges after rst_n rises
     misses = errors;
     for (int trial = 0; trial < 8; trial++)
-      status_across_release(1 + trial % 2, $sformatf("rst_n release %0d", trial));
+      status_across_release(1 + trial % 2, trial[1], $sformatf("rst_n release %0d", trial));
     check(errors == misses, "CORE_ON and READY read 0 during rst_n and at the first two reg_clk edges after it");
+    note($sformatf("READY read 1 at most %0d reg_clk edges after rst_n rose, STATUS read every second edge",
+                   latest_ready));
+
+    // ENABLE rising by a COMMIT acts before READY reads 1: samples sent for two reg_clk cycles from the acknowledge
+    // on are taken, although the STATUS read that follows them still shows READY 0
+    reg_write(CTRL, ctrl_word(case_k[3], 1'b0));
+    reg_write(COMMIT, random_word());
+    wait_not_pending(100, "ENABLE 0 before the early samples", reached);
+    reg_write(CTRL, ctrl_word(case_k[3], 1'b1));
+    fork
+      begin
+        reg_write(COMMIT, random_word());
+        read_status(value);
+      end
+      begin
+        @(ack_seen_flag);
+        repeat ($rtoi(2.0 * reg_period / (2.0 * clk_half))) begin
+          @(negedge clk);
+          smp_valid = 1'b1;
+          smp_data = {random_word(), 16'(random_word())};
+        end
+        @(negedge clk);
+        smp_valid = 1'b0;
+      end
+    join
+    if (value[READY] === 1'b0) begin
+      wait_status(BUSY, 1'b1, 10, "samples sent between the COMMIT of ENABLE 1 and READY", reached);
+      if (reached)
+        pass("samples sent between the COMMIT of ENABLE 1 and READY are taken");
+    end else begin
+      note("READY already read 1 after the early samples, ENABLE ahead of READY not shown");
+    end
+    wait_ready("after the early samples");
+    datapath_reset(4);
 
     configure(3);
     run_checked_burst(3, "slot after the reset sweeps");
   endtask
 
   // RUN: POWER
+  // About four reg_clk cycles from ON to READY, with an edge for each synchronizer and for reads every second edge
+  localparam int READY_AFTER_ON = 8;
+
   task automatic test_power();
     logic [31:0] value;
     int          state;
@@ -1601,6 +2030,22 @@ module zfeq_tb;
     wait_clk(200);
     check(pwr_req === 1'b0, "pwr_req low in OFF");
     expect_read(POWER, 32'h0, 32'hFFFF_FFFF, "POWER in OFF");
+
+    // test mode in OFF raises pwr_req whatever the state; shorter than the switch's delay, so the rail stays off
+    @(posedge reg_clk);
+    #(reg_period / 4.0);
+    test_mode = 1'b1;
+    #1;
+    check(pwr_req === 1'b1, "pwr_req 1 as soon as test_mode rises in OFF");
+    expect_read(POWER, 32'h0, 32'hFFFF_FFFF, "POWER in test mode");
+    wait_clk(40);
+    @(posedge reg_clk);
+    #(reg_period / 4.0);
+    test_mode = 1'b0;
+    #1;
+    check(pwr_req === 1'b0 && scan_out[7:0] === 8'h00, "pwr_req and scan_out[7:0] 0 again after test mode");
+    expect_read(POWER, 32'h0, 32'hFFFF_FFFF, "POWER after test mode");
+    #(pwr_on_delay);
 
     // REQUEST withdrawn during WAIT_ON and during SETTLE
     reg_write(POWER, 32'h1);
@@ -1625,10 +2070,32 @@ module zfeq_tb;
     power_down("REQUEST 0 in RELEASE");
     check(pwr_req === 1'b0, "REQUEST withdrawn in WAIT_ON, SETTLE and RELEASE ends in OFF");
 
-    // full power-up and a one-code burst on consecutive cycles
-    power_up("power-up");
+    // full power-up with the switch reporting open for a while in SETTLE, RELEASE and ON, which the controller
+    // ignores; a one-code burst on consecutive cycles follows
+    reg_write(POWER, 32'h1);
+    fork
+      follow_power_up("power-up with pwr_ack dropping", 1'b1);
+      begin
+        wait (pwr_ack === 1'b1);
+        wait_reg(10);
+        switch_glitch(1000.0);
+        wait_reg(40);
+        switch_glitch(200.0);
+        wait_reg(20);
+        switch_glitch(1000.0);
+      end
+    join
+    wait_ready("after the power-up with pwr_ack dropping");
+    check(last_ack_edge - 1 - on_read_edge <= READY_AFTER_ON, $sformatf(
+          "READY first read %0d reg_clk edges after the first read of STATE ON, bound %0d",
+          last_ack_edge - 1 - on_read_edge, READY_AFTER_ON));
     wait_not_pending(100, "commit made while off", reached);
     run_checked_burst(0, "one-code burst after power-up");
+
+    // POWER writes that leave REQUEST at 1, with the state bits written
+    for (int i = 0; i < 3; i++)
+      reg_write(POWER, 32'h1 | (random_word() & 32'hFFFF_FFFE));
+    expect_read(STATUS, 1 << READY, 1 << READY, "READY after three POWER writes of REQUEST 1 in ON");
 
     // reg_rst_n while the next slot's symbols leave
     configure(1);
@@ -1647,6 +2114,37 @@ module zfeq_tb;
     configure(2);
     run_checked_burst(2, "one-code burst after reg_rst_n");
 
+    // power-down read back at once: CLOSE, with CORE_ON and READY 0; the domain reset clears the counters
+    power_down_read_back("power-down after the slot");
+    expect_read(STATUS, 32'h0, 32'h0000_0700, "STATUS with the domain off");
+    expect_read(SLOT_COUNT, 32'h0, 32'hFFFF_FFFF, "SLOT_COUNT with the domain off");
+    expect_read(ENGINE_CYCLES, 32'h0, 32'hFFFF_FFFF, "ENGINE_CYCLES with the domain off");
+
+    // REQUEST 1 taken in DROP: the power-down completes and the controller waits for the switch to open
+    power_up("power-up from OFF");
+    cancel_windows();
+    reg_write(POWER, 32'h0);
+    wait_reg(7);
+    reg_write(POWER, 32'h1);
+    check(model_taken_state == STATE_DROP, $sformatf("REQUEST 1 taken in state %0d, DROP expected", model_taken_state));
+    outputs_zero = 1'b1;
+    outputs_zero_edge = clk_edges + 2;
+    follow_power_up("power-up after REQUEST 1 in DROP", 1'b1);
+
+    // power cycle with rst_n held: the sequence runs, the domain stays in reset until the release
+    cancel_windows();
+    rst_n = 1'b0;
+    power_down("power-down with rst_n asserted");
+    reg_write(POWER, 32'h1);
+    follow_power_up("power-up with rst_n asserted", 1'b1, 1'b0);
+    for (int i = 0; i < 5; i++)
+      expect_read(STATUS, 32'h0, 32'h0000_0700, "STATUS in ON with rst_n asserted");
+    #(random_fraction() * reg_period);
+    rst_n = 1'b1;
+    wait_status(CORE_ON, 1'b1, 20, "CORE_ON after rst_n with the domain on", reached);
+    outputs_zero = 1'b0;
+    wait_ready("after rst_n with the domain on");
+
     // off then on back to back; the commit comes back by itself
     power_cycle_back_to_back("off and on back to back");
     run_checked_burst(2, "one-code burst after a power cycle, configuration kept");
@@ -1655,9 +2153,11 @@ module zfeq_tb;
 
   // RUN: ERRORS
   task automatic test_errors();
-    int   w;
-    int   w_late;
-    bit   reached;
+    int          w;
+    int          w_late;
+    bit          reached;
+    logic [31:0] value;
+    logic [31:0] engine_cycles;
     for (int slot = 0; slot < 4; slot++)
       load_case(slot);
     start_up();
@@ -1707,6 +2207,30 @@ module zfeq_tb;
     make_junk(case_k[1]);
     drive_burst(JUNK, 0, 0, RING_CHIPS - DATA_CHIPS + 8);
     expect_flags(OVERRUN, LATE, "second burst into a full ring");
+
+    // rst_n with OVERRUN set: the counters and BUSY read 0 during and after it, the flag stays, a write of 0 keeps it
+    reg_read(SLOT_COUNT, value);
+    reg_read(ENGINE_CYCLES, engine_cycles);
+    note($sformatf("before rst_n with OVERRUN set: SLOT_COUNT %0d, ENGINE_CYCLES %0d", value, engine_cycles[23:0]));
+    cancel_windows();
+    rst_n = 1'b0;
+    wait_reg(2);
+    for (int i = 0; i < 2; i++) begin
+      read_status(value);
+      if ((i == 0 ? value[10:8] : 3'(value[BUSY])) != 0 || (value[3:0] & ~LATE) != OVERRUN)
+        fail($sformatf("STATUS %h %s rst_n with OVERRUN set", value, i == 0 ? "during" : "after"));
+      expect_read(SLOT_COUNT, 32'h0, 32'hFFFF_FFFF, "SLOT_COUNT across rst_n");
+      expect_read(ENGINE_CYCLES, 32'h0, 32'hFFFF_FFFF, "ENGINE_CYCLES across rst_n");
+      if (i == 0) begin
+        #(random_fraction() * reg_period);
+        rst_n = 1'b1;
+        wait_status(CORE_ON, 1'b1, 20, "CORE_ON after rst_n with OVERRUN set", reached);
+        wait_reg(SNAPSHOT_SETTLE);
+      end
+    end
+    reg_write(STATUS, random_word() & 32'hFFFF_FFF0);
+    expect_read(STATUS, 32'(OVERRUN), 32'(OVERRUN), "OVERRUN after writing 0 to every flag");
+    pass("rst_n clears SLOT_COUNT, ENGINE_CYCLES and BUSY and keeps OVERRUN, which a write of 0 leaves set");
     clear_flags(OVERRUN | LATE, "OVERRUN");
     datapath_reset(4);
     wait_ready("after overrun");
@@ -1749,7 +2273,18 @@ module zfeq_tb;
     join
     configure(1);
     wait_ready("ENABLE rises");
-    estimates_first_slot(1, random_between(0, 100), 2);
+    begin
+      longint sent_edge;
+      bit     reached;
+      drive_estimates(1, 0, 0, 0, 1);
+      sent_edge = reg_edges;
+      wait_status(BUSY, 1'b1, 8, "first estimate word of a slot", reached);
+      check(last_ack_edge - 1 - sent_edge <= SNAPSHOT_EDGES + 1, $sformatf(
+            "BUSY first read %0d reg_clk edges after the slot's first estimate word, bound %0d and 1 for reads every second edge",
+            last_ack_edge - 1 - sent_edge, SNAPSHOT_EDGES));
+      drive_estimates(1, 0, 2, 1);
+      drive_burst(1, random_between(0, 100));
+    end
     w = expect_slot(1, EXACT);
     wait_window(w, 40);
 
@@ -1785,19 +2320,80 @@ module zfeq_tb;
     wait_window(w, 40);
     expect_slot_count(2, "two slots since the power cycle");
     check_flags(NO_FLAGS, "after the framing cases");
+
+    // ENABLE 0 in mid-slot, with a rst_n pulse before ENABLE rises again with another configuration
+    reenable_slot(2, 3, 1'b1);
+    expect_slot_count(1, "slot after ENABLE 0 in mid-slot and rst_n");
+  endtask
+
+  // A slot is cut off by a COMMIT with ENABLE 0 after 100 samples, and the next configuration comes with ENABLE 1.
+  // The RTL restarts the cut slot with the descriptor of its first start, so the second slot is exact only with the
+  // rst_n pulse in between.
+  task automatic reenable_slot(int first_slot, int second_slot, bit reset_between);
+    bit reached;
+    int w;
+    configure(first_slot);
+    wait_ready($sformatf("K %0d before ENABLE 0", case_k[first_slot]));
+    drive_burst(first_slot, 0, 0, 100);
+    reg_write(CTRL, ctrl_word(case_k[first_slot], 1'b0));
+    reg_write(COMMIT, random_word());
+    wait_not_pending(100, "ENABLE 0 in mid-slot", reached);
+    wait_reg(10);
+    if (reset_between)
+      datapath_reset(random_between(4, 12));
+    configure(second_slot);
+    wait_ready($sformatf("K %0d after ENABLE 0 in mid-slot", case_k[second_slot]));
+    burst_slot(second_slot, random_between(1, 65));
+    w = expect_slot(second_slot, EXACT);
+    wait_window(w, 40);
+  endtask
+
+  // RUN: REENABLE
+  // The same without the rst_n pulse. By the specification's section Configuration per slot the K 5 slot must be
+  // exact, and the RTL fails it. The run is kept out of the sign-off's bench lists as a known miss.
+  task automatic test_reenable();
+    load_case(0);
+    load_case(1);
+    start_up();
+    reenable_slot(0, 1, 1'b0);
+    expect_slot_count(1, "slot after ENABLE 0 in mid-slot");
   endtask
 
   // RUN: TIMING
   // The engine's schedule depends only on K and on when the rows become available, not on the data or on when the
-  // estimates end, so a burst from idle takes the same number of factorization cycles every time. The count is the
-  // one the frozen RTL gives for this case. A deliberate change to the engine's scheduling must record its new count.
-  localparam int BURST_K3_CYCLES = 17275;
+  // estimates end, so a burst from idle takes the same number of factorization cycles every time. The expected counts
+  // come from the schedule model of the specification's section Engine, generated into a case file: words 0 to 7 are
+  // a burst from idle for K = 1 to 8, words 8 to 15 chip rate with the start two cycles after data chip 448.
+  localparam string ENGINE_CYCLES_FILE = "tests/cases/engine_cycles.hex";
+  localparam int    ENGINE_CASES       = 16;
 
-  // The clamp enable passes a two-flop synchronizer and the clamp stage, so the clamps close on the third clk edge
-  // after the reg_clk edge that enters CLOSE (the fourth where a clk edge meets it), and the symbol outputs are 0
-  // from the sixth clk edge counted from the last one before that reg_clk edge. The core keeps its last word until
-  // the domain reset two cycles after the clamps, and the symbol registers must not take it in between.
-  localparam int CLAMP_EDGES = 6;
+  // A missing or short file leaves 0, which no engine run gives, and fails the run.
+  task automatic expected_engine_cycles(int k_codes, bit chip_rate, output int cycles);
+    logic [23:0] counts [ENGINE_CASES];
+    foreach (counts[i])
+      counts[i] = '0;
+    $readmemh(ENGINE_CYCLES_FILE, counts);
+    cycles = int'(counts[(chip_rate ? 8 : 0) + k_codes - 1]);
+    if (cycles == 0)
+      fail($sformatf("%s has no count for K %0d (chip rate %0d)", ENGINE_CYCLES_FILE, k_codes, chip_rate));
+  endtask
+
+  // Power-down order of the strip, as the specification's section Power sequence timing states it. The controller
+  // enters CLOSE on the reg_clk edge after the one that takes POWER.REQUEST = 0. Its clamp-open request then passes
+  // the synchronizer and the clamp stage on clk, and the symbol registers take the clamped outputs one edge later.
+  // A clk edge that meets the reg_clk edge may fall on either side of it, which costs one edge. The core keeps its
+  // last word until the domain reset two clk edges after the clamps, so a clamp that stays open shows on the symbol
+  // ports in between.
+  localparam int REQUEST_SYNC_STAGES = 2;
+  localparam int CLAMP_STAGE         = 1;
+  localparam int SYMBOL_STAGE        = 1;
+  localparam int EDGE_SKEW           = 1;
+
+  // clk edges after the last one before the CLOSE edge, up to the first whose symbol output must be 0
+  localparam int SYMBOLS_CLOSED = REQUEST_SYNC_STAGES + CLAMP_STAGE + SYMBOL_STAGE + EDGE_SKEW;
+
+  // The symbol monitor indexes each output by the edge after the one that made it.
+  localparam int CLAMP_EDGES = SYMBOLS_CLOSED + 1;
 
   longint clk_at_reg_edge = 0;             // clk edges before the latest reg_clk edge
 
@@ -1806,6 +2402,7 @@ module zfeq_tb;
 
   task automatic test_timing();
     int          w;
+    int          expected;
     logic [31:0] value;
     load_case(0);
     start_up();
@@ -1815,16 +2412,18 @@ module zfeq_tb;
     w = expect_slot(0, EXACT);
     wait_window(w, 40);
     reg_read(ENGINE_CYCLES, value);
-    check(value[23:0] == 24'(BURST_K3_CYCLES),
-          $sformatf("K 3 burst from idle: ENGINE_CYCLES %0d (expected %0d)", value[23:0], BURST_K3_CYCLES));
+    expected_engine_cycles(case_k[0], 1'b0, expected);
+    check(value[23:0] == 24'(expected),
+          $sformatf("K %0d burst from idle: ENGINE_CYCLES %0d (expected %0d)", case_k[0], value[23:0], expected));
     expect_slot_count(1, "after the K 3 burst");
     check_flags(NO_FLAGS, "after the K 3 burst");
     expect_idle("after the K 3 burst");
 
     // power-down from idle while the ports still show the slot's last word
     check(sym_data !== '0, "symbol data holds the last word before the power-down, so the clamps have a word to cut");
+    symbols_may_clear = 1'b1;
     reg_write(POWER, random_word() & 32'hFFFF_FFFE);
-    check(reg_edges == last_ack_edge, "REQUEST 0 taken on the reg_clk edge just seen");
+    check(reg_edges == last_ack_edge, "CLOSE entered on the reg_clk edge just seen, the one after REQUEST 0 was taken");
     outputs_zero = 1'b1;
     outputs_zero_edge = clk_at_reg_edge + CLAMP_EDGES;
     for (int i = 0; i < 40; i++) begin
@@ -1837,6 +2436,51 @@ module zfeq_tb;
     wait_clk(20);
   endtask
 
+  // RUN: EXTREMES
+  // Eight full-scale codes whose responses and symbols add in phase, so that the diagonals and the samples reach
+  // their largest values, then eight codes with repeated columns (diagonals of 0, saturated unknowns), both at chip
+  // rate. A two-code burst follows once the ring is free again. Its factorization ends before the singular slot's
+  // output time, so its back substitution waits for the reorder buffer.
+  localparam int RING_FREE_CYCLES = 26000;     // after a chip-rate K 8 slot's last chip, engine end about 22,500
+
+  task automatic test_extremes();
+    int     windows [3];
+    longint gap;
+    for (int slot = 0; slot < 3; slot++)
+      load_case(slot);
+    start_up();
+    configure(0);
+    wait_ready("in-phase slot");
+
+    fork
+      begin
+        chip_rate_slot(0, MIDAMBLE_START + random_between(0, 3000), 2);
+        windows[0] = expect_slot(0, EXACT);
+        chip_rate_slot(1, MIDAMBLE_START + random_between(0, 3000), 2, 1'b0);
+        windows[1] = expect_slot(1, EXACT);
+      end
+      begin
+        wait_clk(600 * CHIP_CYCLES);
+        configure(1);
+        wait_ready("singular slot");
+      end
+    join
+
+    configure(2);
+    wait_ready("burst behind the singular slot");
+    gap = RING_FREE_CYCLES + random_between(0, 1000);
+    wait_edge(last_chip_edge[1] + gap);
+    burst_slot(2, random_between(1, 65));
+    windows[2] = expect_slot(2, EXACT);
+    note($sformatf("K %0d burst %0d cycles after the singular slot's last chip, output %0d cycles after that slot's",
+                   case_k[2], gap, window_start[windows[2]] - window_end(windows[1])));
+
+    wait_window(windows[2], 40);
+    expect_slot_count(3, "after the extreme slots");
+    check_flags(NO_FLAGS, "after the extreme slots");
+    expect_idle("after the extreme slots");
+  endtask
+
   // MAIN
   int run_cycles = 0;
 
@@ -1847,7 +2491,7 @@ module zfeq_tb;
 
   initial begin
     wait (clk_half > 0.0);
-    run_reg_clk(1.0 + random_fraction() * REG_PERIOD);
+    run_reg_clk(1.0 + random_fraction() * reg_period);
   end
 
   // Watchdog: a hung run ends with BENCH FAIL.
@@ -1866,6 +2510,8 @@ module zfeq_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 7.233;
+    if (!$value$plusargs("reg_period_ns=%f", reg_period))
+      reg_period = 40.0;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0)
       random_state = 1;
@@ -1879,18 +2525,20 @@ module zfeq_tb;
     clk_low = real'($rtoi(clk_period * 1000.0 + 0.5)) / 1000.0 - clk_high;
     clk_half = (clk_high + clk_low) / 2.0;
     $display("NOTE %s: seed %0d, clk period %0.3f ns, reg_clk period %0.1f ns", test_name, seed, 2.0 * clk_half,
-             REG_PERIOD);
+             reg_period);
 
     case (test_name)
       "workload":  run_cycles = 260_000;
       "burst":     run_cycles = 480_000;
       "codes":     run_cycles = 900_000;
-      "registers": run_cycles = 180_000;
+      "registers": run_cycles = 400_000;
       "resets":    run_cycles = 360_000;
-      "power":     run_cycles = 220_000;
+      "power":     run_cycles = 300_000;
       "errors":    run_cycles = 330_000;
-      "framing":   run_cycles = 330_000;
+      "framing":   run_cycles = 400_000;
       "timing":    run_cycles = 90_000;
+      "extremes":  run_cycles = 330_000;
+      "reenable":  run_cycles = 150_000;
       default:     run_cycles = 1000;
     endcase
 
@@ -1904,6 +2552,8 @@ module zfeq_tb;
       "errors":    test_errors();
       "framing":   test_framing();
       "timing":    test_timing();
+      "extremes":  test_extremes();
+      "reenable":  test_reenable();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finished = 1'b1;
@@ -1912,6 +2562,16 @@ module zfeq_tb;
       if (!window_done[w] && !window_cancelled[w] && clk_edges < window_end(w))
         fail($sformatf("slot %s: run ended before its window", case_name[window_slot[w]]));
     $display("NOTE %s: %0d clk cycles simulated", test_name, clk_edges);
+    if (largest_diagonal >= 0) begin
+      $display("FIGURE diagonal_largest %0d", largest_diagonal);
+      $display("FIGURE retire_diagonal_deepest %0d", deepest_diagonal_queue);
+      $display("FIGURE retire_lane_deepest %0d", deepest_lane_queue);
+    end else begin
+      note("no diagonal or retire probe in this design view");
+    end
+    note($sformatf("power-down order checked at %0d domain resets", domain_resets_checked));
+    note($sformatf("register port model: %0d requests, %0d POWER reads taken at a state change", port_accesses,
+                   power_reads_at_change));
     if (errors == 0 && finished)
       $display("BENCH PASS");
     else
@@ -1920,3 +2580,283 @@ module zfeq_tb;
   end
 
 endmodule
+
+// POWER-DOWN ORDER AT THE STRIP
+// The clamps close at the third clk edge after the controller's clamp-open request falls, and the domain reset
+// follows exactly two clk edges later. On the way up the domain reset releases at the third clk edge after its
+// request rises, and the clamps open at the third after theirs, no sooner than two edges after the release. After
+// rst_n rises with both requests held, the release comes at the fifth clk edge and the clamps at the seventh. A
+// request or port reset that changes on a clk edge may be taken one edge later. Test mode moves both at once and is
+// left out.
+module zfeq_power_order_check (
+  input logic clk,
+  input logic rst_n,
+  input logic test_mode,
+  input logic clamp_open_request,
+  input logic domain_release_request,
+  input logic clamp_open,
+  input logic core_rst_n
+);
+
+  localparam int REQUEST_EDGES      = 3;     // clk edges, synchronizer and stage flop
+  localparam int RESET_AFTER_CLAMPS = 2;
+  localparam int OPEN_AFTER_RELEASE = 2;
+  localparam int PORT_RESET_EDGES   = 2;     // strip reset synchronizer
+
+  longint edges = 0;
+  real    edge_time = -1.0;
+  longint open_change = -1;
+  bit     open_on_edge = 1'b0;
+  longint release_change = -1;
+  bit     release_on_edge = 1'b0;
+  longint port_release = -1;
+  bit     port_on_edge = 1'b0;
+  longint closed_edge = -1;
+  longint released_edge = -1;
+  bit     was_open = 1'b0;
+  bit     was_released = 1'b0;
+  bit     opened = 1'b0;                     // clamps opened since the last release
+  bit     leaving = 1'b0;                    // first cycle after rst_n or test mode
+
+  always @(posedge clk) begin
+    edges++;
+    edge_time = $realtime;
+  end
+
+  always @(clamp_open_request) begin
+    open_change = edges;
+    open_on_edge = $realtime == edge_time;
+  end
+
+  always @(domain_release_request) begin
+    release_change = edges;
+    release_on_edge = $realtime == edge_time;
+  end
+
+  always @(posedge rst_n) begin
+    port_release = edges;
+    port_on_edge = $realtime == edge_time;
+  end
+
+  // first edge at which a synchronized request is seen by the stage flops
+  function automatic longint seen_edge(longint change);
+    return (change > port_release) ? change + REQUEST_EDGES : port_release + PORT_RESET_EDGES + REQUEST_EDGES;
+  endfunction
+
+  function automatic bit on_edge(longint change, bit change_on_edge);
+    return (change > port_release) ? change_on_edge : port_on_edge;
+  endfunction
+
+  function automatic void check_edge(string event_name, longint expected, bit slack);
+    if (edges != expected && !(slack && (edges == expected + 1 || edges == expected - 1)))
+      zfeq_tb.fail($sformatf("%s at clk edge %0d of the strip, expected %0d", event_name, edges, expected));
+  endfunction
+
+  always @(negedge clk) begin
+    if (rst_n !== 1'b1 || test_mode !== 1'b0 || port_release < 0) begin
+      closed_edge = edges;
+      released_edge = -1;
+      opened = 1'b0;
+      leaving = 1'b1;
+    end else if (leaving) begin
+      leaving = 1'b0;
+    end else begin
+      if (was_open && clamp_open === 1'b0) begin
+        closed_edge = edges;
+        if (clamp_open_request === 1'b0)
+          check_edge("clamps closed", seen_edge(open_change), on_edge(open_change, open_on_edge));
+      end
+
+      if (!was_released && core_rst_n === 1'b1) begin
+        released_edge = edges;
+        opened = 1'b0;
+        check_edge("domain reset released", seen_edge(release_change), on_edge(release_change, release_on_edge));
+      end
+
+      // A power-down before ON never opened the clamps, and the reset follows its own request.
+      if (was_released && core_rst_n === 1'b0) begin
+        zfeq_tb.domain_resets_checked++;
+        if (!opened)
+          check_edge("domain reset asserted with the clamps never opened", seen_edge(release_change),
+                     on_edge(release_change, release_on_edge));
+        else if (clamp_open !== 1'b0 || edges - closed_edge != RESET_AFTER_CLAMPS)
+          zfeq_tb.fail($sformatf("domain reset asserted %0d clk edges after the clamps closed (clamps %b), not %0d",
+                                 edges - closed_edge, clamp_open, RESET_AFTER_CLAMPS));
+      end
+
+      if (!was_open && clamp_open === 1'b1) begin
+        longint expected;
+        opened = 1'b1;
+        if (core_rst_n !== 1'b1 || released_edge < 0 || edges - released_edge < OPEN_AFTER_RELEASE)
+          zfeq_tb.fail($sformatf("clamps opened %0d clk edges after the domain reset released, not %0d",
+                                 released_edge < 0 ? 0 : edges - released_edge, OPEN_AFTER_RELEASE));
+        expected = seen_edge(open_change);
+        if (released_edge + OPEN_AFTER_RELEASE > expected)
+          expected = released_edge + OPEN_AFTER_RELEASE;
+        check_edge("clamps opened", expected, on_edge(open_change, open_on_edge) || on_edge(release_change,
+                   release_on_edge));
+      end
+    end
+    was_open = (clamp_open === 1'b1);
+    was_released = (core_rst_n === 1'b1);
+  end
+
+endmodule
+
+// REGISTER SIDE MEETING POINTS
+// A COMMIT at the edge that takes an earlier transfer's acknowledge keeps PENDING set and starts a further
+// transfer, a write of 1 at the edge that sets its flag leaves the flag set, and READY is never 1 while PENDING is.
+module zfeq_register_side_check (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       commit_write,
+  input logic       cfg_start,
+  input logic       cfg_taken,
+  input logic       pending,
+  input logic       ready,
+  input logic [3:0] clear_mask,
+  input logic [3:0] changed,
+  input logic [3:0] sticky
+);
+
+  bit       commit_met = 1'b0;
+  bit       transfer_owed = 1'b0;
+  logic [3:0] flags_met = '0;
+
+  initial zfeq_tb.register_side_bound = 1'b1;
+
+  always @(posedge clk) begin
+    commit_met = 1'b0;
+    flags_met = '0;
+    if (rst_n === 1'b1) begin
+      if (transfer_owed && cfg_start === 1'b1)
+        transfer_owed = 1'b0;
+      if (commit_write === 1'b1 && cfg_taken === 1'b1) begin
+        commit_met = 1'b1;
+        transfer_owed = 1'b1;
+        zfeq_tb.commit_meetings++;
+      end
+      flags_met = clear_mask & changed;
+      if (flags_met != 0)
+        zfeq_tb.flag_meetings++;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (rst_n !== 1'b1) begin
+      transfer_owed = 1'b0;
+    end else begin
+      if (commit_met && pending !== 1'b1)
+        zfeq_tb.fail("PENDING fell at the edge where a COMMIT met the taking of an earlier transfer");
+      if (transfer_owed && pending !== 1'b1)
+        zfeq_tb.fail("PENDING fell with no further transfer after a COMMIT met the taking of an earlier one");
+      if ((sticky & flags_met) !== flags_met)
+        zfeq_tb.fail($sformatf("flags %b cleared by a write of 1 at the edge that set them", flags_met & ~sticky));
+      if (pending === 1'b1 && ready === 1'b1)
+        zfeq_tb.fail("READY 1 while PENDING is 1");
+    end
+  end
+
+endmodule
+
+// DIAGONAL AND RETIRE QUEUE PROBES
+module zfeq_diagonal_probe (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        valid,
+  input logic [15:0] value
+);
+
+  // Values from before the first reset are random in a two-state simulation and are not taken.
+  bit reset_seen = 1'b0;
+
+  always @(negedge clk) begin
+    if (rst_n === 1'b0)
+      reset_seen = 1'b1;
+    else if (reset_seen && valid === 1'b1 && int'(value) > zfeq_tb.largest_diagonal)
+      zfeq_tb.largest_diagonal = int'(value);
+  end
+
+endmodule
+
+module zfeq_queue_probe #(
+  parameter int DEPTH = 8
+) (
+  input logic                   clk,
+  input logic                   rst_n,
+  input logic [$clog2(DEPTH):0] count
+);
+
+  bit reset_seen = 1'b0;
+
+  // The diagonal's queue is the one of depth four.
+  always @(negedge clk) begin
+    if (rst_n === 1'b0)
+      reset_seen = 1'b1;
+    if (rst_n === 1'b1 && reset_seen && DEPTH == 4 && int'(count) > zfeq_tb.deepest_diagonal_queue)
+      zfeq_tb.deepest_diagonal_queue = int'(count);
+    if (rst_n === 1'b1 && reset_seen && DEPTH != 4 && int'(count) > zfeq_tb.deepest_lane_queue)
+      zfeq_tb.deepest_lane_queue = int'(count);
+  end
+
+endmodule
+
+// FINISHED-ROW HAND-OVER
+// An engine run ends only while the back substitution holds no finished rows, because the engine starts only when
+// they are free. The proof of the back substitution's sequencer takes this as its environment.
+module zfeq_finished_rows_check (
+  input logic clk,
+  input logic rst_n,
+  input logic engine_done,
+  input logic fin_held
+);
+
+  always @(negedge clk)
+    if (rst_n === 1'b1 && engine_done === 1'b1 && fin_held !== 1'b0)
+      zfeq_tb.fail("engine run ended while the back substitution still held finished rows");
+
+endmodule
+
+// Bound by module name, so they attach to the RTL alone. A netlist has none of these modules and runs without them.
+bind zfeq_domain_stage zfeq_power_order_check u_power_order_check (
+  .clk                    (clk),
+  .rst_n                  (rst_n),
+  .test_mode              (test_mode),
+  .clamp_open_request     (clamp_open_request),
+  .domain_release_request (domain_release_request),
+  .clamp_open             (clamp_open),
+  .core_rst_n             (core_rst_n)
+);
+
+bind zfeq_regs zfeq_register_side_check u_register_side_check (
+  .clk          (clk),
+  .rst_n        (rst_sync_n),
+  .commit_write (commit_write),
+  .cfg_start    (cfg_start),
+  .cfg_taken    (cfg_taken),
+  .pending      (pending_q),
+  .ready        (ready),
+  .clear_mask   (clear_mask),
+  .changed      (changed_q),
+  .sticky       (sticky_q)
+);
+
+bind zfeq_back_substitution zfeq_finished_rows_check u_finished_rows_check (
+  .clk         (clk),
+  .rst_n       (rst_n),
+  .engine_done (engine_done),
+  .fin_held    (fin_held)
+);
+
+bind zfeq_vectoring zfeq_diagonal_probe u_diagonal_probe (
+  .clk   (clk),
+  .rst_n (rst_n),
+  .valid (diag_valid),
+  .value (diag_value)
+);
+
+bind zfeq_retire_buffer zfeq_queue_probe #(.DEPTH(DEPTH)) u_queue_probe (
+  .clk   (clk),
+  .rst_n (rst_n),
+  .count (count_q)
+);

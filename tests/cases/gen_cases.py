@@ -19,16 +19,20 @@ COMMAND = "python3 tests/cases/gen_cases.py"
 # reach the 12-bit limit and the diagonals come near the largest that any estimates give (about 13,400)
 # singular: code 0 repeated twice, once with one tap moved, under strong samples (diagonals of 0 and a few, saturated
 # unknowns)
+# in_phase: strong taps on every code and the same QPSK symbol on every code and symbol, so that all responses add in
+# phase and the samples are scaled to full scale
 RUNS = {
     "workload": [8, 8],
     "burst": [1, 3, 6, 7, 8, (2, "strong"), (3, "singular")],
     "codes": [1, 2, 3, 4, 5, 6, 7, 8, 2],
-    "registers": [3, 5],
+    "registers": [3, 5, 4],
     "resets": [2, 4, 1, 2],
     "power": [1, 1, 1],
     "errors": [2, 6, 2, 3],
     "framing": [3, 4, 2, 5],
     "timing": [3],
+    "extremes": [(8, "in_phase"), (8, "singular"), (2, "strong")],
+    "reenable": [2, 5],
 }
 
 # FILE LAYOUT (48-bit words)
@@ -39,6 +43,7 @@ FILE_WORDS = 0x480
 
 TARGET_SAMPLE_RMS = 380.0     # per component, leaves about 5 sigma below full scale
 SAMPLE_PEAK = 1900
+FULL_SCALE = 2047
 NOISE_SIGMA = 1.0
 SINGULAR_TAP_SIGMA = 250.0
 SINGULAR_SAMPLE_SIGMA = 80.0   # gives a mix of saturated and unsaturated unknowns on the dependent columns
@@ -120,15 +125,19 @@ def matched_slot(rng, run, index, k_codes, codes, scramble):
     return estimates, [tuple(pair) for pair in block1 + block2]
 
 
-def strong_samples(rng, k_codes, codes, scramble, estimates):
+def strong_samples(rng, k_codes, codes, scramble, estimates, in_phase=False):
     """QPSK through the full-scale responses, scaled down into the sample range."""
     resp = model.build_responses(k_codes, codes, scramble, estimates)
-    symbols = [[[(rng.choice((-1, 1)), rng.choice((-1, 1))) for k in range(k_codes)]
-                for s in range(model.SYMBOLS)] for block in range(2)]
+    if in_phase:
+        symbol = (rng.choice((-1, 1)), rng.choice((-1, 1)))
+        symbols = [[[symbol] * k_codes for s in range(model.SYMBOLS)] for block in range(2)]
+    else:
+        symbols = [[[(rng.choice((-1, 1)), rng.choice((-1, 1))) for k in range(k_codes)]
+                    for s in range(model.SYMBOLS)] for block in range(2)]
     silent = [[(0, 0), (0, 0)] for n in range(model.BLOCK_CHIPS)]
     chips = received(k_codes, resp, symbols[0], silent) + received(k_codes, resp, symbols[1], silent)
     peak = max(abs(v) for chip in chips for pair in chip for v in pair)
-    factor = min(1.0, SAMPLE_PEAK / peak)
+    factor = min(1.0, (FULL_SCALE - 4 * NOISE_SIGMA if in_phase else SAMPLE_PEAK) / peak)
     samples = []
     for chip in chips:
         samples.append(tuple(quantize(complex(re * factor + rng.gauss(0.0, NOISE_SIGMA),
@@ -157,7 +166,7 @@ def make_slot(job):
 
     # configuration
     codes = rng.sample(range(16), k_codes)
-    if kind == "strong" and 0 not in codes:
+    if kind in ("strong", "in_phase") and 0 not in codes:
         codes[0] = 0
     if kind == "singular":
         codes[1] = codes[0]
@@ -169,10 +178,10 @@ def make_slot(job):
     scramble = rng.getrandbits(16)
 
     # estimates and samples
-    if kind == "strong":
+    if kind in ("strong", "in_phase"):
         scramble = rng.choice((0x0000, 0xFFFF))
         estimates = [[aligned_taps(rng, codes[k], scramble) for b in range(2)] for k in range(k_codes)]
-        samples = strong_samples(rng, k_codes, codes, scramble, estimates)
+        samples = strong_samples(rng, k_codes, codes, scramble, estimates, kind == "in_phase")
     elif kind == "singular":
         estimates = singular_taps(rng, k_codes)
         samples = [tuple(quantize(complex(rng.gauss(0.0, SINGULAR_SAMPLE_SIGMA), rng.gauss(0.0, SINGULAR_SAMPLE_SIGMA)))
