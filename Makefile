@@ -401,20 +401,27 @@ check-engine-cycles:
 
 # SIGN-OFF
 # Every level from its RTL to GDS and its views, the hand-off views, the sign-off command on zfeq_core and then on the
-# top, and every own check. Each part runs even when one before it fails, and the target fails if any did.
+# top, and every own check beside them, since the checks read only the layouts. The sign-off command takes
+# SIGNOFF_THREADS and the checks the rest. Each part runs even when one before it fails, and the target fails if any
+# did; the checks' output is in build/checks/own_checks.log.
 OWN_CHECKS := check-floorplan check-floorplan-bad check-reset-x check-reset-x-bad check-reset-x-gates \
   check-reset-x-gates-bad check-scan-shift check-scan-shift-bad equiv-core equiv-final check-west-ports \
   check-west-ports-bad check-domain-layout check-domain-layout-bad check-scan-top check-scan-top-bad \
   check-scan-top-small check-scan-top-small-bad check-flat-timing check-flat-timing-bad check-clock-figures \
   check-clock-figures-bad check-power-up check-power-up-bad check-proofs check-engine-cycles
 SIGNOFF_ARGS ?=
+SIGNOFF_THREADS ?= $(shell echo $$(( $(THREADS) * 2 / 3 > 0 ? $(THREADS) * 2 / 3 : 1 )))
+CHECK_THREADS ?= $(shell echo $$(( $(THREADS) - $(SIGNOFF_THREADS) > 0 ? $(THREADS) - $(SIGNOFF_THREADS) : 1 )))
 
 .PHONY: signoff own-checks
 signoff: gds-core abstract-core gds-top abstract-top picture-core picture-top views
+	@mkdir -p $(CHECKS)
 	@status=0; \
-	signoff run signoff/zfeq_core.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/zfeq.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k own-checks THREADS=$(THREADS) || status=1; \
+	$(MAKE) -k own-checks THREADS=$(CHECK_THREADS) > $(CHECKS)/own_checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/zfeq_core.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/zfeq.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	wait $$checks || { status=1; echo "own checks: FAIL, see $(CHECKS)/own_checks.log"; }; \
+	grep -E '^make.*Error|FAIL' $(CHECKS)/own_checks.log | head -40; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)

@@ -1,14 +1,14 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import os
 import re
 import sys
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bhd][0-9a-fA-FxXzZ_]+|\d+|[().,;\[\]:{}=]")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)\w*$")
 INVERTER = re.compile(r"sg13g2_inv\w*$")
-SRAM = re.compile(r"RM_IHPSG13_(1P|2P)_(\d+)x(\d+)_\w*$")
-SRAM_ARRAY = {"1P": "i_SRAM_1P_behavioral_bm_bist.memory", "2P": "i_SRAM_2P_behavioral_bm_bist.mem_arr"}
+KIT_CELL = re.compile(r"sg13g2_\w+$")
 CLAMP = re.compile(r"u_clamp\w*\.u_and$")
 CORE_INSTANCE = "u_core"
 CORE_MODULE = "zfeq_core"
@@ -136,15 +136,19 @@ def read_netlist(path):
 
 # KIT CELLS
 # A flip-flop is a Liberty cell with an ff group; its state pin is the output whose function is IQ, and its clear
-# and preset pins are read from the group. A tie cell is one whose output function is a constant.
+# and preset pins are read from the group. A tie cell is one whose output function is a constant. A cell with an ff,
+# latch or statetable group, or an integrated clock gate, holds state.
 def read_cells(paths):
     flops = {}
     ties = {}
+    stateful = set()
     for path in paths:
         with open(path) as handle:
             text = handle.read()
         for chunk in re.split(r"\n\s*cell\s*\(", text)[1:]:
             name = chunk.split(")", 1)[0].strip().strip('"')
+            if re.search(r"\n\s*(ff|latch|statetable)\s*\(|clock_gating_integrated_cell", chunk):
+                stateful.add(name)
             pins = re.findall(r"\n\s*pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)\n\s*\}", chunk, flags=re.S)
             for pin, body in pins:
                 constant = re.search(r"function\s*:\s*\"([01])\"", body)
@@ -166,7 +170,86 @@ def read_cells(paths):
             flops[name] = (state[0], controls)
     if not flops:
         raise ValueError("no flip-flop cells found in " + " ".join(paths))
-    return flops, ties
+    return flops, ties, stateful
+
+
+# KIT MODELS
+# The cell models keep each flop's and latch's state in a sequential primitive, whose output net is the state. Its
+# notifier is the input whose every change gives x in the primitive's table. The memory models keep their words in
+# an unpacked array of a behavioral module inside the macro, and drive each read port from a register.
+def model_files(list_path):
+    files = []
+    with open(list_path) as handle:
+        for line in handle:
+            for word in line.split("//")[0].split():
+                if word.startswith(("-", "+")):
+                    continue
+                path = os.path.expandvars(word)
+                if "$" in path:
+                    raise ValueError(f"{list_path}: cannot resolve {word}")
+                files.append(path)
+    if not files:
+        raise ValueError(f"{list_path} names no model files")
+    return files
+
+
+def read_models(paths):
+    text = ""
+    for path in paths:
+        with open(path) as handle:
+            text += re.sub(r"//[^\n]*|/\*.*?\*/", " ", handle.read(), flags=re.S) + "\n"
+
+    primitives = {}
+    for name, ports, body in re.findall(r"\bprimitive\s+(\w+)\s*\(([^)]*)\)\s*;(.*?)\bendprimitive", text, re.S):
+        output = ports.split(",")[0].strip()
+        if not re.search(r"\breg\s+" + output + r"\s*;", body):
+            continue
+        notifier = None
+        for row in re.search(r"\btable\b(.*?)\bendtable", body, re.S).group(1).split(";"):
+            fields = row.split(":")
+            columns = re.findall(r"\(\w\w\)|\S", fields[0])
+            if len(fields) == 3 and fields[2].strip() == "x" and columns.count("*") == 1 \
+                    and set(columns) <= {"*", "?"}:
+                notifier = columns.index("*")
+        primitives[name] = notifier
+
+    modules = dict(re.findall(r"\bmodule\s+(\w+)\b(.*?)\bendmodule", text, re.S))
+    state_cells = {}
+    behavioral = {}
+    for name, body in modules.items():
+        registers = set(re.findall(r"\breg\s*(?:\[[^\]]*\]\s*)?(\w+)\s*;", body))
+        states = []
+        for primitive, connections in re.findall(r"^\s*(\w+)\s*(?:\w+\s*)?\(([^;]*)\)\s*;", body, re.M):
+            if primitive in primitives:
+                nets = [net.strip() for net in connections.split(",")]
+                notifier = None if primitives[primitive] is None else nets[primitives[primitive] + 1]
+                if notifier is not None and notifier not in registers:
+                    raise ValueError(f"model {name}: notifier {notifier} of {primitive} is not a register")
+                states.append((nets[0], notifier))
+        if states:
+            state_cells[name] = states
+        arrays = re.findall(r"\breg\s*\[[^\]]*\]\s*(\w+)\s*\[[^\]]*\]\s*;", body)
+        if arrays:
+            outputs = set(re.findall(r"\boutput\s+(?:wire\s+|reg\s+)?(?:\[[^\]]*\]\s*)?(\w+)", body))
+            read_registers = [source for target, source in re.findall(r"\bassign\s+(\w+)\s*=\s*(\w+)\s*;", body)
+                              if target in outputs and source in registers]
+            if len(arrays) != 1 or not read_registers:
+                raise ValueError(f"memory model {name}: {len(arrays)} arrays and {len(read_registers)} read registers")
+            behavioral[name] = (arrays[0], read_registers)
+
+    # The first instance in a macro is the one that the FUNCTIONAL define selects.
+    memories = {}
+    for name, body in modules.items():
+        for module, parameters, instance in re.findall(r"\b(\w+)\s*#\s*\((.*?)\)\s*(\w+)\s*\(", body, re.S):
+            if module in behavioral and name not in memories:
+                width = re.search(r"\.P_ADDR_WIDTH\s*\(\s*(\d+)\s*\)", parameters)
+                if not width:
+                    raise ValueError(f"memory macro {name}: no P_ADDR_WIDTH for {instance}")
+                array, read_registers = behavioral[module]
+                memories[name] = (instance, array, 2 ** int(width.group(1)), read_registers)
+    if not state_cells or not memories:
+        raise ValueError("no sequential primitives or no memory models found in " + " ".join(paths))
+    return state_cells, memories
 
 
 # STRIP AND CORE
@@ -238,12 +321,16 @@ def main():
     parser.add_argument("--top", required=True, help="netlist of zfeq")
     parser.add_argument("--core", required=True, help="netlist of zfeq_core")
     parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--models", required=True, help="option file that lists the kit's simulation models")
     parser.add_argument("--waive", action="append", default=[],
                         help="pattern of strip flops without reset that may stay X until they are first known")
+    parser.add_argument("--leave-out", help="pattern of zfeq_core instances; the first flop, latch or memory that "
+                                            "it matches is not held, for a bad case")
     parser.add_argument("--out", required=True, help="include file for the bench")
     args = parser.parse_args()
 
-    flop_cells, tie_cells = read_cells(args.liberty)
+    flop_cells, tie_cells, stateful_cells = read_cells(args.liberty)
+    state_cells, memory_cells = read_models(model_files(args.models))
     top_modules = read_netlist(args.top)
     core_modules = read_netlist(args.core)
     if "zfeq" not in top_modules:
@@ -304,22 +391,44 @@ def main():
 
     clamps = find_clamps(top, core)
 
-    # core flops and memories, for the start state
-    core_flops = sorted((name, flop_cells[cell][0]) for name, (cell, pins) in core.instances.items() if cell in flop_cells)
+    # DOMAIN STATE
+    # Every instance of zfeq_core is a kit cell or a memory macro, and every kit cell that holds state has a model
+    # whose sequential primitives all have a notifier.
+    states = []
     memories = []
     for name, (cell, pins) in sorted(core.instances.items()):
-        match = SRAM.match(cell)
-        if match:
-            memories.append((name, SRAM_ARRAY[match.group(1)], int(match.group(2))))
-    if not core_flops or not memories:
-        raise ValueError(f"{args.core}: {len(core_flops)} flip-flops and {len(memories)} memories found")
+        if cell in memory_cells:
+            memories.append((name, *memory_cells[cell]))
+        elif cell in stateful_cells or cell in state_cells:
+            if cell not in state_cells or any(notifier is None for net, notifier in state_cells[cell]):
+                raise ValueError(f"{args.core}: {name} is a {cell}, which holds state, but its model has no "
+                                 "sequential primitive with a notifier")
+            states += [(name, net, notifier) for net, notifier in state_cells[cell]]
+        elif not KIT_CELL.match(cell):
+            raise ValueError(f"{args.core}: {name} is a {cell}, neither a kit cell nor a memory macro")
+    if not states or not memories:
+        raise ValueError(f"{args.core}: {len(states)} flop or latch states and {len(memories)} memories found")
+    checked_states = list(states)
+    checked_memories = list(memories)
+
+    left_out = None
+    if args.leave_out:
+        matched = [entry[0] for entry in states + memories if fnmatch.fnmatchcase(entry[0], args.leave_out)]
+        if not matched:
+            raise ValueError(f"{args.leave_out} matches no flop, latch or memory of {CORE_MODULE}")
+        left_out = min(matched)
+        states = [entry for entry in states if entry[0] != left_out]
+        memories = [entry for entry in memories if entry[0] != left_out]
+    words = sum(entry[3] for entry in memories)
 
     # INCLUDE FILE
     lines = [f"// generated by tests/checks/power_up_netlist.py from {args.top} and {args.core}, do not edit",
              f"localparam int STRIP_FLOPS = {len(strip)};",
              f"localparam int CLAMPS = {len(clamps)};",
-             f"localparam int CORE_FLOPS = {len(core_flops)};",
+             f"localparam int DOMAIN_STATES = {len(states)};",
              f"localparam int MEMORIES = {len(memories)};",
+             f"localparam int MEMORY_WORDS = {words};",
+             f'localparam string LEFT_OUT = "{left_out or ""}";',
              "",
              "wire [STRIP_FLOPS-1:0] strip_q;",
              "string strip_names [STRIP_FLOPS];",
@@ -337,24 +446,54 @@ def main():
             lines.append(f"  strip_waived[{index}] = 1'b1;")
     for index, (name, data_pin, enable_pin, bit) in enumerate(clamps):
         lines.append(f'  clamp_names[{index}] = "{name} ({CORE_INSTANCE}.{bit})";')
-    lines += ["end", "",
-              "// Counts the core flops and memory words that are not wholly unknown.",
-              "task automatic count_known_core_state(output int flops, output int words, output string first);",
-              "  flops = 0;", "  words = 0;", '  first = "";']
-    for name, pin in core_flops:
-        reference = f"dut.{CORE_INSTANCE}.{escaped(name)}.{pin}"
-        lines.append(f'  if ({reference} !== 1\'bx) begin flops++; if (first == "") first = "{name}"; end')
-    for name, array, depth in memories:
-        reference = f"dut.{CORE_INSTANCE}.{escaped(name)}.{array}"
+    lines.append("end")
+
+    def state(name, item):
+        return f"dut.{CORE_INSTANCE}.{escaped(name)}.{item}"
+
+    def memory(name, instance, item):
+        return f"dut.{CORE_INSTANCE}.{escaped(name)}.{instance}.{item}"
+
+    def fill_memories():
+        fill = []
+        for name, instance, array, depth, read_registers in memories:
+            fill.append(f"  for (int address = 0; address < {depth}; address++)")
+            fill.append(f"    {memory(name, instance, array)}[address] = 'x;")
+        return fill
+
+    # The notifiers are toggled before the release, so that every primitive holds x when its net is let go.
+    lines += ["", "task automatic hold_domain();"]
+    lines += [f"  force {state(name, net)} = 1'bx;" for name, net, notifier in states]
+    for name, instance, array, depth, read_registers in memories:
+        lines += [f"  force {memory(name, instance, register)} = 'x;" for register in read_registers]
+    lines += fill_memories()
+    lines += ["endtask", "", "task automatic release_domain();"]
+    lines += [f"  {state(name, notifier)} = {state(name, notifier)} !== 1'b0 ? 1'b0 : 1'b1;"
+              for name, net, notifier in states]
+    lines += fill_memories()
+    lines += [f"  release {state(name, net)};" for name, net, notifier in states]
+    for name, instance, array, depth, read_registers in memories:
+        lines += [f"  release {memory(name, instance, register)};" for register in read_registers]
+    lines += ["endtask", "",
+              "task automatic count_known_domain(output int known_states, output int known_words, output string first);",
+              "  known_states = 0;", "  known_words = 0;", '  first = "";']
+    for name, net, notifier in checked_states:
+        lines.append(f'  if ({state(name, net)} !== 1\'bx) begin known_states++; if (first == "") first = "{name}"; end')
+    for name, instance, array, depth, read_registers in checked_memories:
+        for register in read_registers:
+            lines.append(f"  if ({memory(name, instance, register)} !== 'x) begin known_words++; "
+                         f'if (first == "") first = "{name} {register}"; end')
         lines.append(f"  for (int address = 0; address < {depth}; address++)")
-        lines.append(f"    if ({reference}[address] !== 'x) begin words++; "
+        lines.append(f"    if ({memory(name, instance, array)}[address] !== 'x) begin known_words++; "
                      f'if (first == "") first = $sformatf("{name} word %0d", address); end')
     lines.append("endtask")
 
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"{len(strip)} strip flops ({len(waived)} waived), {len(clamps)} clamps, {len(core_flops)} core flops, {len(memories)} memories "
-          f"written to {args.out}")
+    flops = sum(1 for name, net, notifier in states if core.instances[name][0] in flop_cells)
+    print(f"{len(strip)} strip flops ({len(waived)} waived), {len(clamps)} clamps; {CORE_MODULE} held: {flops} flops, "
+          f"{len(states) - flops} clock gate latches, {len(memories)} memories of {words} words"
+          + (f"; {left_out} left out" if left_out else "") + f"; written to {args.out}")
     return 0
 
 

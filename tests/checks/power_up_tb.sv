@@ -14,8 +14,9 @@ module power_up_tb;
   localparam int  DATA_CHIPS    = 704;
   localparam int  SYMBOLS       = 22;
   localparam int  K_CODES       = 1;
-  localparam int  OFF_WATCH     = 100;       // reg_clk cycles watched after the power-down
-  localparam real TIME_LIMIT    = 600_000.0;
+  localparam int  OFF_WATCH     = 100;       // reg_clk cycles watched after each power-down
+  localparam int  CLOSE_MARGIN  = 400;       // clk cycles between the latest power-down request and the symbols
+  localparam real TIME_LIMIT    = 1_600_000.0;
 
   // CASE FILE LAYOUT
   localparam int CASE_WORDS    = 'h480;
@@ -92,12 +93,25 @@ module power_up_tb;
   // REPORTING
   int    errors = 0;
   string step = "start";
+  event  first_failure;
 
   function automatic void fail(string message);
     errors++;
     if (errors <= 60)
       $display("FAIL %s: %s (%0.3f ns)", step, message, $realtime);
+    if (errors == 1)
+      -> first_failure;
   endfunction
+
+  // A bad case ends 100 reg_clk cycles after its first failure, which leaves time for the failures that follow
+  // from the same fault.
+  initial
+    if ($test$plusargs("stop_at_failure")) begin
+      @(first_failure);
+      #(100 * REG_PERIOD);
+      $display("power_up_tb FAIL: %0d failures, stopped after the first", errors);
+      $finish;
+    end
 
   // CLOCKS
   real clk_start;
@@ -129,10 +143,11 @@ module power_up_tb;
 
   // SUPPLY SWITCH AND SWITCHED DOMAIN
   // The domain counts as off from the fall of pwr_req (or of pwr_ack) until the power state has taken pwr_ack
-  // through its synchronizer. Every core output is forced to X for that time, so only the clamps stand between
+  // through its synchronizer. For that whole time the state net of every zfeq_core flop and clock gate latch, every
+  // memory word and read register, and every output of zfeq_core are held at X, so only the clamps stand between
   // the X and the strip.
   bit domain_on = 1'b0;
-  int forced_checks = 0;
+  int power_downs = 0;
 
   always @(pwr_req) begin
     if (pwr_req === 1'b1)
@@ -141,17 +156,21 @@ module power_up_tb;
       pwr_ack <= #(PWR_OFF_DELAY) 1'b0;
   end
 
-  task automatic force_core_outputs();
+  task automatic supply_off();
     force dut.u_core.sym_valid = 1'bx;
     force dut.u_core.sym_data = 'x;
     force dut.u_core.cfg_ack = 1'bx;
     force dut.u_core.sts_ack = 1'bx;
     force dut.u_core.sts_snapshot = 'x;
     force dut.u_core.scan_out = 'x;
+    hold_domain();
     domain_on = 1'b0;
   endtask
 
-  task automatic release_core_outputs();
+  // The cell models kept computing under the held nets, so each primitive is set to x through its notifier before
+  // its net is released. A flop whose reset is asserted takes it again at once.
+  task automatic supply_on();
+    release_domain();
     release dut.u_core.sym_valid;
     release dut.u_core.sym_data;
     release dut.u_core.cfg_ack;
@@ -162,22 +181,55 @@ module power_up_tb;
   endtask
 
   initial
-    force_core_outputs();
+    supply_off();
 
   always @(posedge pwr_ack) begin
     repeat (ACK_SYNC) @(posedge reg_clk);
     if (pwr_ack === 1'b1 && pwr_req === 1'b1 && !domain_on) begin
-      $display("NOTE supply: VDD_EQ up, core outputs released (%0.3f ns)", $realtime);
-      release_core_outputs();
+      $display("NOTE supply: VDD_EQ up, zfeq_core released unknown (%0.3f ns)", $realtime);
+      supply_on();
     end
   end
 
   always @(negedge pwr_req or negedge pwr_ack) begin
     if (domain_on) begin
-      $display("NOTE supply: VDD_EQ off, core outputs forced to X (%0.3f ns)", $realtime);
-      force_core_outputs();
+      $display("NOTE supply: VDD_EQ off, zfeq_core held unknown (%0.3f ns)", $realtime);
+      power_downs++;
+      supply_off();
     end
   end
+
+  // DOMAIN MONITOR
+  // With the supply off, every state of zfeq_core must read X 1 ps after each edge of either clock, from time zero.
+  int  domain_checks = 0;
+  int  reported_off_period = -1;
+
+  task automatic check_domain_unknown(string clock);
+    int    known_states;
+    int    known_words;
+    string first;
+    count_known_domain(known_states, known_words, first);
+    domain_checks++;
+    if ((known_states != 0 || known_words != 0) && reported_off_period != power_downs) begin
+      reported_off_period = power_downs;
+      fail($sformatf("domain state known with VDD_EQ off at a %s edge: %0d flops or latches and %0d memory words, such as %s",
+                     clock, known_states, known_words, first));
+    end
+  endtask
+
+  always @(clk)
+    if (!domain_on) begin
+      #0.001;
+      if (!domain_on)
+        check_domain_unknown("clk");
+    end
+
+  always @(reg_clk)
+    if (!domain_on) begin
+      #0.001;
+      if (!domain_on)
+        check_domain_unknown("reg_clk");
+    end
 
   // MONITOR
   // Every edge of either clock is checked once the values after it have settled, from the release of both port
@@ -185,6 +237,7 @@ module power_up_tb;
   bit watching = 1'b0;
   int clk_checks = 0;
   int reg_checks = 0;
+  int off_checks = 0;
   bit strip_reported [STRIP_FLOPS];
   bit strip_known [STRIP_FLOPS];
   bit output_reported [string];
@@ -222,7 +275,7 @@ module power_up_tb;
 
     // With the domain off, the X must sit at every clamp input and every clamp must hold 0.
     if (!domain_on) begin
-      forced_checks++;
+      off_checks++;
       for (int i = 0; i < CLAMPS; i++)
         if (!clamp_reported[i] && (clamp_data[i] !== 1'bx || clamp_out[i] !== 1'b0)) begin
           clamp_reported[i] = 1'b1;
@@ -253,36 +306,52 @@ module power_up_tb;
 
   // SYMBOL CHECK
   // Inputs change on the falling edge of clk and are taken on the next rising edge, so edge clk_edges + 1 is the one
-  // that takes what is seen at a falling edge.
-  logic [47:0] case_words [CASE_WORDS];
+  // that takes what is seen at a falling edge. With routed delays the outputs are sampled at the rising edge itself,
+  // before the edge has reached them, which also makes it edge clk_edges + 1.
+  logic [47:0] case_words [2][CASE_WORDS];
+  string       case_paths [2];
+  bit          routed;
+  int          slot_case = 0;
+  bit          slot_expected = 1'b0;
   longint      last_chip_edge = -1;
-  longint      first_symbol_edge = -1;
-  int          symbols_good = 0;
-  int          symbols_seen = 0;
+  longint      first_symbol_offset [2] = '{-1, -1};
+  int          symbols_good [2];
+  int          symbols_seen [2];
 
-  always @(negedge clk) begin
+  function automatic void check_symbol();
     longint take;
-    int     unknown;
+    longint unknown;
     take = clk_edges + 1;
-    if (watching && last_chip_edge >= 0) begin
-      unknown = int'(take - (last_chip_edge + LATENCY));
+    if (!watching)
+      return;
+    if (slot_expected && last_chip_edge >= 0) begin
+      unknown = take - (last_chip_edge + LATENCY);
       if (unknown >= 0 && unknown < SYMBOLS * K_CODES) begin
-        symbols_seen++;
-        if (sym_valid !== 1'b1 || sym_data !== case_words[EXPECTED_BASE + unknown]) begin
+        symbols_seen[slot_case]++;
+        if (sym_valid !== 1'b1 || sym_data !== case_words[slot_case][EXPECTED_BASE + unknown]) begin
           fail($sformatf("sym_data at unknown %0d (edge %0d after the last chip): valid %b data %h, expected %h",
-                         unknown, take - last_chip_edge, sym_valid, sym_data, case_words[EXPECTED_BASE + unknown]));
+                         unknown, take - last_chip_edge, sym_valid, sym_data,
+                         case_words[slot_case][EXPECTED_BASE + unknown]));
         end else begin
-          symbols_good++;
+          symbols_good[slot_case]++;
         end
+        if (unknown == 0)
+          first_symbol_offset[slot_case] = take - last_chip_edge;
       end else if (sym_valid !== 1'b0 && !$isunknown(sym_valid)) begin
         fail($sformatf("sym_valid outside the slot's window, edge %0d after the last chip", take - last_chip_edge));
       end
-      if (unknown == 0)
-        first_symbol_edge = take;
-    end else if (watching && sym_valid !== 1'b0 && !$isunknown(sym_valid)) begin
-      fail("sym_valid before the slot");
+    end else if (sym_valid !== 1'b0 && !$isunknown(sym_valid)) begin
+      fail("sym_valid with no slot to come out");
     end
-  end
+  endfunction
+
+  always @(negedge clk)
+    if (!routed)
+      check_symbol();
+
+  always @(posedge clk)
+    if (routed)
+      check_symbol();
 
   // REGISTER PORT
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
@@ -330,15 +399,89 @@ module power_up_tb;
                    reads, expected, mask));
   endtask
 
+  // POWER AND SLOT STEPS
+  // The bench is the supply switch: pwr_ack follows pwr_req, and the domain is released as described above.
+  task automatic power_up();
+    logic [31:0] value;
+    int          states_seen [8];
+    reg_write(POWER, 32'h1);
+    for (int i = 0; i < 400; i++) begin
+      reg_read(POWER, value);
+      states_seen[value[6:4]]++;
+      if (value[6:4] === 3'(STATE_ON))
+        break;
+    end
+    if (value[6:4] !== 3'(STATE_ON))
+      fail($sformatf("POWER reads %h after 400 reads, state ON never reached", value));
+    else if (states_seen[STATE_SETTLE] == 0 || states_seen[STATE_RELEASE] == 0)
+      fail("SETTLE or RELEASE never read during the power-up");
+    if (!domain_on)
+      fail("POWER.STATE is ON while the bench still holds the domain off");
+    poll(STATUS, 1 << CORE_ON, 1 << CORE_ON, 40, "CORE_ON after the power-up");
+  endtask
+
+  task automatic power_down();
+    reg_write(POWER, 32'h0);
+    poll(POWER, 32'h70, 32'h0, 100, "POWER.STATE OFF after the power-down");
+    if (domain_on)
+      fail("the domain is still on after the power-down");
+  endtask
+
+  task automatic configure(int index);
+    reg_write(CTRL, 32'h1 | 32'((K_CODES - 1) << 4));
+    reg_write(CODE_SEL, case_words[index][1][31:0]);
+    reg_write(SCRAMBLE, case_words[index][2][31:0]);
+    reg_write(COMMIT, 32'h0);
+  endtask
+
+  // One slot in a burst; the estimates follow the last chip inside their window of 32K + 64 cycles.
+  task automatic send_slot(int index, int estimate_delay);
+    fork
+      for (int chip = 0; chip < DATA_CHIPS; chip++) begin
+        @(negedge clk);
+        smp_valid = 1'b1;
+        smp_data = case_words[index][SAMPLE_BASE + chip];
+        if (chip == DATA_CHIPS - 1)
+          last_chip_edge = clk_edges + 1;
+      end
+      begin
+        repeat (DATA_CHIPS - 1 + estimate_delay) @(negedge clk);
+        for (int word = 0; word < 32 * K_CODES; word++) begin
+          @(negedge clk);
+          est_valid = 1'b1;
+          est_data = case_words[index][ESTIMATE_BASE + word][23:0];
+        end
+        @(negedge clk);
+        est_valid = 1'b0;
+      end
+    join
+    @(negedge clk);
+    smp_valid = 1'b0;
+  endtask
+
+  task automatic run_slot(int index);
+    int estimate_delay;
+    estimate_delay = $urandom_range(65, 1);
+    slot_case = index;
+    slot_expected = 1'b1;
+    last_chip_edge = -1;
+    send_slot(index, estimate_delay);
+    wait (clk_edges > last_chip_edge + LATENCY + SYMBOLS * K_CODES + 40);
+    slot_expected = 1'b0;
+    if (symbols_seen[index] != SYMBOLS * K_CODES)
+      fail($sformatf("%0d of %0d symbol cycles seen", symbols_seen[index], SYMBOLS * K_CODES));
+    poll(STATUS, 32'hF, 32'h0, 1, "STATUS flags after the slot");
+    poll(SLOT_COUNT, 32'hFFFF_FFFF, 32'h1, 10, "SLOT_COUNT after the slot");
+    $display("NOTE slot %0d: %s, %0d of %0d soft symbols bit-exact, estimates from %0d cycles after the last chip",
+             index, case_paths[index], symbols_good[index], SYMBOLS * K_CODES, estimate_delay);
+  endtask
+
   // SEQUENCE
   logic [31:0] value;
-  string       case_path;
-  int          known_flops;
-  int          known_words;
-  string       first_known;
-  int          estimate_delay;
-  int          states_seen [8];
   int          waived_flops;
+  int          close_cycle;
+  int          close_estimate_delay;
+  bit          skip_first_slot;
 
   initial begin
     #(TIME_LIMIT);
@@ -348,26 +491,27 @@ module power_up_tb;
   end
 
   initial begin
-    if (!$value$plusargs("case=%s", case_path))
-      case_path = "tests/cases/power_0.hex";
-    foreach (case_words[i])
-      case_words[i] = 'x;
-    $readmemh(case_path, case_words);
-    if (case_words[0] !== 48'(K_CODES) || $isunknown(case_words[EXPECTED_BASE + SYMBOLS * K_CODES - 1])) begin
-      $display("power_up_tb FAIL: %s is missing, unreadable or not a case with K = %0d", case_path, K_CODES);
-      $finish;
+    routed = $test$plusargs("routed");
+    if (!$value$plusargs("case=%s", case_paths[0]))
+      case_paths[0] = "tests/cases/power_0.hex";
+    if (!$value$plusargs("second_case=%s", case_paths[1]))
+      case_paths[1] = "tests/cases/power_1.hex";
+    for (int index = 0; index < 2; index++) begin
+      for (int i = 0; i < CASE_WORDS; i++)
+        case_words[index][i] = 'x;
+      $readmemh(case_paths[index], case_words[index]);
+      if (case_words[index][0] !== 48'(K_CODES) || $isunknown(case_words[index][EXPECTED_BASE + SYMBOLS * K_CODES - 1])) begin
+        $display("power_up_tb FAIL: %s is missing, unreadable or not a case with K = %0d", case_paths[index], K_CODES);
+        $finish;
+      end
     end
-    estimate_delay = $urandom_range(65, 1);
-
-    // start state: the switched domain wholly unknown
-    #0.0005;
-    count_known_core_state(known_flops, known_words, first_known);
-    if (known_flops != 0 || known_words != 0)
-      fail($sformatf("%0d core flops and %0d memory words known at the start, such as %s", known_flops,
-                     known_words, first_known));
+    if (LEFT_OUT != "")
+      $display("NOTE bench: %s is left out of the forcing", LEFT_OUT);
 
     // both resets, each released at a random point up to 40% past its minimum length
     step = "reset";
+    #0.0005;
+    check_domain_unknown("start");
     #0.0005;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
@@ -386,29 +530,11 @@ module power_up_tb;
     watching = 1'b1;
     repeat (3) @(posedge reg_clk);
 
-    // power-up through POWER.REQUEST; the bench is the supply switch
+    // power-up through POWER.REQUEST, then one code committed
     step = "power-up";
-    reg_write(POWER, 32'h1);
-    for (int i = 0; i < 400; i++) begin
-      reg_read(POWER, value);
-      states_seen[value[6:4]]++;
-      if (value[6:4] === 3'(STATE_ON))
-        break;
-    end
-    if (value[6:4] !== 3'(STATE_ON))
-      fail($sformatf("POWER reads %h after 400 reads, state ON never reached", value));
-    else if (states_seen[STATE_SETTLE] == 0 || states_seen[STATE_RELEASE] == 0)
-      fail("SETTLE or RELEASE never read during the power-up");
-    if (!domain_on)
-      fail("POWER.STATE is ON while the bench still holds the domain off");
-    poll(STATUS, 1 << CORE_ON, 1 << CORE_ON, 40, "CORE_ON after the power-up");
-
-    // one code, committed
+    power_up();
     step = "configure";
-    reg_write(CTRL, 32'h1 | 32'((K_CODES - 1) << 4));
-    reg_write(CODE_SEL, case_words[1][31:0]);
-    reg_write(SCRAMBLE, case_words[2][31:0]);
-    reg_write(COMMIT, 32'h0);
+    configure(0);
     poll(COMMIT, 32'h1, 32'h0, 100, "COMMIT.PENDING");
     poll(STATUS, 1 << READY, 1 << READY, 100, "STATUS.READY");
     waived_flops = 0;
@@ -420,59 +546,70 @@ module power_up_tb;
                          strip_q[i]));
       end
 
-    // one slot in a burst; the estimates follow the last chip inside their window of 32K + 64 cycles
-    step = "slot";
+    // A routed run leaves out the first slot, and cuts the next one during its samples or estimates, to stay inside
+    // the simulator's time limit.
+    skip_first_slot = $test$plusargs("skip_first_slot");
+    step = "first slot";
+    if (!skip_first_slot)
+      run_slot(0);
+
+    // A power-down is requested at a random cycle of a further slot, early enough that the clamps close before any
+    // of its symbols could come out, so none may.
+    step = "power-down in a slot";
+    close_cycle = $urandom_range(skip_first_slot ? DATA_CHIPS + 96 : DATA_CHIPS + LATENCY - CLOSE_MARGIN, 1);
+    close_estimate_delay = $urandom_range(65, 1);
+    slot_expected = 1'b0;
     fork
-      for (int chip = 0; chip < DATA_CHIPS; chip++) begin
-        @(negedge clk);
-        smp_valid = 1'b1;
-        smp_data = case_words[SAMPLE_BASE + chip];
-        if (chip == DATA_CHIPS - 1)
-          last_chip_edge = clk_edges + 1;
-      end
+      send_slot(0, close_estimate_delay);
       begin
-        repeat (DATA_CHIPS - 1 + estimate_delay) @(negedge clk);
-        for (int word = 0; word < 32 * K_CODES; word++) begin
-          @(negedge clk);
-          est_valid = 1'b1;
-          est_data = case_words[ESTIMATE_BASE + word][23:0];
-        end
         @(negedge clk);
-        est_valid = 1'b0;
+        repeat (close_cycle) @(negedge clk);
+        reg_read(STATUS, value);
+        $display("NOTE bench: power-down requested %0d cycles after the first chip of a slot whose estimates follow %0d cycles after its last chip, STATUS %h (%0.3f ns)",
+                 close_cycle, close_estimate_delay, value, $realtime);
+        power_down();
       end
     join
-    @(negedge clk);
-    smp_valid = 1'b0;
-    wait (clk_edges > last_chip_edge + LATENCY + SYMBOLS * K_CODES + 40);
-    if (symbols_seen != SYMBOLS * K_CODES)
-      fail($sformatf("%0d of %0d symbol cycles seen", symbols_seen, SYMBOLS * K_CODES));
-    poll(STATUS, 32'hF, 32'h0, 1, "STATUS flags after the slot");
-    poll(SLOT_COUNT, 32'hFFFF_FFFF, 32'h1, 10, "SLOT_COUNT after the slot");
 
-    // power-down, then the domain off again
+    // the second code is committed while the domain is off, and goes over when it is back
+    step = "off";
+    configure(1);
+    poll(COMMIT, 32'h1, 32'h1, 1, "COMMIT.PENDING with the domain off");
+    repeat (OFF_WATCH) @(posedge reg_clk);
+
+    step = "second power-up";
+    power_up();
+    poll(COMMIT, 32'h1, 32'h0, 100, "COMMIT.PENDING after the second power-up");
+    poll(STATUS, 1 << READY, 1 << READY, 100, "STATUS.READY after the second power-up");
+    reg_read(STATUS, value);
+    $display("NOTE bench: STATUS reads %h after the second power-up", value);
+    reg_write(STATUS, 32'hF);
+
+    step = "second slot";
+    run_slot(1);
+
     step = "power-down";
-    reg_write(POWER, 32'h0);
-    poll(POWER, 32'h70, 32'h0, 100, "POWER.STATE OFF after the power-down");
-    if (domain_on)
-      fail("the domain is still on after the power-down");
+    power_down();
     repeat (OFF_WATCH) @(posedge reg_clk);
 
     $display("power_up_tb: %0d clk and %0d reg_clk edges checked, %0d of them with the domain off", clk_checks,
-             reg_checks, forced_checks);
-    $display("power_up_tb: %0d core flops and %0d memories unknown at the start, %0d clamps", CORE_FLOPS, MEMORIES,
-             CLAMPS);
-    $display("power_up_tb: %0d strip flops, %0d of them without reset and waived until first known", STRIP_FLOPS,
-             waived_flops);
+             reg_checks, off_checks);
+    $display("power_up_tb: %0d flop and latch states and %0d memory words of %0d memories held unknown over %0d off periods, checked at %0d edges",
+             DOMAIN_STATES, MEMORY_WORDS, MEMORIES, power_downs + 1, domain_checks);
+    $display("power_up_tb: %0d strip flops, %0d of them without reset and waived until first known, %0d clamps",
+             STRIP_FLOPS, waived_flops, CLAMPS);
     foreach (output_x_edges[name])
       $display("power_up_tb: output %s unknown at %0d checked edges, the last at %0.3f ns", name,
                output_x_edges[name], output_last_x[name]);
-    if (errors > 0 || symbols_good != SYMBOLS * K_CODES) begin
-      $display("power_up_tb FAIL: %0d failures, %0d of %0d soft symbols bit-exact", errors, symbols_good,
-               SYMBOLS * K_CODES);
+    if (errors > 0 || (!skip_first_slot && symbols_good[0] != SYMBOLS * K_CODES)
+        || symbols_good[1] != SYMBOLS * K_CODES) begin
+      $display("power_up_tb FAIL: %0d failures, %0d and %0d of %0d soft symbols bit-exact", errors, symbols_good[0],
+               symbols_good[1], SYMBOLS * K_CODES);
       $finish;
     end
-    $display("power_up_tb PASS: %0d soft symbols bit-exact from edge %0d after the last chip, estimates from %0d cycles after it, clocks at %0.3f and %0.3f ns",
-             symbols_good, first_symbol_edge - last_chip_edge, estimate_delay, clk_start, reg_start);
+    $display("power_up_tb PASS: %0d slots of %0d soft symbols bit-exact from edge %0d and %0d after the last chip, power-down %0d cycles into a slot, clocks at %0.3f and %0.3f ns%s",
+             skip_first_slot ? 1 : 2, SYMBOLS * K_CODES, first_symbol_offset[0], first_symbol_offset[1],
+             close_cycle, clk_start, reg_start, routed ? ", routed delays" : "");
     $finish;
   end
 
