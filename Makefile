@@ -389,6 +389,23 @@ include tests/checks/scan_top.mk
 include tests/checks/flat_timing.mk
 include tests/checks/power_up.mk
 
+# BENCH PROBES
+# The bench's checks that are bound inside the design (the power-down order, the register side's meeting points, the
+# finished-row hand-over, the diagonal and retire-queue probes) stand in tb/zfeq_probes.sv, since the sign-off's bench
+# may not reach inside the design, and run here on the RTL in the four-state simulator.
+include tools/sim.mk
+BENCH_PROBE_RUNS ?= timing power registers extremes
+.PHONY: check-bench-probes
+check-bench-probes:
+	@rm -rf $(CHECKS)/bench_probes && mkdir -p $(CHECKS)/bench_probes
+	@status=0; for run in $(BENCH_PROBE_RUNS); do \
+	  log=$(CHECKS)/bench_probes/$$run.log; \
+	  $(call four_state_bench,zfeq_tb,$(TOP_RTL) tb/zfeq_tb.sv tb/zfeq_probes.sv,$(KIT_MODELS)) +test=$$run \
+	    +period_ns=7.233 > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'no diagonal or retire probe' $$log; then \
+	    echo "bench probes, $$run: pass, $$(grep -h 'power-down order checked' $$log | sed 's/.*NOTE *//')"; \
+	  else echo "bench probes, $$run: FAIL, see $$log"; status=1; fi; done; exit $$status
+
 # FORMAL PROOFS
 # Each proof of tests/proofs runs with its bad case, which must fail.
 .PHONY: check-proofs check-engine-cycles
@@ -408,7 +425,7 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-reset-x check-reset-x-ba
   check-reset-x-gates-bad check-scan-shift check-scan-shift-bad equiv-core equiv-final check-west-ports \
   check-west-ports-bad check-domain-layout check-domain-layout-bad check-scan-top check-scan-top-bad \
   check-scan-top-small check-scan-top-small-bad check-flat-timing check-flat-timing-bad check-clock-figures \
-  check-clock-figures-bad check-power-up check-power-up-bad check-proofs check-engine-cycles
+  check-clock-figures-bad check-power-up check-power-up-bad check-proofs check-engine-cycles check-bench-probes
 SIGNOFF_ARGS ?=
 SIGNOFF_THREADS ?= $(shell echo $$(( $(THREADS) * 2 / 3 > 0 ? $(THREADS) * 2 / 3 : 1 )))
 CHECK_THREADS ?= $(shell echo $$(( $(THREADS) - $(SIGNOFF_THREADS) > 0 ? $(THREADS) - $(SIGNOFF_THREADS) : 1 )))

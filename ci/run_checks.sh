@@ -67,6 +67,7 @@ flow() {
   step scan-top-small make check-scan-top-small check-scan-top-small-bad "$threads"
   step proofs make check-proofs "$threads"
   step engine-cycles make check-engine-cycles "$threads"
+  step bench-probes make check-bench-probes "$threads"
 }
 
 echo "threads: $BENCH_JOBS for each bench run, $FLOW_THREADS for the flow"
