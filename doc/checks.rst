@@ -5,7 +5,8 @@ Own checks
 The sign-off command judges each level. These checks cover what it does not: scan chains, the power domain at gate
 level and in the routed layout, timing flat across both levels, and the clock figures as we define them below. Each
 has a make target and a bad-input target that passes only when the check fails on its bad input for the reason it
-must. CI runs both, except where the table says otherwise. Figures are from run r05 (runs/r05_both_levels.rst).
+must. CI runs the checks that need no routed layout, and ``make signoff`` runs every check. Figures are from the
+release run r06 (runs/r06_release.rst).
 
 .. list-table::
    :header-rows: 1
@@ -13,7 +14,7 @@ must. CI runs both, except where the table says otherwise. Figures are from run 
    * - Check
      - Target
      - Reads
-     - r05
+     - r06
    * - floorplan and scan settings
      - ``check-floorplan``
      - placed zfeq_core
@@ -29,7 +30,7 @@ must. CI runs both, except where the table says otherwise. Figures are from run 
    * - scan shift, all ten chains
      - ``check-scan-top``
      - placed (or routed) netlists of both levels
-     - pass, 5,392 steps
+     - fail: the shift passes (5,392 steps), the scan enable meets inverter pairs (listed)
    * - power-domain layout
      - ``check-domain-layout``
      - routed DEFs of both levels
@@ -37,7 +38,7 @@ must. CI runs both, except where the table says otherwise. Figures are from run 
    * - power-up simulation
      - ``check-power-up``
      - routed netlists of both levels
-     - pass, 22 of 22 symbols bit-exact
+     - pass, seeds 1 to 3 and two routed corners
    * - west ports
      - ``check-west-ports``
      - routed DEFs of both levels
@@ -45,11 +46,23 @@ must. CI runs both, except where the table says otherwise. Figures are from run 
    * - flat timing
      - ``check-flat-timing``
      - routed netlists and SPEFs of both levels
-     - pass, setup +0.472 ns, hold +0.042 ns
+     - pass, setup +0.495 ns, hold +0.050 ns
    * - clock figures
      - ``check-clock-figures``
      - as flat timing, and both routed DEFs
-     - fail (listed miss, outside the CI tally)
+     - fail: skew 0.237 ns passes, resp's lead 0.250 ns (listed)
+   * - formal proofs
+     - ``check-proofs``
+     - RTL
+     - pass, five proofs
+   * - bench probes
+     - ``check-bench-probes``
+     - RTL with tb/zfeq_probes.sv
+     - pass, four runs
+   * - engine cycles
+     - ``check-engine-cycles``
+     - tests/cases/engine_cycles.hex and the schedule model
+     - pass
 
 Scan shift through the whole top
 ================================
@@ -105,8 +118,9 @@ and chain reports in tests/cases/scan_top, which pass as written.
 
 On r05 the shift passed (5,392 steps) and all ten chains matched their reports, with one clamp on each of chains 0 to
 7 opening on ``test_mode`` alone, but the trace failed on the scan enable tree: the top's setup repair had rebuilt it
-with inverter pairs ahead of u_core's ``scan_en`` pin and among the strip flops. The flow now keeps the tree's nets
-out of setup repair, and the check's result on the release layout is in its run record.
+with inverter pairs ahead of u_core's ``scan_en`` pin and among the strip flops. The flow now marks the tree's nets
+dont_touch during each setup repair, but the router's repair did not honour it, and the release layout (r06) fails the
+same way: all 14,450 scan flops meet an inverter pair. This is a listed miss of the layout (signoff/pending).
 
 Weaknesses:
 
@@ -495,28 +509,20 @@ The limits are a ``clk`` skew of at most 0.35 ns at every corner, and a lead of 
 pin at the slow corner, where the read path and the hold that the lead serves are set (Implementation plan, SRAM
 timing). At the faster corners the lead is reported only.
 
-.. list-table:: Figures at the slow corner, r05
+.. list-table:: Figures at the slow corner, r06
    :header-rows: 1
 
    * - Figure
      - Value
-   * - clk insertion, register pins of both levels
-     - 2.218 / 2.303 / 2.920 ns (least / mean / greatest)
+   * - clk arrivals, flops of both levels
+     - 2.221 / 2.306 / 2.458 ns (least / mean / greatest)
    * - clk skew, flops of both levels
-     - 0.702 ns: zfeq_core 2.218 to 2.874 ns, strip 2.875 to 2.920 ns
+     - 0.237 ns: zfeq_core 2.221 to 2.458 ns, strip 2.416 to 2.436 ns
    * - reg_clk insertion and skew
-     - 0.674 / 0.702 / 0.727 ns, 0.052 ns
+     - 0.686 / 0.735 / 0.752 ns, 0.066 ns
    * - memory lead
-     - 0.701 to 0.973 ns, but resp at 0.484 ns
-   * - utilization, zfeq_core
-     - 48.4%, 60.4% with the memories
-   * - utilization, strip
-     - 26.8% of its rows
+     - 0.663 to 0.970 ns, but resp at 0.250 ns
 
-The check fails on the skew at the slow (0.702 ns) and typical (0.447 ns) corners and on resp's lead. zfeq_core's own
-spread is already 0.656 ns. On the r04 layout its late group was traced to the response builder's 227 accumulator
-flops behind two clock gates that the tree left unbalanced; on r05 the cause was not traced. The strip's flops sit at
-the block's latest registers rather than its mean, because the tree builder balances them against the block's timing
-views. resp's memory clock pin arrives at 2.322 ns, far later than the other memories (1.319 to 1.596 ns), and leads
-its capture flops by 0.484 ns. Flat timing passes with all of this, so it is a listed miss of the tree, not of
-timing.
+The check fails on resp's lead alone. Its clock pin and the flops that capture its read data hang from the response
+builder's clock gate, whose registers span the core's width (runs/r06_clock_tree.rst). In r05 the same check failed on
+the skew as well (0.702 ns), which a memory repeater hung on that gate's output had caused.

@@ -7,8 +7,8 @@ zfeq_core on the switched supply VDD_EQ, which fills the block from the west edg
 at the east end and holds the register port, the power controller, the clamps and the symbol output registers. The
 chip switches VDD_EQ off-chip and feeds all three rails on TopMetal2.
 
-The figures below come from run r05 and are kept in tables, each naming its run. Those marked as estimates rest on
-zfeq_core's abstract views or on the typical corner alone. The port-level behaviour is in :doc:`interface`.
+The figures below come from the release run r06 and are kept in tables, each naming its run. Those marked as
+estimates rest on zfeq_core's abstract views or on the typical corner alone. The port-level behaviour is in :doc:`interface`.
 
 Pins
 ====
@@ -120,33 +120,29 @@ Clocks
 ======
 
 The table gives the insertion delays that the top's Liberty views state. ``make abstract-top`` wrote them from the
-routed top of run r05 with zfeq_core's views. They are estimates, because the views are abstracts that rest on
-zfeq_core's own abstract. The values are for a rising clock at zero input transition, and at 0.17 ns they are 0.05 to
-0.09 ns larger.
+routed top of run r06 with zfeq_core's views. They are estimates, because the views are abstracts that rest on
+zfeq_core's own abstract. The values are for a rising clock at zero input transition.
 
-.. list-table:: Clock insertion delay (ns), run r05
+.. list-table:: Clock insertion delay (ns), run r06
    :header-rows: 1
 
    * - Corner
      - ``clk`` min / max (views, estimate)
      - ``reg_clk`` min / max (views, estimate)
-     - ``clk`` / ``reg_clk`` mean at the strip's port registers (sign-off)
    * - slow, 1.08 V, 125 C
-     - 1.099 / 2.602
-     - 0.516 / 0.566
-     - 2.792 / 0.704
+     - 1.141 / 2.173
+     - 0.498 / 0.561
    * - typical, 1.20 V, 25 C
-     - 0.740 / 1.694
-     - 0.332 / 0.364
-     - 1.728 / 0.442
+     - 0.762 / 1.412
+     - 0.322 / 0.365
    * - fast, 1.32 V, -40 C
-     - 0.529 / 1.165
-     - 0.229 / 0.252
-     - 1.158 / 0.295
+     - 0.544 / 0.964
+     - 0.220 / 0.252
 
-Timed flat across both routed levels, the ``clk`` arrivals at the slow corner are 2.218 / 2.303 / 2.920 ns (least /
-mean / greatest, 5% derates) and those of ``reg_clk`` 0.674 / 0.702 / 0.727 ns, from the clock-figures check of r05.
-That check misses the project's own skew limit (0.702 ns against 0.35 ns), a listed miss with flat timing met.
+Timed flat across both routed levels, the ``clk`` arrivals at the flops at the slow corner are 2.221 / 2.306 /
+2.458 ns (least / mean / greatest, 5% derates), a skew of 0.237 ns within the project's 0.35 ns, and those of
+``reg_clk`` 0.686 / 0.735 / 0.752 ns, from the clock-figures check of r06. The memory clock of resp leads the flops
+that capture its read data by 0.250 ns against the plan's 0.5 to 1.0 ns (an open item, runs/r06_clock_tree.rst).
 
 The port budgets count from the mean clock arrival at the block's registers. An input must change at the pin only
 between the two bounds after that edge. For an output, the budget is the time that the chip's own path after the pin
@@ -194,7 +190,7 @@ Test
 shift runs ``clk`` and ``reg_clk`` at 20 MHz with ``test_mode`` and ``scan_en`` at 1, through the functional clock
 pins (there is no clock mux). A load takes 1,760 shift cycles, set by the longest chain.
 
-.. list-table:: Scan chains, run r05
+.. list-table:: Scan chains, run r06
    :header-rows: 1
 
    * - Chain
@@ -228,7 +224,7 @@ Clamps
 Every output of zfeq_core passes an AND gate in the strip, which holds it at 0 while closed. The clamps open in
 POWER.STATE 4 or with ``test_mode`` at 1, except those of the scan outputs, which open on ``test_mode`` alone.
 
-.. list-table:: Clamps, run r05
+.. list-table:: Clamps, run r06
    :header-rows: 1
 
    * - zfeq_core output
@@ -254,24 +250,24 @@ Power
 The power figures come from sign-off on the workload testbench run at the typical corner only, so they are
 estimates. The currents follow from them at 1.20 V.
 
-.. list-table:: Power and IR drop, run r05 (estimates)
+.. list-table:: Power and IR drop, run r06 (estimates)
    :header-rows: 1
 
    * - Figure
      - Workload
      - 1.25 times the workload
    * - zfeq total
-     - 61.3 mW
-     - 76.6 mW
+     - 61.4 mW
+     - 76.8 mW
    * - zfeq_core (VDD_EQ)
-     - 60.2 mW, 50 mA
-     - 75.2 mW, 63 mA
+     - 60.4 mW, 50 mA
+     - 75.5 mW, 63 mA
    * - strip (VDD)
-     - 1.2 mW, 1 mA
-     - 1.4 mW, 1.2 mA
+     - 1.1 mW, 0.9 mA
+     - 1.3 mW, 1.1 mA
    * - static IR drop, zfeq_core plus strip
-     - 0.33% (0.225% + 0.104%)
-     - 0.41%, scaled from the workload
+     - 0.30% (0.228% + 0.075%)
+     - 0.38%, scaled from the workload
 
 The limit is 2% at 1.25 times the full-slot power. zfeq_core's figure comes from its own run, and the top's run adds
 the strip to it.
@@ -282,38 +278,41 @@ Views and their checks
 ``make gds-top`` writes the GDS, netlist and SPEF of the top, and ``make abstract-top`` its LEF and one Liberty view
 per corner. All of them stand in ``build/zfeq/`` and are not committed.
 
-.. list-table:: Views of run r05
+.. list-table:: Views of run r06
    :header-rows: 1
 
    * - View
      - Checked by
-     - r05
+     - r06
    * - GDS (``6_final.gds``, with zfeq_core's GDS)
-     - sign-off DRC (862 rules) and LVS (11,643 instances, 2,323 nets, 229 ports; zfeq_core from its own run)
+     - sign-off DRC and LVS (zfeq_core from its own run)
      - 0 markers, LVS clean
    * - netlist (``6_final.v``)
-     - sign-off equivalence to the RTL (83 outputs, 377 registers) and gate-level runs of the 11 testbench runs from
-       three random starts and all ones, with zfeq_core from its RTL; own power-up and scan checks with zfeq_core's
-       routed netlist
-     - pass
+     - sign-off equivalence to the synthesized netlist and to the RTL, and gate-level runs of the 12 testbench runs
+       from three random starts and all ones; own power-up and scan checks with zfeq_core's routed netlist
+     - pass; the scan trace fails on the scan enable's inverter pairs (listed)
    * - SPEF (``6_final.spef``)
      - sign-off timing in three modes at the slow, typical and fast corners; own flat timing with zfeq_core's SPEF
-     - pass (setup +1.042 ns, hold +0.133 ns; flat +0.472 / +0.042 ns)
+     - pass (setup +1.587 ns, hold +0.105 ns; flat +0.495 / +0.050 ns)
    * - DEF (``6_final.def``)
      - sign-off routing, antenna and grid items; own domain-layout and west-port checks
      - pass; 148 of 148 crossings clamped; port-buffer item open (a 'tool:' row, the west-port check stands in)
    * - LEF (``zfeq.lef``)
-     - pin shapes and directions against the DEF by ``doc/gen_pin_table.py``; no other check reads it
+     - pin shapes and directions against the DEF by ``doc/gen_pin_table.py``; sign-off's rebuilt item against the
+       committed copy in views/
      - identical
    * - Liberty (``zfeq_slow.lib``, ``zfeq_typical.lib``, ``zfeq_fast.lib``)
-     - no check
-     - unchecked
-   * - SDC (``constraints/zfeq_func.sdc``, ``zfeq_domain_off.sdc``, ``zfeq_scan_shift.sdc``)
+     - sign-off's rebuilt item against the committed copies in views/ (within 1%); no timing check reads them
+     - equal
+   * - SDC (``constraints/zfeq_func.sdc``, ``zfeq_domain_off.sdc``, ``zfeq_scan_shift.sdc``; ``make views`` writes them
+       for the boundary)
      - sign-off SDC, constraint and exception items
      - pass
    * - UPF (``upf/zfeq.upf``, domains PD_AON and PD_EQ, clamp value 0)
      - no check reads it
      - unchecked
+
+``make views`` builds all of these for zfeq and for zfeq_core into build/views, with SPEF at the three corners.
 
 The own checks are described in :doc:`checks`. The mode files take the port budgets from the sign-off command's SDC
 helper, so a chip flow that reads them needs that helper or the budgets above.

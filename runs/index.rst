@@ -75,8 +75,19 @@ Runs
      - 0 at both levels
      - 95,477 cells, 60% (zfeq_core); 2,253 cells, 27% of the strip
      - r05_both_levels.rst
+   * - r06
+     - e687b8f (release run from a clean checkout)
+     - both levels routed, GDS and views; whole sign-off of each; every own check
+     - +0.473 (zfeq_core), +1.587 (zfeq), sign-off
+     - 0
+     - +0.127, +0.105 (fast corner)
+     - 1 track on 1 gcell at global route (zfeq_core), 0 (zfeq)
+     - 0 at both levels
+     - 95,943 cells, 60.4% (zfeq_core); 2,095 cells in the strip
+     - r06_release.rst, with r06_register_names.rst, r06_clock_tree.rst, r06_global_route.rst, r06_verification.rst
+       and r06_ci_and_tools.rst
 
 Slack is setup at the slow corner: with ideal clocks after detailed placement for r01 to r03, and from sign-off's
-extracted timing for r04 and r05. Overflow is the placer's congestion estimate for r01 to r03 and the global route's
-for r04 and r05. Bench runs that decided something: b01_engine_cycles.rst. Cells per unit and the
+extracted timing for r04 to r06. Overflow is the placer's congestion estimate for r01 to r03 and the global route's
+for r04 to r06. Bench runs that decided something: b01_engine_cycles.rst. Cells per unit and the
 lane count: synthesis_cells.rst.

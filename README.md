@@ -9,106 +9,126 @@ output registers sit in an always-on strip at the top level zfeq.
 
 ![zfeq_core routed](doc/images/zfeq_core_routed.png)
 
-*zfeq_core routed (run r05, `make picture-core`): SRAMs in the west, centre and east zones with their pin edges toward
-the central band and its pin channels. doc/images/zfeq_routed.png (`make picture-top`) shows the top, with zfeq_core
-as its block view and the strip at the east edge.*
+*zfeq_core routed (release run r06, `make picture-core`): SRAMs in the west, centre and east zones with their pin
+edges toward the central band and its pin channels. doc/images/zfeq_routed.png (`make picture-top`) shows the top,
+with zfeq_core as its block view and the strip at the east edge.*
 
-The design is **not signed off**. Both levels are routed to GDS and have had a whole sign-off run (run r05,
-runs/r05_both_levels.rst). zfeq_core ends SIGNOFF PASS. The top ends SIGNOFF OPEN: all its checks pass but
-two open items listed in signoff/pending, the mutants of the all-modules draw (23 of 30 caught, the seven survivors
-argued unreachable) and the port-buffer item at the 74 west ports, which the sign-off command reads against
-zfeq_core's pins (a 'tool:' row, with the project's west-port check standing in). Both power-domain results hold.
+**Release 1.0 is declared at commit e687b8f. The design is not signed off.** The release run r06 rebuilt both levels
+from a clean checkout of that commit and ran `make signoff` (runs/r06_release.rst). zfeq_core ends SIGNOFF PASS (29 passed). The top ends SIGNOFF OPEN (29 passed; open: mutants,
+electrical), both on rows of signoff/pending: the all-modules mutants (23 of 30 caught, 85% needed) and the sign-off
+command's port-buffer item at the 74 west ports, which it reads against zfeq_core's pins (a 'tool:' row; the west-port
+check stands in). Two own checks fail, the top scan trace (inverter pairs on the scan enable) and the clock figures
+(resp's memory clock lead), and both are listed. Each open item
+stands in signoff/pending with its figure and cause, and in the list below.
 
 ## Targets and results
 
-Figures come from run r05 (flow and sign-off on the commits named in runs/r05_both_levels.rst) unless a row names
-another run. Sign-off times every mode at the slow and fast corners on extracted wires with 5% derates.
+Figures come from the release run r06 (`make signoff` on a clean checkout of e687b8f, runs/r06_release.rst) unless a
+row names another run. Sign-off times every mode at the slow and fast corners on extracted wires with 5% derates.
 
-| Target | Specification | Measured (r05) | State |
+| Target | Specification | Measured (r06) | State |
 |---|---|---|---|
-| clk at the slow corner (1.08 V, 125 C) | 7.233 ns, setup uncertainty 0.22 ns, hold 0.05 ns, 5% derates | setup +0.508 ns (zfeq_core), +1.042 ns (zfeq); hold +0.119 ns and +0.133 ns at the fast corner | met |
-| reg_clk, scan shift | 25 MHz asynchronous; 20 MHz | every mode timed at both levels; scan_shift setup +1.050 ns (zfeq_core), +2.267 ns (zfeq) | met |
-| flat timing across both levels | every mode and corner | setup +0.472 ns, hold +0.042 ns (`make check-flat-timing`) | met |
+| clk at the slow corner (1.08 V, 125 C) | 7.233 ns, setup uncertainty 0.22 ns, hold 0.05 ns, 5% derates | setup +0.473 ns (zfeq_core), +1.587 ns (zfeq); hold +0.127 ns and +0.105 ns at the fast corner | met |
+| reg_clk, scan shift | 25 MHz asynchronous; 20 MHz | every mode timed at both levels; scan_shift setup +1.146 ns (zfeq_core), +2.528 ns (zfeq) | met |
+| flat timing across both levels | every mode and corner | setup +0.495 ns, hold +0.050 ns (`make check-flat-timing`) | met |
 | port budgets | samples 3.3 ns, estimates 2.9 ns, register port 16 ns, symbols 3.6 ns | sign-off port and skew items pass at both levels | met |
 | fixed latency | exactly 46,656 cycles | 46,656 (bench, all slots; gate level too) | met |
-| factorization cycles, K = 8 | at most 58,000 | 50,128 (ENGINE_CYCLES, workload run) | met |
-| bench | self-checking against the model | 11 runs pass on the RTL, and at gate level on the synthesized and the final netlists from random and all-ones starts | met |
-| coverage | 90% of lines and branches at freeze | zfeq 98.4% / 97.2%, zfeq_core 98.2% / 96.7% | met |
-| mutants | 85% of 30, 70% of 20 in control | zfeq: 23 of 30, 17 of 20; zfeq_core: 27 of 30, 17 of 20 | open at zfeq, listed |
-| size | about 31,000 instances | zfeq_core 78,482 cells at synthesis, 95,477 placed; strip 1,424 at synthesis | corrected, see runs/synthesis_cells.rst |
-| outline | about 2:1, long side east-west, 52% starting utilization, scan pins south | zfeq_core 3,058 x 1,531 um at 52% (60% routed); zfeq 3,182 x 1,546 um, scan pins on the strip's south edge | met |
+| factorization cycles, K = 8 | at most 58,000 | 50,128, equal to the schedule model of doc/plan.rst | met |
+| bench | self-checking against the model | 12 runs pass on the RTL, and at gate level on the synthesized and final netlists from random and all-ones starts; the bound checks pass in `make check-bench-probes` | met |
+| coverage | 90% of lines and branches at freeze | zfeq 98.5% / 97.5%, zfeq_core 98.3% / 97.1% | met |
+| mutants | 85% of 30, 70% of 20 in control | zfeq: 23 of 30 (0 and 10 proved equivalent, 5 in part), 17 of 20; zfeq_core: 27 of 30, 17 of 20 | open at zfeq, listed |
+| size | about 31,000 instances | zfeq_core 78,482 cells at synthesis, 95,943 placed; strip 1,424 at synthesis | corrected, see runs/synthesis_cells.rst |
+| outline | about 2:1, long side east-west, 52% starting utilization, scan pins south; locked die areas | zfeq_core 3,058 x 1,531 um (4,681,615 um2, limit 4,690,000) at 52% (60.4% routed); zfeq 3,182 x 1,546 um (4,920,166 um2, limit 4,930,000) | met |
 | layers | signals Metal1 to Metal5, grids Metal5 and TopMetal1, no TopMetal2 | routing and floorplan checks pass | met |
-| scan | full scan, chains within one domain | chains 0-7 in zfeq_core, 8 (reg_clk) and 9 (clk) in the strip; all ten shift in simulation | met |
+| scan | full scan, chains within one domain | chains 0-7 in zfeq_core, 8 (reg_clk) and 9 (clk) in the strip; all ten shift in simulation (5,392 steps) | met; the scan enable tree is open, see below |
 | clock gating | per unit, test enable from scan_en | 9 unit gates and 1,080 inferred, every test enable on scan_en | met |
-| equivalence | netlists equal to the RTL | eqcheck on the placed and the routed zfeq_core; sign-off's equiv at both levels | met |
-| static IR drop | 2% at 1.25 x full-slot power | 0.225% (zfeq_core) + 0.104% (strip) at the workload's 61.3 mW, 0.41% at 1.25 times it | met |
+| equivalence | netlists equal to the RTL | equivalence proofs of the placed and routed zfeq_core from reset; sign-off's equiv at both levels and rtl at both levels (the Givens control on random runs, listed under [[retimed]]) | met, with that entry |
+| static IR drop | 2% at 1.25 x full-slot power | 0.228% (zfeq_core) + 0.075% (the top's own wires) at the workload's 61.4 mW, 0.38% at 1.25 times it | met |
 | DRC, LVS | clean, no waiver | 0 markers and LVS clean at both levels | met |
-| power-up simulation | domain unknown, power-up, one-code burst slot bit-exact, no output or always-on flop unknown | 22 of 22 symbols bit-exact, 377 strip flops and all outputs known (`make check-power-up`) | met |
-| clamp and rail script | every crossing clamped, every cell on its rail | 148 of 148 crossings clamped, every cell on its region's rails (`make check-domain-layout`) | met |
-| clock figures | project's limits: clk skew 0.35 ns, memory clock lead 0.5 to 1.0 ns | skew 0.702 ns at slow across both levels, resp's lead 0.484 ns | open, listed miss |
+| power-up simulation | domain unknown, power-up, one-code burst slot bit-exact, no output or always-on flop unknown | the whole domain held unknown while off; 2 slots of 22 symbols bit-exact with a power-down in between, seeds 1 to 3; routed delays at slow and fast (`make check-power-up`) | met |
+| clamp and rail script | every crossing clamped, every cell on its rail | 148 of 148 crossings clamped by connectivity and function; every standard cell on its region's Metal1 rails (`make check-domain-layout`) | met |
+| clock figures | project's limits: clk skew 0.35 ns, memory clock lead 0.5 to 1.0 ns | skew 0.237 ns at slow across both levels; leads 0.663 to 0.970 ns, but resp 0.250 ns | open (resp's lead), listed |
+| global route | no overflow before detailed routing | 1 track on 1 gcell in zfeq_core (10 on 8 in r05), 0 in zfeq; the detailed router clears it | open, listed |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst), the reference
-model, the RTL of both levels (frozen), the testbench, constraints for every mode, the UPF, both levels' layouts
-through GDS with their LEF and one Liberty per corner, zfeq_core's whole sign-off (PASS), the top's whole sign-off
-apart from its two listed items, and the own checks in doc/checks.rst, among them both power-domain results.
+Closed in this round (runs/r06_*.rst): the flop names meet the sign-off's RTL reading, so the rtl check proves every
+unit but the Givens control register by register; the clock skew of both levels (0.702 to 0.237 ns); the strip's
+balance against zfeq_core's mean register; the tool names kept in tools/ and CI cut to the checks that need no routed
+layout; one route and one scan-swap script for both levels; the hand-off views (`make views`); the power-up
+simulation with the whole domain unknown while off, three seeds and routed delays; the clamp and rail check by
+connectivity; the interface specification and integration notes; the engine's schedule stated and modelled.
 
-Open:
+Open, each with its row in signoff/pending:
 
-- zfeq: seven mutants of the all-modules draw survive (23 of 30 against 85%). Each is argued unreachable in
-  signoff/pending, by reading and probes, not by proof.
-- zfeq: the sign-off command's port-buffer item at the 74 west ports (a 'tool:' row); the west-port check stands in.
-- The clock figures miss the project's own limits (`make check-clock-figures`, a listed miss that CI runs outside its
-  tally). zfeq_core's registers spread by 0.656 ns at the slow corner behind its clock gates, the strip is balanced
-  against the block's latest registers, and resp's memory clock leads its flops by 0.484 ns.
-- zfeq_core's global route left 10 tracks of overflow on 8 gcells, which the detailed router cleared; the flow lets up
-  to 16 through (flow/zfeq_core/settings.tcl).
-- zfeq_core's own bench list (designs/zfeq_core.json) does not yet run the top's new timing run.
-- The size: about 2.5 times the requirement's estimate (runs/synthesis_cells.rst).
-- Memory test (BIST) is outside the block (doc/integration.rst).
+- zfeq, mutants: 23 of 30 of the all-modules draw (85% needed). Survivors 0 and 10 are proved equivalent and 5 in part
+  (tests/proofs); 8, 12, 13 and 19 have logged evidence but no proof.
+- zfeq, port buffers: the sign-off command reads zfeq_core's pins as logic at the 74 west ports (a 'tool:' row);
+  `make check-west-ports` stands in and fails on a missing buffer, a longer wire and a second load.
+- Clock figures: resp's memory clock leads its capture flops by 0.250 ns against 0.5 to 1.0 ns; three ways to fix it
+  failed a limit or a check (runs/r06_clock_tree.rst).
+- Scan enable at the top: setup repair builds the strip's scan_en nets with inverter pairs, which the top scan trace
+  refuses; the shift passes.
+- Global route: one track of overflow at the band-side corner of the north-east stack, let through by the gate
+  (runs/r06_global_route.rst).
+- The Givens control stays under [[retimed]] in signoff/zfeq_core.toml: with its names met, the rtl check still
+  reports next-state differences there that were not traced; the equivalence proof from reset and the random runs
+  find none (runs/r06_register_names.rst).
+- The re-enable fault of the frozen RTL (doc/design_review.rst, finding 15): the bench's reenable run fails and stays
+  out of the sign-off run lists; doc/interface.rst gives the rst_n workaround.
+- The size: about 2.5 times the requirement's estimate (runs/synthesis_cells.rst). Memory test (BIST) is left to the
+  chip (doc/integration.rst).
 
-## RTL freeze
+## Release
 
-The RTL is frozen at commit 0a97d7b, the last commit that changed rtl/ (the scan outputs' clamps and the
-configuration bus reset, both called for by the power-up simulation). Coverage is 98.4% of lines and 97.2% of
-branches (sign-off, r04 and r05) and runs in CI from this freeze on. A later RTL change needs a reason from a report,
-a review or a failing test, and a new whole sign-off of both levels.
+Release 1.0 is commit e687b8f. What goes to the chip top owner is built by `make views` (build/views: GDS, LEF,
+Liberty at the slow, typical and fast corners, the final netlist and one with supply pins, SPEF per corner, SDC per
+mode and the UPF, for zfeq and zfeq_core); the top's LEF and Liberty are also committed in views/. The integration
+notes are in doc/integration.rst and the port and register specification in doc/interface.rst. The release comes from
+the best routed database that this flow builds, with the open items above; it is not signed off.
+
+The RTL has been frozen since commit 0a97d7b. The testbench changed after the freeze (interface checks, the extremes
+and re-enable runs, engine-cycle expectations from the schedule model); the RTL did not.
 
 ## Building and testing
 
-The test command is `.ci/run` (or `make ci`): the bench with coverage and mutants, the unit tests, both levels from RTL
-to GDS and views, the equivalence proofs of the placed and the routed zfeq_core, the early sign-off checks, the slack
-and electrical items of both levels, and every own check with its bad cases (doc/checks.rst), ending with a line
-`N passed, N failed` and the listed misses that it does not count. It took about 25 minutes with 8 threads
-(34 passed, 0 failed, on commit 0872217 from a clean checkout with an empty HOME).
+The test command is `.ci/run` (or `make ci`): lock, design, bench, coverage and mutants of both levels, the unit
+tests, the flow of zfeq_core to global placement with its gates, the equivalence proof of that netlist, the early
+sign-off of both levels, the floorplan and scan check, the formal proofs, the engine-cycle expectation, the bench's
+bound checks and the own checks that need no routed layout, each with its bad cases. It ends with a line
+`N passed, N failed`. On commit e687b8f from a clean checkout with an empty HOME it gave 23 passed, 0 failed in 676 s
+with 15 threads, beside the release run.
 
-`make signoff` rebuilds every level from a clean checkout to GDS and views, runs `signoff run` on zfeq_core and then on
-zfeq, and runs every own check. A whole sign-off of zfeq_core takes about 66 minutes, of zfeq about 15 (r05, 8
-cores). Run zfeq_core's first: the top's LVS and levels items rest on its passing run.
+`make signoff` rebuilds every level from a clean checkout to GDS and the hand-off views, runs `signoff run` on
+zfeq_core and then on zfeq, and runs every own check (doc/checks.rst) beside them, among them the routed-layout checks
+that CI leaves out. zfeq_core's sign-off comes first: the top's LVS and levels items rest on its passing run.
 
-Other targets: `make gds-core`, `make abstract-core`, `make gds-top`, `make abstract-top`, `make picture-core`,
-`make picture-top`, `make eqcheck-core`, `make eqcheck-final`, and the own checks `make check-floorplan`,
-`check-reset-x`, `check-reset-x-gates`, `check-scan-shift`, `check-scan-top`, `check-domain-layout`,
-`check-power-up`, `check-west-ports`, `check-flat-timing`, `check-clock-figures`, each with a `-bad` target.
-Unit tests: `make -C tests/unit/givens`, `tests/unit/backsub`, `tests/unit/core`, and `tests/unit/top/run.sh`.
-Cases for the bench come from `python3 tests/cases/gen_cases.py`.
+Other targets: `make gds-core`, `make abstract-core`, `make gds-top`, `make abstract-top`, `make views`,
+`make update-views` (refreshes the committed top views), `make picture-core`, `make picture-top`, `make equiv-core`,
+`make equiv-final`, and the own checks `make check-floorplan`, `check-reset-x`, `check-reset-x-gates`,
+`check-scan-shift`, `check-scan-top`, `check-domain-layout`, `check-power-up`, `check-west-ports`,
+`check-flat-timing`, `check-clock-figures`, `check-proofs`, `check-engine-cycles` and `check-bench-probes`, most with a
+`-bad` target. Unit tests: `make -C tests/unit/givens`, `tests/unit/backsub`, `tests/unit/core` and
+`tests/unit/top`. Cases for the bench come from `python3 tests/cases/gen_cases.py`, and the engine's expected cycle
+counts from `python3 tests/cases/gen_engine_cycles.py`.
 
 Required tools: the machine's `signoff` command (sign-off; only SIGNOFF PASS is signed off), the synthesis, place and
-route, simulation and equivalence tools described in [tools/README.rst](tools/README.rst), OpenROAD for pictures,
-KLayout's Python module for the GDS merge, Verilator, Python 3 and the IHP SG13G2 kit at `$PDK_ROOT`. build/ is created
-by the Makefile; nothing in it is committed.
+route, simulation and equivalence tools described in [tools/README.rst](tools/README.rst), Yosys with slang (the
+register names) and SymbiYosys with z3 (the formal proofs), OpenROAD for pictures, KLayout's Python module for the GDS
+merge, Verilator, Python 3 and the IHP SG13G2 kit at `$PDK_ROOT`. build/ is created by the Makefile; nothing in it is
+committed.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | doc/ | specification, interface, design review, integration notes, own checks |
-| model/ | bit-exact reference model |
+| model/ | bit-exact reference model and the engine's schedule model |
 | rtl/ | RTL, one module per file; `rtl/files.f` lists them |
-| tb/, tests/ | top-level testbench, unit tests, own checks, generated cases with their generators |
+| tb/, tests/ | top-level testbench and its bound probes, unit tests, own checks, formal proofs, generated cases with their generators |
 | constraints/, upf/ | SDC by level and mode, power intent |
 | flow/, tools/ | layout stages and settings of both levels; the tool layer |
+| views/ | the top's LEF and Liberty, generated by `make update-views` |
 | signoff/ | sign-off configurations, locked limits, open items |
 | runs/ | run table and records |
 | ci/, .ci/ | CI checks |
