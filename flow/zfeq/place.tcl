@@ -176,6 +176,16 @@ foreach inst [$block getInsts] {
 }
 puts "port buffers: $port_buffers"
 
+# SCAN ENABLE TREE
+# Timing-driven placement buffered scan_en with inverter pairs, which the scan checks refuse, so the tree below its
+# port buffer is built again from buffers.
+set scan_enable_root {}
+foreach iterm [[[$block findBTerm $scan_enable_port] getNet] getITerms] {
+  if {[$iterm isInputSignal]} { lappend scan_enable_root [[[$iterm getInst] getFirstOutput] getNet] }
+}
+if {[llength $scan_enable_root] != 1} { error "place: $scan_enable_port must feed its port buffer alone" }
+build_scan_enable_tree $scan_enable_root $scan_enable_fanout $scan_enable_buffers
+
 # CHECKS
 check_setup -verbose -unconstrained_endpoints -no_clock > $reports/check_setup.txt
 set channel [open $reports/check_setup.txt]

@@ -56,6 +56,8 @@ set scan_twin(sg13g2_dfrbp_2) sg13g2_sdfrbp_2
 set scan_twin(sg13g2_dfrbpq_1) sg13g2_sdfrbpq_1
 set scan_twin(sg13g2_dfrbpq_2) sg13g2_sdfrbpq_2
 set scan_enable_port scan_en
+set scan_enable_fanout 8                        ;# most pins on one net of the scan enable tree, the kit's limit
+set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}  ;# by level from the leaves, the last for the rest
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_out_buffer sg13g2_buf_2

@@ -149,86 +149,8 @@ while {$removed} {
 }
 
 # SCAN ENABLE TREE
-# The placer's timing mode buffers the scan enable as a chain some twenty levels deep. Those buffers and inverters
-# go, and the pins that they drove return to the port's net.
-set leaves {}
-set old_buffers {}
-set front [list [list $scan_enable 0]]
-while {[llength $front]} {
-  set next {}
-  foreach entry $front {
-    lassign $entry net inverted
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^sg13g2_(buf|inv)_} $master]} {
-        lappend old_buffers $inst
-        lappend next [list [[$inst getFirstOutput] getNet] [expr {[string match sg13g2_inv_* $master] ? !$inverted : $inverted}]]
-      } elseif {$inverted} {
-        error "place: [$inst getName] takes the scan enable inverted"
-      } else {
-        lappend leaves $iterm
-      }
-    }
-  }
-  set front $next
-}
-foreach iterm $leaves {
-  $iterm disconnect
-  $iterm connect $scan_enable
-}
-foreach inst $old_buffers {
-  set net [[$inst getFirstOutput] getNet]
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
-}
-
-# The new tree is placed by region. The pins are halved across the longer side of their spread until a group fits the
-# fanout limit, each group gets a buffer at its centre, and the buffers are grouped the same way up to the port.
-proc regions {items limit} {
-  if {[llength $items] <= $limit} { return [list $items] }
-  set xs [lmap item $items { lindex $item 1 }]
-  set ys [lmap item $items { lindex $item 2 }]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -real -index [expr {$wide >= $tall ? 1 : 2}] $items]
-  set cut [expr {(([llength $items] + $limit - 1) / $limit / 2) * $limit}]
-  concat [regions [lrange $sorted 0 [expr {$cut - 1}]] $limit] [regions [lrange $sorted $cut end] $limit]
-}
-
-set level 0
-while {1} {
-  set loads {}
-  foreach iterm [$scan_enable getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    lappend loads [list $iterm $x $y]
-  }
-  if {[llength $loads] <= $scan_enable_fanout} break
-  set master [[ord::get_db] findMaster [lindex $scan_enable_buffers [expr {min($level, [llength $scan_enable_buffers] - 1)}]]]
-  set index 0
-  foreach group [regions $loads $scan_enable_fanout] {
-    set name scan_enable_${level}_$index
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    [$buffer findITerm A] connect $scan_enable
-    [$buffer findITerm X] connect $net
-    set x 0
-    set y 0
-    foreach item $group {
-      set iterm [lindex $item 0]
-      $iterm disconnect
-      $iterm connect $net
-      incr x [lindex $item 1]
-      incr y [lindex $item 2]
-    }
-    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    incr index
-  }
-  incr level
-}
+# The placer's timing mode buffers the scan enable as a chain some twenty levels deep, so it is built again by region.
+build_scan_enable_tree $scan_enable $scan_enable_fanout $scan_enable_buffers
 global_connect
 
 # CHECKS
