@@ -287,7 +287,17 @@ foreach entry $sram_pins {
   set target [expr {[capture_arrival $macro] - $sram_clock_aim}]
   set best [latest_tap [dict get $taps_by_source $source_name] $target $mouth $y $px]
 
-  # With none early enough, the earliest tap serves and the lead check below reports the pin.
+  # With no tap early enough behind a clock gate, a buffer beside the gate drives the pin with no repeaters. resp's
+  # gate stands amid its unit's registers, 650 um from resp, and every tap of its tree came too late for the lead.
+  set source [$block findNet $source_name]
+  set driver [$source getFirstOutput]
+  if {$best eq {} && $driver ne "NULL" && [string match $sram_gate_cells [[[$driver getInst] getMaster] getName]]} {
+    lassign [[$driver getInst] getLocation] gate_x gate_y
+    $iterm connect [add_repeater $source [dbu $gate_x] [dbu $gate_y]]
+    continue
+  }
+
+  # Elsewhere, with none early enough, the earliest tap serves and the lead check below reports the pin.
   if {$best eq {}} {
     foreach tap [dict get $taps_by_source $source_name] {
       lassign $tap net x tap_y arrival

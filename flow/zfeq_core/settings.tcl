@@ -119,6 +119,7 @@ set sram_tree_buffer sg13g2_buf_16
 set sram_tree_step 500.0                        ;# between repeaters of the memory tree, in um
 set sram_stage_delay 0.2                        ;# estimate of one repeater with its wire, in ns
 set sram_delay_cell sg13g2_dlygate4sd1_1
+set sram_gate_cells sg13g2_*lgcp_*             ;# clock gates, whose outputs are no taps
 set hold_margin 0.1                             ;# the memories' data hold
 set setup_margin 0.0
 
