@@ -261,13 +261,14 @@ Sequence
 
 1. Both port resets, each released at a random point up to 40% past its minimum length.
 2. Power-up through POWER.REQUEST. POWER.STATE must pass SETTLE and RELEASE and reach ON, then CORE_ON must read 1.
-3. One code committed (``tests/cases/power_0.hex``) and one burst slot (samples on consecutive cycles).
+3. One code committed (``tests/cases/power_0.hex``) and one burst slot (samples on consecutive cycles, and
+   ``smp_valid`` low from the cycle after the last chip).
 4. A second slot is started, and a power-down is requested at a random cycle between its first chip and 400 cycles
-   before its symbols would leave. None of its symbols may leave.
+   before its symbols would leave. STATUS is read just before the request. None of the slot's symbols may leave.
 5. With the domain off, the code of ``tests/cases/power_1.hex`` is committed. PENDING must stay 1, and the domain
    stays off for 100 ``reg_clk`` cycles.
-6. Power-up. The commit must go over by itself (PENDING clears, READY sets). The flags are read, printed and cleared,
-   then that slot runs.
+6. Power-up. The commit must go over by itself (PENDING clears, READY sets). The flags are read and cleared, then
+   that slot runs.
 7. Power-down, and 100 ``reg_clk`` cycles off.
 
 The clock phases, reset lengths, estimate delays (1 to 65 cycles after the last chip) and the power-down cycle are
@@ -293,6 +294,8 @@ Checks
      - every ``clk`` cycle
    * - STATUS flags 0 and SLOT_COUNT 1
      - after each slot
+   * - STATUS flags 0
+     - just before the power-down of step 4, and after the power-up of step 6
 
 The check runs three seeds without delays (the models' specify blocks off), and then one seed at the slow and at
 the fast corner with the routed delays. For these the router's timer writes an SDF of both levels from the routed
@@ -308,7 +311,9 @@ The bad target must fail on each of these:
 - the clamp of ``sym_valid`` bypassed (``sym_valid`` goes X),
 - one expected symbol bit flipped,
 - zfeq_core's first reset synchronizer flop left out of the forcing (it is cleared while the domain is off),
-- the symbol reorder memory left out of the forcing (it keeps the first slot's words after the power-down).
+- the symbol reorder memory left out of the forcing (it keeps the first slot's words after the power-down),
+- ``smp_valid`` held high after each slot's last chip (``+hold_samples``), so that the block takes the extra samples
+  as the next slot's first chips and that slot's estimates come late (EST_LATE).
 
 Each bad case stops 100 ``reg_clk`` cycles after its first failure.
 
@@ -418,11 +423,12 @@ Weaknesses
   netlist hierarchy (u_core).
 - The check reads the state nets of the cell models, not a supply. A cell whose model keeps state outside a
   sequential primitive with a notifier would fail the generator, not pass silently.
-- The second slot of a power period sets EST_LATE although its estimates come 12 to 57 cycles after its last chip,
-  inside their window. STATUS read 0x708 just before the power-down on seeds 1 and 3, and 0x608 after the next
-  power-up on every seed that got there (all three in an earlier run). The first slot after a power-up (steps 3 and 6, and the cut slot of the routed runs)
-  sets no flag. The bench prints STATUS and clears the flags before step 6, so the check does not fail on it. The
-  cause is not traced, and it was not tried at RTL.
+- Up to r06 the bench held ``smp_valid`` high after a slot's last chip until its estimates were through, against
+  the specification (Slot timing, Framing: every accepted sample is the next data chip). The block counted those
+  samples as the next slot's first chips, so that slot's estimates came late by its own count and EST_LATE was set
+  (STATUS 0x708 before the power-down on seeds 1 and 3). An RTL run with the same delays gave the same flag, and one
+  with ``smp_valid`` dropped after the last chip gave none, so the RTL follows the specification. The bench now drops
+  ``smp_valid`` and fails on any flag at both reads, and the old stimulus is a bad case.
 - Seed 2 stopped at the time limit after its first slot (see Results), and a rerun of it stalled in the same place.
   The cause is not traced.
 - The routed runs cover one bit-exact slot and a power-down during a slot's samples, not the whole sequence.

@@ -141,7 +141,9 @@ Streams
 =======
 
 A sample or estimate is taken at the rising edge of ``clk`` at which its valid is 1. Samples may arrive on consecutive
-cycles or at chip rate (one every 108 cycles); the block has no back-pressure. The symbol stream of a slot is 22K words
+cycles or at chip rate (one every 108 cycles); the block has no back-pressure. Every sample taken is the next data
+chip, so ``smp_valid`` must be 0 in every cycle that carries none: a sample after a slot's 704th chip is chip 0 of the
+next slot, whose estimate window then counts from that slot's own last chip. The symbol stream of a slot is 22K words
 on consecutive cycles, unknown u = sK + k in ascending order (symbol-major, code-minor). The first is taken by the
 receiver at the 46,656th rising edge after the edge that took the slot's last data chip.
 

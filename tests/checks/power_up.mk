@@ -67,10 +67,11 @@ check-power-up:
 	for job in $$jobs; do wait $$job || status=1; done; exit $$status
 
 # Each bad case runs seed 1 and stops soon after its first failure. $(1) name, $(2) top netlist, $(3) case files,
-# $(4) pattern that the simulation log must hold, with '.' for a space, $(5) further options of the generator.
+# $(4) pattern that the simulation log must hold, with '.' for a space, $(5) further options of the generator,
+# $(6) further options of the bench.
 define power_up_bad
 	@if ( $(call power_up_netlist,$(POWER_UP)/bad/$(1),$(2),$(POWER_UP_CORE_NETLIST),$(5)) && \
-	  $(call power_up_sim,$(POWER_UP)/bad/$(1),1,$(2),$(POWER_UP_CORE_NETLIST),$(3),+stop_at_failure) ); then \
+	  $(call power_up_sim,$(POWER_UP)/bad/$(1),1,$(2),$(POWER_UP_CORE_NETLIST),$(3),+stop_at_failure $(6)) ); then \
 	  echo "the power-up check passed $(1)"; exit 1; fi
 	@grep -q '$(4)' $(POWER_UP)/bad/$(1)/seed_1.log \
 	  || { echo "the power-up check failed $(1), but not on '$(4)'"; exit 1; }
@@ -78,8 +79,9 @@ define power_up_bad
 endef
 
 # Two clamps bypassed in copies of the top netlist, one in front of a reg_clk synchronizer and one in front of the
-# symbol output register, one expected symbol bit flipped, and the forcing made to leave out zfeq_core's first reset
-# synchronizer flop and the symbol reorder memory.
+# symbol output register, one expected symbol bit flipped, the forcing made to leave out zfeq_core's first reset
+# synchronizer flop and the symbol reorder memory, and samples held valid after each slot's last chip, which makes
+# the next slot's estimates late (EST_LATE) with seed 1's delays.
 check-power-up-bad:
 	@rm -rf $(POWER_UP)/bad && mkdir -p $(POWER_UP)/bad/cfg_ack_clamp $(POWER_UP)/bad/sym_valid_clamp \
 	  $(POWER_UP)/bad/symbol_bit
@@ -94,3 +96,4 @@ check-power-up-bad:
 	$(call power_up_bad,symbol_bit,$(POWER_UP_TOP_NETLIST),$(POWER_UP)/bad/symbol_bit/power_0.hex $(word 2,$(POWER_UP_CASES)),^FAIL.first.slot:.sym_data.at.unknown.7.)
 	$(call power_up_bad,reset_sync_not_held,$(POWER_UP_TOP_NETLIST),$(POWER_UP_CASES),^FAIL.*domain.state.known.with.VDD_EQ.off.*such.as.u_reset_sync,--leave-out 'u_reset_sync.*')
 	$(call power_up_bad,reorder_memory_not_held,$(POWER_UP_TOP_NETLIST),$(POWER_UP_CASES),^FAIL.*domain.state.known.with.VDD_EQ.off.*such.as.u_output_scheduler.u_reorder.u_macro,--leave-out '*u_reorder.u_macro')
+	$(call power_up_bad,samples_held,$(POWER_UP_TOP_NETLIST),$(POWER_UP_CASES),^FAIL.*STATUS.flags,,+hold_samples)

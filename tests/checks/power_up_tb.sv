@@ -93,6 +93,7 @@ module power_up_tb;
   // REPORTING
   int    errors = 0;
   string step = "start";
+  bit    hold_samples;
   event  first_failure;
 
   function automatic void fail(string message);
@@ -434,15 +435,22 @@ module power_up_tb;
     reg_write(COMMIT, 32'h0);
   endtask
 
-  // One slot in a burst; the estimates follow the last chip inside their window of 32K + 64 cycles.
+  // One slot in a burst; the estimates follow the last chip inside their window of 32K + 64 cycles. smp_valid falls
+  // after the last chip, since every sample taken is the next slot's chip. The bad case +hold_samples keeps it high.
   task automatic send_slot(int index, int estimate_delay);
     fork
-      for (int chip = 0; chip < DATA_CHIPS; chip++) begin
-        @(negedge clk);
-        smp_valid = 1'b1;
-        smp_data = case_words[index][SAMPLE_BASE + chip];
-        if (chip == DATA_CHIPS - 1)
-          last_chip_edge = clk_edges + 1;
+      begin
+        for (int chip = 0; chip < DATA_CHIPS; chip++) begin
+          @(negedge clk);
+          smp_valid = 1'b1;
+          smp_data = case_words[index][SAMPLE_BASE + chip];
+          if (chip == DATA_CHIPS - 1)
+            last_chip_edge = clk_edges + 1;
+        end
+        if (!hold_samples) begin
+          @(negedge clk);
+          smp_valid = 1'b0;
+        end
       end
       begin
         repeat (DATA_CHIPS - 1 + estimate_delay) @(negedge clk);
@@ -549,6 +557,7 @@ module power_up_tb;
     // A routed run leaves out the first slot, and cuts the next one during its samples or estimates, to stay inside
     // the simulator's time limit.
     skip_first_slot = $test$plusargs("skip_first_slot");
+    hold_samples = $test$plusargs("hold_samples");
     step = "first slot";
     if (!skip_first_slot)
       run_slot(0);
@@ -567,6 +576,8 @@ module power_up_tb;
         reg_read(STATUS, value);
         $display("NOTE bench: power-down requested %0d cycles after the first chip of a slot whose estimates follow %0d cycles after its last chip, STATUS %h (%0.3f ns)",
                  close_cycle, close_estimate_delay, value, $realtime);
+        if (value[3:0] !== 4'h0)
+          fail($sformatf("STATUS flags before the power-down read %h", value[3:0]));
         power_down();
       end
     join
@@ -583,6 +594,8 @@ module power_up_tb;
     poll(STATUS, 1 << READY, 1 << READY, 100, "STATUS.READY after the second power-up");
     reg_read(STATUS, value);
     $display("NOTE bench: STATUS reads %h after the second power-up", value);
+    if (value[3:0] !== 4'h0)
+      fail($sformatf("STATUS flags after the second power-up read %h", value[3:0]));
     reg_write(STATUS, 32'hF);
 
     step = "second slot";
