@@ -436,10 +436,10 @@ Weaknesses
 Formal proofs
 =============
 
-tests/proofs holds bounded and inductive proofs (SymbiYosys, smtbmc with z3 or abc pdr) that three of the surviving
-mutants of the sign-off's all-modules draw change no output under the inputs the specification allows. Each proof
-makes its mutated copy from rtl/ by script into its build folder and compares it with the original, and each has a
-bad case that must fail. ``make check-proofs`` runs them all (tests/proofs/run_all.sh, about 80 s).
+tests/proofs holds bounded and inductive proofs (SymbiYosys, smtbmc with z3 or abc pdr) that surviving mutants of the
+sign-off's all-modules draw change no output under the inputs the specification allows. Each proof makes its mutated
+or widened copy from rtl/ by script into its build folder, and each has a bad case that must fail.
+``make check-proofs`` runs them all (tests/proofs/run_all.sh, about 6 minutes).
 
 .. list-table::
    :header-rows: 1
@@ -460,13 +460,39 @@ bad case that must fail. ``make check-proofs`` runs them all (tests/proofs/run_a
    * - domain_reset_window
      - survivor 5, in part: the clamps match and stay closed while the two designs' domain resets differ (pdr)
      - a supply switch whose pwr_ack follows pwr_req, which the specification does not promise
+   * - row_order
+     - on the row generator with the slot control and sample ring: no new row after a slot's last row until the next
+       engine start, and rows start below column 176 (k-induction, depth 4)
+     - scan_en at 0, start in reset
+   * - diag_queue_rows
+     - on the Givens control with the RTL vectoring unit, rotation lanes and retire buffers: the engine state and
+       in-order rows, the slot's last row the youngest (k-induction, depth 2)
+     - fin_guard, row_order
+   * - diag_queue_tokens
+     - on the same model, for any one row: one token at a time, at most one retiring pair, row-done timing
+       (k-induction, depth 2)
+     - diag_queue_rows
+   * - diag_queue_lanes
+     - survivor 19: the diagonal retire queue (depth 4) never holds four entries, so the mutated empty flag, which
+       reads only the low two count bits, never differs (k-induction, depth 2)
+     - diag_queue_rows, diag_queue_tokens
+   * - fin_read_address
+     - survivor 13, in part: read data is taken only where the original and mutated read registers agree, and every
+       solve and retire address lies in the five fin memories (k-induction, depth 6)
+     - fin_guard and diag_queue_lanes; the back substitution's own retire-stream assertions (pivot range and order,
+       index inside the row, engine_done after the top pivot), not proved on the Givens control
    * - stubs_free
      - the free stubs that the other proofs use are free in every output
      - none
 
-Weaknesses: the steps from survivor 5's proof to equal ports, and survivor 10's consumer rule, are argued by reading.
-domain_reset_order (both strips compared whole) and diag_queue_depth (survivor 19) did not decide and stay out of the
-run; survivors 8, 12, 13 and 19 have no proof (signoff/pending).
+The model of the diag_queue proofs widens the Givens control where that only adds behaviour: admission skips the
+R-row and row-ahead checks, a lane may issue any ready stream or none, and any issue may end a stream. The pending
+banks and window memories are free.
+
+Weaknesses: the step from survivor 5's proof to equal ports, and survivor 10's consumer rule, are argued by reading;
+survivor 13's proof assumes the retire-stream rules named above. domain_reset_order (both strips compared whole),
+diag_queue_depth (survivor 19 with free lanes, which can reach four entries) and backsub_fin_read (an earlier model
+of 13) did not decide or fail and stay out of the run. Survivors 8 and 12 have no proof (signoff/pending).
 
 West ports
 ==========

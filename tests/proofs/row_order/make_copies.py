@@ -1,0 +1,45 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(os.path.dirname(HERE), "lib"))
+import copies  # noqa: E402
+
+GENERATOR = "rtl/core/zfeq_row_generator.sv"
+SLOT = "rtl/core/zfeq_slot_control.sv"
+RING = "rtl/core/zfeq_sample_ring.sv"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("out")
+    parser.add_argument("--bad", action="store_true", help="mark every second-branch row as the slot's last")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    generator = copies.read_rtl(GENERATOR)
+    if args.bad:
+        generator = copies.replace_once(generator, "row_slot_last <= output_branch_q && (output_chip_q == LAST_CHIP);",
+                                        "row_slot_last <= output_branch_q;", GENERATOR)
+    body, tail = generator.rsplit("endmodule", 1)
+    if tail.strip():
+        raise SystemExit(f"{GENERATOR}: text after the last endmodule")
+    # The bad case keeps the rule alone.
+    with open(os.path.join(HERE, "generator_rule.svh")) as handle:
+        properties = handle.read()
+    if not args.bad:
+        with open(os.path.join(HERE, "generator_invariants.svh")) as handle:
+            properties += "\n" + handle.read()
+    else:
+        properties += "\nendmodule\n"
+    copies.write(args.out, "zfeq_row_generator_proof.sv", body + properties)
+
+    copies.write(args.out, "zfeq_slot_control_proof.sv", copies.read_rtl(SLOT))
+    copies.write(args.out, "zfeq_sample_ring_proof.sv", copies.read_rtl(RING))
+    copies.write(args.out, "zfeq_sync.sv", copies.read_rtl("rtl/lib/zfeq_sync.sv"))
+
+
+if __name__ == "__main__":
+    main()
