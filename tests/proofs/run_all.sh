@@ -4,8 +4,8 @@ set -eu
 here=$(cd "$(dirname "$0")" && pwd)
 out=${1:-build/proofs}
 
-for name in stubs_free fin_guard backsub_idle_decode builder_reset_clock domain_reset_window row_order diag_queue_rows \
-    diag_queue_tokens diag_queue_lanes fin_read_address; do
+for name in stubs_free fin_guard backsub_idle_decode builder_reset_clock builder_read_after_ready domain_reset_window \
+    row_order diag_queue_rows diag_queue_tokens diag_queue_lanes fin_read_address; do
   "$here/run.sh" "$name" "$out/$name"
   "$here/run.sh" "$name" "$out/${name}_bad" --bad
 done
