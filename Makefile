@@ -62,8 +62,9 @@ $(CORE)/synth.v: $(call hashed,$(CORE_RTL) $(CORE_SDC) $(CORE_SYNTH_SDC) tools/s
 	$(call synthesize,zfeq_core,$(CORE),$(CORE_RTL),$(CORE_SDC) $(CORE_SYNTH_SDC),,$(CORE_INC),$(CORE_DEFINES),1)
 	$(PYTHON) flow/rtl_registers.py --top zfeq_core --files $(CORE)/files.txt $(addprefix --include ,$(CORE_INC)) \
 	  $(addprefix --model ,$(KIT_VERILOG)) --work $(CORE)/rtl_registers --out $(CORE)/rtl_registers.txt \
-	  || { rm -f $@; exit 1; }
+	  --scalar-arrays $(CORE)/rtl_scalar_arrays.txt || { rm -f $@; exit 1; }
 	$(PYTHON) flow/register_names.py --netlist $@ --record $(CORE)/registers.txt --rtl-registers $(CORE)/rtl_registers.txt \
+	  --scalar-arrays $(CORE)/rtl_scalar_arrays.txt \
 	  --out $(CORE)/synth_named.v --map $(CORE)/register_names.map --report $(CORE)/reports/register_names.txt \
 	  && mv $(CORE)/synth_named.v $@ || { rm -f $@; exit 1; }
 

@@ -53,6 +53,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--record", required=True, help="register record with declared bit names")
     parser.add_argument("--rtl-registers", required=True, help="register bit names of the RTL reading")
+    parser.add_argument("--scalar-arrays", required=True,
+                        help="variables of single-bit elements in unpacked dimensions that the reading flattens")
     parser.add_argument("--out", required=True)
     parser.add_argument("--map", required=True, help="old and new name of each renamed flop, for other files")
     parser.add_argument("--report", required=True)
@@ -60,6 +62,8 @@ def main():
 
     with open(args.rtl_registers) as handle:
         reference = set(line.strip() for line in handle if line.strip())
+    with open(args.scalar_arrays) as handle:
+        scalar = set(line.strip() for line in handle if line.strip())
 
     # Declared bits of each variable, kept or not, give its index ranges.
     bits = []
@@ -81,21 +85,24 @@ def main():
         shape[key] = [(min(column), max(column)) for column in zip(*rows)]
 
     # Each unpacked dimension counts down from its first element, as a packed vector of the elements does; the bit of
-    # the element counts up. A memory keeps its first index and counts the rest alike.
-    def flat(indexes, limits):
+    # the element counts up. Where the elements are single bits, the last index is an unpacked dimension too, and the
+    # name as synthesis gives it belongs to another element. A memory keeps its first index and counts the rest alike.
+    def flat(indexes, limits, unpacked_last):
         value = 0
         for position, (index, (low, high)) in enumerate(zip(indexes, limits)):
-            last = position == len(indexes) - 1
+            last = position == len(indexes) - 1 and not unpacked_last
             value = value * (high - low + 1) + (index - low if last else high - index)
         return value
 
     def candidates(source):
         base, indexes = split_name(source)
-        names = [source]
-        if len(indexes) >= 2:
+        unpacked_last = base in scalar and len(indexes) >= 1
+        names = [] if unpacked_last else [source]
+        if len(indexes) >= 2 or unpacked_last:
             limits = shape[(base, len(indexes))]
-            names.append(f"{base}[{flat(indexes, limits)}]")
-            names.append(f"{base}[{indexes[0]}][{flat(indexes[1:], limits[1:])}]")
+            names.append(f"{base}[{flat(indexes, limits, unpacked_last)}]")
+            if len(indexes) >= 2:
+                names.append(f"{base}[{indexes[0]}][{flat(indexes[1:], limits[1:], unpacked_last)}]")
         return names
 
     renames = {}

@@ -43,6 +43,8 @@ def main():
     parser.add_argument("--model", action="append", default=[], help="a Verilog model file of the kit's cells or memories")
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--scalar-arrays", required=True,
+                        help="output: variables of single-bit elements in unpacked dimensions that the reading flattens")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
@@ -90,10 +92,60 @@ def main():
         for bit in cell["connections"].get("Q", []):
             names.extend(names_of_bit.get(bit, []))
     if not names:
-        raise SystemExit(f"no register found in {rtlil}")
+        raise SystemExit(f"no register found in {design}")
     with open(args.out, "w") as handle:
         handle.write("\n".join(sorted(set(names))) + "\n")
     print(f"rtl registers: {len(set(names))} names of flop output bits in {args.out}")
+
+    # SCALAR ARRAYS
+    # A variable like "logic v [13]" and a vector "logic [12:0] v" give synthesis the same bit names, but where the
+    # reading flattens v into one vector it puts element 0 in the top bit. The elaborated declarations tell the two
+    # apart; an array that the reading keeps as memory words is named by element and needs nothing.
+    vectors = {name for name, net in module["netnames"].items() if not net.get("hide_name") and len(net["bits"]) > 1}
+    ast_log = os.path.join(args.work, "declarations.log")
+    with open(ast_log, "w") as errors:
+        dump = subprocess.run(["yosys", "-q", "-p", f"read_slang --dump-ast --ast-compilation-only --top {args.top} "
+                               f"--single-unit --compat=vcs --ignore-assertions --ignore-timing {includes} "
+                               f"{' '.join(files)} {stubs}"], stdout=subprocess.PIPE, stderr=errors, text=True)
+    if dump.returncode != 0:
+        raise SystemExit(f"yosys stopped ({dump.returncode}) on the declarations, see {ast_log}")
+    root = json.loads(dump.stdout)
+    scalar = []
+
+    def walk(node, path):
+        if isinstance(node, list):
+            for item in node:
+                walk(item, path)
+            return
+        if not isinstance(node, dict):
+            return
+        kind = node.get("kind")
+        if kind == "Variable" and re.match(r"^(logic|bit|reg)( signed)?\$\[", str(node.get("type"))):
+            scalar.append(path + node["name"])
+        elif kind == "Instance":
+            walk(node.get("body", {}).get("members", []), path + node["name"] + ".")
+        elif kind == "GenerateBlockArray":
+            for block in node.get("members", []):
+                if block.get("kind") == "GenerateBlock" and not block.get("isUninstantiated"):
+                    walk(block.get("members", []), f"{path}{node['name']}[{block['constructIndex']}].")
+        elif kind == "GenerateBlock":
+            if not node.get("isUninstantiated"):
+                walk(node.get("members", []), path + node["name"] + "." if node.get("name") else path)
+        else:
+            for key, value in node.items():
+                if key != "body":
+                    walk(value, path)
+
+    tops = [member for member in root.get("members", []) if member.get("kind") == "Instance"
+            and member.get("name") == args.top]
+    if len(tops) != 1:
+        raise SystemExit(f"no single instance {args.top} in the declarations, see {ast_log}")
+    walk(tops[0]["body"]["members"], "")
+    flattened = sorted(set(name for name in scalar if name in vectors))
+    with open(args.scalar_arrays, "w") as handle:
+        handle.write("".join(f"{name}\n" for name in flattened))
+    print(f"rtl registers: {len(set(scalar))} variables of single-bit elements in unpacked dimensions, "
+          f"{len(flattened)} of them flattened by the reading, in {args.scalar_arrays}")
 
 
 if __name__ == "__main__":

@@ -95,11 +95,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops are swapped in after the floorplan and chains 0 to 7 are stitched by location after global placement. The RTL leaves scan_in unread and ties scan_out to 0."
 
-# RETIMED
-[[retimed]]
-registers = ["u_givens_control.*"]
-reason = "Not moved: every flop of zfeq_core carries the name that the RTL reading gives it (reports/register_names.txt), and the check proves the rest of the core register by register. In the Givens control it reports next-state differences from matching start states (7,087 registers in r06), and moving the admission registers into this list only moved the differences, so they are not traced. The equivalence check proves the routed netlist equal to the RTL from reset (make equiv-final), and the random runs here find no difference; the Givens control's comparison rests on those runs."
-
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
