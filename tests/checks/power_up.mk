@@ -14,8 +14,9 @@ POWER_UP_WAIVE ?=
 
 # The seeds run side by side with one thread each, since the simulator spends nearly all of a run on one core. A seed
 # took 17 minutes on the r05 netlists, most of it on the unknowns of the datapath flops that have no reset, and one
-# passed the 30 minutes that a simulation may take elsewhere, so these runs may take an hour.
-POWER_UP_SIM = SIM_TIME_LIMIT=3600 $(subst THREADS=$(THREADS),THREADS=1,$(SIM_CHECK))
+# passed the 30 minutes that a simulation may take elsewhere. On the r07 netlists seed 3 took 3,334 s beside other
+# jobs, so these runs may take 90 minutes; a run that reaches the limit still fails.
+POWER_UP_SIM = SIM_TIME_LIMIT=5400 $(subst THREADS=$(THREADS),THREADS=1,$(SIM_CHECK))
 
 # $(1) output folder, $(2) top netlist, $(3) core netlist, $(4) further options of the generator; one shell command.
 # The flop, memory and clamp lists come from the netlists themselves.
