@@ -133,7 +133,7 @@ set antenna_margin 30                           ;# percent below the antenna rat
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Wider pin channels, density caps at their mouths and routing gaps beside the outer columns took the overflow from
 # 474 tracks on 242 gcells to 10 tracks on 8 gcells (r05). Wider gaps at the die edges and caps on both sides of each
-# mouth left one track, beside the band-side corner of the north-east stack, in every layout tried since; the detailed
-# router clears it. The gate lets that one through and stops on anything more.
-set route_overflow_limit 1                      ;# tracks over the adjusted capacity
+# mouth left one track beside a memory's band-side corner in the layouts of r06 and r07, and none in r08. Detailed
+# routing starts only with no overflow.
+set route_overflow_limit 0                      ;# tracks over the adjusted capacity
 set route_wns_floor -0.2                        ;# least setup slack at global route that goes on to detailed routing
