@@ -6,7 +6,7 @@ The sign-off command judges each level. These checks cover what it does not: sca
 level and in the routed layout, timing flat across both levels, and the clock figures as we define them below. Each
 has a make target and a bad-input target that passes only when the check fails on its bad input for the reason it
 must. CI runs the checks that need no routed layout, and ``make signoff`` runs every check. Figures are from the
-release run r06 (runs/r06_release.rst).
+release run r08 (runs/r08_release.rst) unless a row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -14,7 +14,7 @@ release run r06 (runs/r06_release.rst).
    * - Check
      - Target
      - Reads
-     - r06
+     - r08
    * - floorplan and scan settings
      - ``check-floorplan``
      - placed zfeq_core
@@ -30,7 +30,7 @@ release run r06 (runs/r06_release.rst).
    * - scan shift, all ten chains
      - ``check-scan-top``
      - placed (or routed) netlists of both levels
-     - fail: the shift passes (5,392 steps), the scan enable meets inverter pairs (listed)
+     - pass, 10 chains (5,392 steps), scan_en through buffers alone
    * - power-domain layout
      - ``check-domain-layout``
      - routed DEFs of both levels
@@ -46,15 +46,15 @@ release run r06 (runs/r06_release.rst).
    * - flat timing
      - ``check-flat-timing``
      - routed netlists and SPEFs of both levels
-     - pass, setup +0.495 ns, hold +0.050 ns
+     - pass, setup +0.599 ns, hold +0.061 ns
    * - clock figures
      - ``check-clock-figures``
      - as flat timing, and both routed DEFs
-     - fail: skew 0.237 ns passes, resp's lead 0.250 ns (listed)
+     - pass, skew 0.281 ns, memory leads 0.602 to 0.981 ns
    * - formal proofs
      - ``check-proofs``
      - RTL
-     - pass, five proofs
+     - pass, eleven proofs
    * - bench probes
      - ``check-bench-probes``
      - RTL with tb/zfeq_probes.sv
@@ -116,11 +116,11 @@ The bad target mutates the top netlist:
 ``check-scan-top-small`` and ``check-scan-top-small-bad`` run the same check and cases on the hand-written netlists
 and chain reports in tests/cases/scan_top, which pass as written.
 
-On r05 the shift passed (5,392 steps) and all ten chains matched their reports, with one clamp on each of chains 0 to
-7 opening on ``test_mode`` alone, but the trace failed on the scan enable tree: the top's setup repair had rebuilt it
-with inverter pairs ahead of u_core's ``scan_en`` pin and among the strip flops. The flow now marks the tree's nets
-dont_touch during each setup repair, but the router's repair did not honour it, and the release layout (r06) fails the
-same way: all 14,450 scan flops meet an inverter pair. This is a listed miss of the layout (signoff/pending).
+In r05 and r06 the shift passed (5,392 steps) and all ten chains matched their reports, with one clamp on each of
+chains 0 to 7 opening on ``test_mode`` alone, but the trace failed on the scan enable tree: the top's placement had
+buffered it with inverter pairs ahead of u_core's ``scan_en`` pin and among the strip flops, so all 14,450 scan flops
+met one. Since r07 the top's placement builds the tree again from buffers, as zfeq_core's does, and the check passes
+(runs/r07_scan_enable.rst).
 
 Weaknesses:
 
@@ -320,11 +320,11 @@ Each bad case stops 100 ``reg_clk`` cycles after its first failure.
 Results
 -------
 
-The figures below come from ``make check-power-up`` and ``make check-power-up-bad`` on the r05 netlists, with three
-threads. The generator found 377 strip flops (none waived), 148 clamps, and in zfeq_core 14,073 flops, 1,089 clock
+The figures below come from ``make check-power-up`` and ``make check-power-up-bad`` in the release run r08, beside the
+sign-off. The generator found 377 strip flops (none waived), 148 clamps, and in zfeq_core 14,073 flops, 1,089 clock
 gate latches and 13 SRAMs of 3,328 words.
 
-.. list-table:: check-power-up, r05
+.. list-table:: check-power-up, r08
    :header-rows: 1
 
    * - Run
@@ -336,34 +336,34 @@ gate latches and 13 SRAMs of 3,328 words.
      - pass
      - 44 of 44
      - cycle 18,053
-     - 968 s
+     - 762 s
    * - seed 2, no delays
-     - fail, time-out after 1,800 s
-     - 22 of 22 (first slot), then none
-     - not reached (cycle 22,596 drawn)
-     - 1,801 s
+     - pass
+     - 44 of 44
+     - cycle 22,596
+     - 797 s
    * - seed 3, no delays
      - pass
      - 44 of 44
      - cycle 21,308
-     - 1,022 s
+     - 993 s
    * - seed 1, slow corner, routed
      - pass
      - 22 of 22 (second slot)
      - cycle 645
-     - 776 s
+     - 570 s
    * - seed 1, fast corner, routed
      - pass
      - 22 of 22 (second slot)
      - cycle 645
-     - 750 s
+     - 578 s
 
-Seed 2 is a listed miss. In an earlier run of the same check, before the bench read STATUS ahead of the power-down
-(which also moved one random draw), seed 2 passed in 1,020 s with its power-down at cycle 22,596. The cause of the
-stall is not traced. A run of the whole sequence with routed delays stopped at the time limit as well, after both
-corners had matched the first slot bit for bit, so the routed runs now leave the first slot out.
+Seed 2 stalled at the time limit on the r05 netlists and passed from r06 on; the stall was not traced. Seed 3 of the
+bench of 7504dc5 took 3,334 s once on r07's netlists while CI and a sign-off ran beside it, and 781 s when run again
+alone, so the simulations may take 90 minutes. A run of the whole sequence with routed delays stopped at the time
+limit in r05, after both corners had matched the first slot bit for bit, so the routed runs leave the first slot out.
 
-.. list-table:: check-power-up-bad, r05
+.. list-table:: check-power-up-bad, r08
    :header-rows: 1
 
    * - Bad case
@@ -371,23 +371,29 @@ corners had matched the first slot bit for bit, so the routed runs now leave the
      - Time
    * - cfg_ack clamp bypassed
      - clamp data X and output X with the domain off, then ``u_regs.u_cfg_ack_sync.stage1_q`` X
-     - 24 s
+     - 11 s
    * - sym_valid clamp bypassed
      - output ``sym_valid`` X
-     - 19 s
+     - 11 s
    * - symbol bit flipped
      - first slot, unknown 7, bit 30
-     - 330 s
+     - 229 s
    * - reset synchronizer flop not held
      - ``u_reset_sync.stage1_q`` known with VDD_EQ off, at 1.6 ns
-     - 18 s
+     - 12 s
    * - reorder memory not held
      - 23 words of ``u_output_scheduler.u_reorder.u_macro`` known after the power-down in the cut slot
-     - 594 s
+     - 369 s
+   * - samples held valid after each slot's last chip
+     - STATUS flags read 8 (EST_LATE) just before the power-down
+     - 375 s
 
-The simulator annotated all 95,455 cells of each SDF (13 of them SRAMs), every path delay and timing check, and
-244,950 of its 245,043 interconnect delays, none of them unresolved. The timing-check reports of the routed runs
-hold these violations:
+In r08 the routed runs' timing-check reports hold 1,240 violations at the slow corner and 122 at the fast one, not
+sorted into windows. The breakdown below is from r05.
+
+On the r05 netlists the simulator annotated all 95,455 cells of each SDF (13 of them SRAMs), every path delay and
+timing check, and 244,950 of its 245,043 interconnect delays, none of them unresolved, and the timing-check reports
+of the routed runs held these violations:
 
 .. list-table:: Timing-check violations of the routed runs, r05
    :header-rows: 1
@@ -429,8 +435,8 @@ Weaknesses
   (STATUS 0x708 before the power-down on seeds 1 and 3). An RTL run with the same delays gave the same flag, and one
   with ``smp_valid`` dropped after the last chip gave none, so the RTL follows the specification. The bench now drops
   ``smp_valid`` and fails on any flag at both reads, and the old stimulus is a bad case.
-- Seed 2 stopped at the time limit after its first slot (see Results), and a rerun of it stalled in the same place.
-  The cause is not traced.
+- One run of seed 3 took four times as long as a run alone (see Results); why the simulator slows so much beside
+  other jobs is not traced.
 - The routed runs cover one bit-exact slot and a power-down during a slot's samples, not the whole sequence.
 
 Formal proofs
@@ -456,7 +462,12 @@ or widened copy from rtl/ by script into its build folder, and each has a bad ca
    * - builder_reset_clock
      - survivor 10: the original and mutated response builders give equal outputs and equal read data from the
        first memory read after reset (k-induction, 12 steps)
-     - the row generator reads response data only after READY, argued from the RTL
+     - builder_read_after_ready (the two are joined by argument)
+   * - builder_read_after_ready
+     - the row generator issues response reads and takes response data only once the response builder has been
+       READY since the last core reset, on the RTL slot control, response builder and row generator (k-induction,
+       depth 4)
+     - scan_en at 0, start in reset
    * - domain_reset_window
      - survivor 5, in part: the clamps match and stay closed while the two designs' domain resets differ (pdr)
      - a supply switch whose pwr_ack follows pwr_req, which the specification does not promise
@@ -489,7 +500,7 @@ The model of the diag_queue proofs widens the Givens control where that only add
 R-row and row-ahead checks, a lane may issue any ready stream or none, and any issue may end a stream. The pending
 banks and window memories are free.
 
-Weaknesses: the step from survivor 5's proof to equal ports, and survivor 10's consumer rule, are argued by reading;
+Weaknesses: the step from survivor 5's proof to equal ports, and the join of survivor 10's two proofs, are argued;
 survivor 13's proof assumes the retire-stream rules named above. domain_reset_order (both strips compared whole),
 diag_queue_depth (survivor 19 with free lanes, which can reach four entries) and backsub_fin_read (an earlier model
 of 13) did not decide or fail and stay out of the run. Survivors 8 and 12 have no proof (signoff/pending).
@@ -541,20 +552,22 @@ The limits are a ``clk`` skew of at most 0.35 ns at every corner, and a lead of 
 pin at the slow corner, where the read path and the hold that the lead serves are set (Implementation plan, SRAM
 timing). At the faster corners the lead is reported only.
 
-.. list-table:: Figures at the slow corner, r06
+.. list-table:: Figures at the slow corner, r08
    :header-rows: 1
 
    * - Figure
      - Value
    * - clk arrivals, flops of both levels
-     - 2.221 / 2.306 / 2.458 ns (least / mean / greatest)
+     - 2.297 / 2.373 / 2.579 ns (least / mean / greatest)
    * - clk skew, flops of both levels
-     - 0.237 ns: zfeq_core 2.221 to 2.458 ns, strip 2.416 to 2.436 ns
+     - 0.281 ns: zfeq_core 2.297 to 2.579 ns, strip 2.556 to 2.576 ns
    * - reg_clk insertion and skew
-     - 0.686 / 0.735 / 0.752 ns, 0.066 ns
+     - 0.680 / 0.719 / 0.750 ns, 0.071 ns
    * - memory lead
-     - 0.663 to 0.970 ns, but resp at 0.250 ns
+     - 0.602 ns (resp) to 0.981 ns
 
-The check fails on resp's lead alone. Its clock pin and the flops that capture its read data hang from the response
-builder's clock gate, whose registers span the core's width (runs/r06_clock_tree.rst). In r05 the same check failed on
-the skew as well (0.702 ns), which a memory repeater hung on that gate's output had caused.
+In r06 the check failed on resp's lead (0.250 ns): its clock pin and the flops that capture its read data hang from
+the response builder's clock gate, whose registers span the core's width, and every tap of that gate's tree came too
+late. Since r07 a buffer beside the gate drives resp's pin directly (runs/r07_clock_tree.rst). resp's lead is the
+nearest to the window's lower edge, 0.10 ns inside it in r08 (0.05 ns in r07). In r05 the check failed on the skew as well (0.702 ns), which a
+memory repeater hung on that gate's output had caused.

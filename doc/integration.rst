@@ -7,7 +7,7 @@ zfeq_core on the switched supply VDD_EQ, which fills the block from the west edg
 at the east end and holds the register port, the power controller, the clamps and the symbol output registers. The
 chip switches VDD_EQ off-chip and feeds all three rails on TopMetal2.
 
-The figures below come from the release run r06 and are kept in tables, each naming its run. Those marked as
+The figures below come from the release run r08 and are kept in tables, each naming its run. Those marked as
 estimates rest on zfeq_core's abstract views or on the typical corner alone. The port-level behaviour is in :doc:`interface`.
 
 Pins
@@ -120,29 +120,29 @@ Clocks
 ======
 
 The table gives the insertion delays that the top's Liberty views state. ``make abstract-top`` wrote them from the
-routed top of run r06 with zfeq_core's views. They are estimates, because the views are abstracts that rest on
+routed top of run r08 with zfeq_core's views. They are estimates, because the views are abstracts that rest on
 zfeq_core's own abstract. The values are for a rising clock at zero input transition.
 
-.. list-table:: Clock insertion delay (ns), run r06
+.. list-table:: Clock insertion delay (ns), run r08
    :header-rows: 1
 
    * - Corner
      - ``clk`` min / max (views, estimate)
      - ``reg_clk`` min / max (views, estimate)
    * - slow, 1.08 V, 125 C
-     - 1.141 / 2.173
-     - 0.498 / 0.561
+     - 1.154 / 2.277
+     - 0.501 / 0.568
    * - typical, 1.20 V, 25 C
-     - 0.762 / 1.412
-     - 0.322 / 0.365
+     - 0.773 / 1.501
+     - 0.325 / 0.369
    * - fast, 1.32 V, -40 C
-     - 0.544 / 0.964
-     - 0.220 / 0.252
+     - 0.551 / 1.040
+     - 0.222 / 0.253
 
-Timed flat across both routed levels, the ``clk`` arrivals at the flops at the slow corner are 2.221 / 2.306 /
-2.458 ns (least / mean / greatest, 5% derates), a skew of 0.237 ns within the project's 0.35 ns, and those of
-``reg_clk`` 0.686 / 0.735 / 0.752 ns, from the clock-figures check of r06. The memory clock of resp leads the flops
-that capture its read data by 0.250 ns against the plan's 0.5 to 1.0 ns (an open item, runs/r06_clock_tree.rst).
+Timed flat across both routed levels, the ``clk`` arrivals at the flops at the slow corner are 2.297 / 2.373 /
+2.579 ns (least / mean / greatest, 5% derates), a skew of 0.281 ns within the project's 0.35 ns, and those of
+``reg_clk`` 0.680 / 0.719 / 0.750 ns, from the clock-figures check of r08. Every memory clock leads the flops that
+capture its read data by 0.602 to 0.981 ns, within the plan's 0.5 to 1.0 ns; resp's is the least.
 
 The port budgets count from the mean clock arrival at the block's registers. An input must change at the pin only
 between the two bounds after that edge. For an output, the budget is the time that the chip's own path after the pin
@@ -190,7 +190,7 @@ Test
 shift runs ``clk`` and ``reg_clk`` at 20 MHz with ``test_mode`` and ``scan_en`` at 1, through the functional clock
 pins (there is no clock mux). A load takes 1,760 shift cycles, set by the longest chain.
 
-.. list-table:: Scan chains, run r06
+.. list-table:: Scan chains, run r08
    :header-rows: 1
 
    * - Chain
@@ -224,7 +224,7 @@ Clamps
 Every output of zfeq_core passes an AND gate in the strip, which holds it at 0 while closed. The clamps open in
 POWER.STATE 4 or with ``test_mode`` at 1, except those of the scan outputs, which open on ``test_mode`` alone.
 
-.. list-table:: Clamps, run r06
+.. list-table:: Clamps, run r08
    :header-rows: 1
 
    * - zfeq_core output
@@ -250,24 +250,24 @@ Power
 The power figures come from sign-off on the workload testbench run at the typical corner only, so they are
 estimates. The currents follow from them at 1.20 V.
 
-.. list-table:: Power and IR drop, run r06 (estimates)
+.. list-table:: Power and IR drop, run r08 (estimates)
    :header-rows: 1
 
    * - Figure
      - Workload
      - 1.25 times the workload
    * - zfeq total
-     - 61.4 mW
-     - 76.8 mW
+     - 61.0 mW
+     - 76.3 mW
    * - zfeq_core (VDD_EQ)
-     - 60.4 mW, 50 mA
-     - 75.5 mW, 63 mA
+     - 60.0 mW, 50 mA
+     - 74.9 mW, 62 mA
    * - strip (VDD)
      - 1.1 mW, 0.9 mA
-     - 1.3 mW, 1.1 mA
+     - 1.4 mW, 1.1 mA
    * - static IR drop, zfeq_core plus strip
-     - 0.30% (0.228% + 0.075%)
-     - 0.38%, scaled from the workload
+     - 0.32% (0.229% + 0.088%)
+     - 0.40%, scaled from the workload
 
 The limit is 2% at 1.25 times the full-slot power. zfeq_core's figure comes from its own run, and the top's run adds
 the strip to it.
@@ -278,22 +278,22 @@ Views and their checks
 ``make gds-top`` writes the GDS, netlist and SPEF of the top, and ``make abstract-top`` its LEF and one Liberty view
 per corner. All of them stand in ``build/zfeq/`` and are not committed.
 
-.. list-table:: Views of run r06
+.. list-table:: Views of run r08
    :header-rows: 1
 
    * - View
      - Checked by
-     - r06
+     - r08
    * - GDS (``6_final.gds``, with zfeq_core's GDS)
      - sign-off DRC and LVS (zfeq_core from its own run)
      - 0 markers, LVS clean
    * - netlist (``6_final.v``)
      - sign-off equivalence to the synthesized netlist and to the RTL, and gate-level runs of the 12 testbench runs
        from three random starts and all ones; own power-up and scan checks with zfeq_core's routed netlist
-     - pass; the scan trace fails on the scan enable's inverter pairs (listed)
+     - pass
    * - SPEF (``6_final.spef``)
      - sign-off timing in three modes at the slow, typical and fast corners; own flat timing with zfeq_core's SPEF
-     - pass (setup +1.587 ns, hold +0.105 ns; flat +0.495 / +0.050 ns)
+     - pass (setup +0.946 ns, hold +0.108 ns; flat +0.599 / +0.061 ns)
    * - DEF (``6_final.def``)
      - sign-off routing, antenna and grid items; own domain-layout and west-port checks
      - pass; 148 of 148 crossings clamped; port-buffer item open (a 'tool:' row, the west-port check stands in)

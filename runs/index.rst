@@ -86,8 +86,28 @@ Runs
      - 95,943 cells, 60.4% (zfeq_core); 2,095 cells in the strip
      - r06_release.rst, with r06_register_names.rst, r06_clock_tree.rst, r06_global_route.rst, r06_verification.rst
        and r06_ci_and_tools.rst
+   * - r07
+     - f4a4961 (release run from a clean checkout)
+     - both levels routed, GDS and views; whole sign-off of each; every own check
+     - +0.486 (zfeq_core), +1.431 (zfeq), sign-off
+     - 0
+     - +0.126, +0.118 (fast corner)
+     - 1 track on 1 gcell at global route (zfeq_core), 0 (zfeq)
+     - 0 at both levels
+     - 95,968 cells, 60.4% (zfeq_core); 2,121 cells in the strip
+     - r07_release.rst, with r07_scan_enable.rst, r07_clock_tree.rst and r07_global_route.rst
+   * - r08
+     - 89de85f (release run from a clean checkout)
+     - both levels routed, GDS and views; whole sign-off of each; every own check
+     - +0.603 (zfeq_core), +0.946 (zfeq), sign-off
+     - 0
+     - +0.130, +0.108 (fast corner)
+     - 1 track on 1 gcell at global route (zfeq_core), 0 (zfeq)
+     - 0 at both levels
+     - 95,139 cells, 60.4% (zfeq_core); 2,119 cells in the strip
+     - r08_release.rst, with r08_register_names.rst
 
 Slack is setup at the slow corner: with ideal clocks after detailed placement for r01 to r03, and from sign-off's
-extracted timing for r04 to r06. Overflow is the placer's congestion estimate for r01 to r03 and the global route's
-for r04 to r06. Bench runs that decided something: b01_engine_cycles.rst. Cells per unit and the
+extracted timing for r04 to r08. Overflow is the placer's congestion estimate for r01 to r03 and the global route's
+for r04 to r08. Bench runs that decided something: b01_engine_cycles.rst. Cells per unit and the
 lane count: synthesis_cells.rst.

@@ -1,31 +1,31 @@
 name,figure,value
 zfeq,bench_givens_cycles,50128
 zfeq,bench_latency_cycles,46656
-zfeq,cell_area_um2,39149.3
+zfeq,cell_area_um2,39586.6
 zfeq,core_area_um2,153580
 zfeq,die_area_um2,4.92005e+06
 zfeq,excepted_endpoints,2983
 zfeq,exceptions,50
-zfeq,hold_slack_ns,0.104742
+zfeq,hold_slack_ns,0.107732
 zfeq,max_delays_ns,7
 zfeq,period_ns,7.233
-zfeq,power_mw,61.4172
-zfeq,setup_slack_ns,1.58723
+zfeq,power_mw,61.0411
+zfeq,setup_slack_ns,0.946221
 zfeq,synth_cells,1424
 zfeq,timed_endpoints,4378
-zfeq,wire_length_um,170539
+zfeq,wire_length_um,183841
 zfeq_core,bench_givens_cycles,50128
 zfeq_core,bench_latency_cycles,46656
-zfeq_core,cell_area_um2,1.71953e+06
+zfeq_core,cell_area_um2,1.71922e+06
 zfeq_core,core_area_um2,4.64387e+06
 zfeq_core,die_area_um2,4.68161e+06
 zfeq_core,excepted_endpoints,5622
 zfeq_core,exceptions,16
-zfeq_core,hold_slack_ns,0.126756
+zfeq_core,hold_slack_ns,0.129716
 zfeq_core,max_delays_ns,4.5
 zfeq_core,period_ns,7.233
-zfeq_core,power_mw,60.3603
-zfeq_core,setup_slack_ns,0.472713
+zfeq_core,power_mw,59.9503
+zfeq_core,setup_slack_ns,0.603483
 zfeq_core,synth_cells,78482
 zfeq_core,timed_endpoints,66241
-zfeq_core,wire_length_um,5.26775e+06
+zfeq_core,wire_length_um,5.17592e+06
