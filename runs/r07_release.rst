@@ -93,8 +93,9 @@ Every own check of the run passed, each with its bad cases failing as they must.
 The power-up bench of this run held ``smp_valid`` high after a slot's last chip, which set EST_LATE in the second
 slot of a power period without failing the check. Commit 7504dc5 drops it and fails on any flag. That bench was run
 with ``make check-power-up check-power-up-bad`` on a scratch build of the same flow, whose routed netlists and DEFs
-are identical to this run's (equal SHA-256), with the results in the README's table. The ten proofs of fa66fd8 ran in
-CI on that commit.
+are identical to this run's (equal SHA-256): seeds 1 to 3 passed (741, 1,626 and 3,334 s, beside CI and other jobs),
+both routed runs passed, and the six bad cases failed as they must, the held samples on STATUS flags 8 before the
+power-down. The ten proofs of fa66fd8 ran in CI on that commit (23 passed, 0 failed, 675 s).
 
 Figures
 =======
