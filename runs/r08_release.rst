@@ -106,4 +106,4 @@ Figures
     zfeq       synth_cells=1424 die_area_um2=4.9201e+06 cell_area_um2=39587 wire_length_um=1.8384e+05
                power_mw=61.041 setup_slack_ns=0.94622 hold_slack_ns=0.10773 timed_endpoints=4378
 
-CI on the commit that records this run: see the README.
+CI on ff8e0ef, the commit after this record's (a clean worktree, empty HOME, ``.ci/run``): 23 passed, 0 failed, 660 s.

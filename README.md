@@ -96,8 +96,8 @@ The test command is `.ci/run` (or `make ci`): lock, design, bench, coverage and 
 tests, the flow of zfeq_core to global placement with its gates, the equivalence proof of that netlist, the early
 sign-off of both levels, the floorplan and scan check, the formal proofs, the engine-cycle expectation, the bench's
 bound checks and the own checks that need no routed layout, each with its bad cases. It ends with a line
-`N passed, N failed`. From a clean checkout with an empty HOME and 15 threads it gave 23 passed, 0 failed in 676 s on
-e687b8f (beside the release run) and in 551 s on 0f36d02, which adds only the release records.
+`N passed, N failed`. From a clean checkout with an empty HOME and 15 threads it gave 23 passed, 0 failed in 660 s on
+ff8e0ef, which differs from the release commit 89de85f in the global-route gate, the records and the documents.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and the hand-off views, runs `signoff run` on
 zfeq_core and then on zfeq, and runs every own check (doc/checks.rst) beside them, among them the routed-layout checks
