@@ -407,6 +407,37 @@ check-bench-probes:
 	    echo "bench probes, $$run: pass, $$(grep -h 'power-down order checked' $$log | sed 's/.*NOTE *//')"; \
 	  else echo "bench probes, $$run: FAIL, see $$log"; status=1; fi; done; exit $$status
 
+# BENCH BAD CASES
+# The bench's timed checks (READY after rst_n and after ON, the power sequence with pwr_ack off its handshake) run
+# with every expected edge moved one reg_clk edge later and one earlier, and each check must fail in one of the two.
+# Two more inputs must fail: the meeting of samples and estimates asked of the workload run, whose estimates arrive in
+# the midamble, and a flag kept across a power cycle after the bench has cleared it. Labels use '.' for a space.
+BENCH_BAD := $(CHECKS)/bench_bad
+BENCH_BAD_EXPECTED := resets_shift1:READY.after.rst_n,.earliest.edge resets_shift-1:READY.after.rst_n,.latest.edge \
+  power_shift1:READY.after.rst_n,.earliest.edge power_shift-1:READY.after.rst_n,.latest.edge \
+  $(addprefix power_shift*:pwr_ack.,falls.in.ON never.rises rises.late falls.in.CLOSE falls.in.DROP rises.in.OFF \
+  still.1.in.OFF pulse.in.WAIT_ON falls.in.SETTLE falls.in.RELEASE rises.before.pwr_req) \
+  workload_meetings:samples.taken.at.the.edge.of.an.estimate.word errors_flags:after.the.power.cycle,.OVERRUN.kept
+bench_bad_run = $(call four_state_bench,zfeq_tb,$(TOP_RTL) tb/zfeq_tb.sv,$(KIT_MODELS)) $(2) +period_ns=7.233 \
+  > $(BENCH_BAD)/$(1).log 2>&1; if grep -q '^BENCH PASS' $(BENCH_BAD)/$(1).log; then \
+  echo "the bench passed $(1)"; status=1; fi;
+
+.PHONY: check-bench-bad
+check-bench-bad:
+	@rm -rf $(BENCH_BAD) && mkdir -p $(BENCH_BAD)
+	@status=0; \
+	$(call bench_bad_run,resets_shift1,+test=resets +expect_shift=1) \
+	$(call bench_bad_run,resets_shift-1,+test=resets +expect_shift=-1) \
+	$(call bench_bad_run,power_shift1,+test=power +expect_shift=1) \
+	$(call bench_bad_run,power_shift-1,+test=power +expect_shift=-1) \
+	$(call bench_bad_run,workload_meetings,+test=workload +check_meetings) \
+	$(call bench_bad_run,errors_flags,+test=errors +clear_before_power_cycle) \
+	for expected in $(BENCH_BAD_EXPECTED); do \
+	  if grep -q "^FAIL [a-z]*: .*$${expected#*:}" $(BENCH_BAD)/$${expected%%:*}.log; then \
+	    echo "the bench failed $${expected%%:*} on '$${expected#*:}', as it must"; \
+	  else echo "the bench failed $${expected%%:*}, but not on '$${expected#*:}'"; status=1; fi; done; \
+	exit $$status
+
 # FORMAL PROOFS
 # Each proof of tests/proofs runs with its bad case, which must fail.
 .PHONY: check-proofs check-engine-cycles
@@ -426,7 +457,8 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-reset-x check-reset-x-ba
   check-reset-x-gates-bad check-scan-shift check-scan-shift-bad equiv-core equiv-final check-west-ports \
   check-west-ports-bad check-domain-layout check-domain-layout-bad check-scan-top check-scan-top-bad \
   check-scan-top-small check-scan-top-small-bad check-flat-timing check-flat-timing-bad check-clock-figures \
-  check-clock-figures-bad check-power-up check-power-up-bad check-proofs check-engine-cycles check-bench-probes
+  check-clock-figures-bad check-power-up check-power-up-bad check-proofs check-engine-cycles check-bench-probes \
+  check-bench-bad
 SIGNOFF_ARGS ?=
 SIGNOFF_THREADS ?= $(shell echo $$(( $(THREADS) * 2 / 3 > 0 ? $(THREADS) * 2 / 3 : 1 )))
 CHECK_THREADS ?= $(shell echo $$(( $(THREADS) - $(SIGNOFF_THREADS) > 0 ? $(THREADS) - $(SIGNOFF_THREADS) : 1 )))

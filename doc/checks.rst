@@ -59,6 +59,10 @@ release run r08 (runs/r08_release.rst) unless a row names another run.
      - ``check-bench-probes``
      - RTL with tb/zfeq_probes.sv
      - pass, four runs
+   * - bench bad cases
+     - ``check-bench-bad``
+     - RTL with the bench's timed checks moved, and two bad inputs
+     - not in r08 (section Interface rules and their checks)
    * - engine cycles
      - ``check-engine-cycles``
      - tests/cases/engine_cycles.hex and the schedule model
@@ -571,3 +575,449 @@ the response builder's clock gate, whose registers span the core's width, and ev
 late. Since r07 a buffer beside the gate drives resp's pin directly (runs/r07_clock_tree.rst). resp's lead is the
 nearest to the window's lower edge, 0.10 ns inside it in r08 (0.05 ns in r07). In r05 the check failed on the skew as well (0.702 ns), which a
 memory repeater hung on that gate's output had caused.
+
+Interface rules and their checks
+================================
+
+We number the rules of the interface description (Interface, sections Registers to Test mode), one for each table
+row and one for each rule sentence outside the tables, and name the testbench run and check that covers each, or why
+none does. A run is named by its test: power stands for both power runs (seed 1 at 40 ns and seed 3 at 100 ns), and
+resets for both resets runs. These checks run in every run and are named below by these words:
+
+- The port model follows the register port and the power controller from their inputs, edge by edge, and compares
+  every acknowledge, every read value (the fields that follow the datapath masked) and the level of ``pwr_req``.
+- The symbol monitor compares every output word with the reference model, holds the outputs at 0 during ``rst_n``
+  and with the domain off, and the last word between slots.
+
+The probe is tb/zfeq_probes.sv, bound into the RTL. It checks the power-down order, the register side's meeting
+points and READY against PENDING, and runs in ``check-bench-probes`` only (timing, power, registers and extremes in the
+four-state simulator), because the sign-off's bench may not reach inside the design.
+
+The READY and power-sequence checks time their reads instead. A request presented in the cycle before ``reg_clk`` edge
+n is taken at edge n and returns the register as it was just before that edge, so each STATUS or POWER read falls on a
+chosen edge, counted from the bench's own release of ``rst_n``, its own ``pwr_ack`` edges or the write that it times.
+For each edge that a rule gives, one case reads at the edge itself and must see the old value, and another reads at the
+edge after and must see the new. After ``rst_n`` the bench picks the release time from the known clock edges, so that a
+``reg_clk`` edge falls between ``rst_n`` and the domain release or not, and the resets runs take each of the four
+combinations twice. The power run drives ``pwr_ack`` itself for its pwr_ack cases, which start in ON and end in ON.
+These checks read the ports only, so they also run in the sign-off's bench.
+
+``check-bench-bad`` runs the resets and power runs with every expected edge moved one ``reg_clk`` edge later and one
+earlier (``+expect_shift``). Each run must fail, and each labelled check (READY after ``rst_n`` at its earliest and
+latest edge, and the eleven pwr_ack cases) must fail in one of them. It also runs the workload run with
+``+check_meetings``, whose estimates arrive in the midamble, and the errors run with ``+clear_before_power_cycle``,
+which clears OVERRUN before the power cycle that must keep it, and each of these must fail on its check.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - No.
+     - Rule
+     - Checked by
+   * - 1
+     - CTRL: RW, reset 0, ENABLE and K_MINUS_1 only
+     - registers: reset value, all ones read back as 0x71, K field; port model
+   * - 2
+     - CODE_SEL: RW, reset 0
+     - registers: a pattern and its inverse; port model
+   * - 3
+     - SCRAMBLE: RW, [15:0] only
+     - registers: random pattern, upper half dropped; port model
+   * - 4
+     - COMMIT: a write of any value commits, a read gives PENDING
+     - registers, resets: random data in every COMMIT, PENDING read after each
+   * - 5
+     - POWER: REQUEST RW, STATE RO
+     - registers, power: writes with random STATE bits; port model on every POWER read
+   * - 6
+     - STATUS: flags W1C, [10:8] RO
+     - registers: ones written read back 0; errors: a write of 0 keeps OVERRUN; burst, errors: flags cleared by 1
+   * - 7
+     - SLOT_COUNT: RO, slots since the datapath's last reset
+     - registers: write ignored; workload, burst, codes, extremes: counts; resets, power: restart at 0
+   * - 8
+     - ENGINE_CYCLES: RO, [23:0]
+     - registers: write ignored; workload, timing: count equal to the schedule model's; port model: [31:24] read 0
+
+Configuration
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - No.
+     - Rule
+     - Checked by
+   * - 9
+     - the datapath uses only what COMMIT copied
+     - registers: CTRL and CODE_SEL written after the COMMIT, the slot exact with the committed values
+   * - 10
+     - a COMMIT copies at its edge and sets PENDING
+     - registers: PENDING 1 right after, with the domain off, in rst_n and in the commit sweep
+   * - 11
+     - transfer as soon as the handshake is idle and CORE_ON is 1
+     - registers: a pending commit goes over after a power-up and after rst_n; power: commit made while off
+   * - 12
+     - PENDING clears when the datapath holds the last commit
+     - registers: the STATUS read right after PENDING falls shows the last ENABLE, and one sample shows which ENABLE the
+       datapath holds
+   * - 13
+     - after every datapath reset the configuration goes again, PENDING not set
+     - resets: PENDING 0 while it goes again after rst_n, slots exact after rst_n; power: slot exact after a power cycle
+   * - 14
+     - K, CODE_SEL and SCRAMBLE apply from the next slot start
+     - registers: COMMIT during a slot; workload, codes: next slot's COMMIT during a slot; framing: COMMIT between a
+       slot's estimates and samples
+   * - 15
+     - ENABLE acts as soon as the datapath takes it
+     - resets: samples sent between the COMMIT of ENABLE 1 and READY are taken; BUSY after one sample follows the
+       committed ENABLE after each of the 74 commits of the reset sweeps
+   * - 16
+     - with ENABLE 0 inputs are ignored, framing restarts when it rises
+     - framing: a burst and estimates with ENABLE 0, then an exact slot; resets: BUSY stays 0 after a sample with ENABLE
+       0
+   * - 17
+     - the datapath takes a configuration a few clk cycles after the transfer starts
+     - resets: early samples taken (rule 15); the edges are rule 93
+   * - 18
+     - the sender waits for READY after a reset, a power-up or a COMMIT that sets ENABLE
+     - a rule on the sender, not checked at the block. Every run keeps it.
+   * - 19
+     - section Clearing and setting ENABLE
+     - not checked here: release 1.2 (ECO 1) rules, and the frozen RTL is release 1.1. Release 1.1's outcome: rule 65
+
+Status
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - No.
+     - Rule
+     - Checked by
+   * - 20
+     - flags are sticky, set by events, cleared by writing 1
+     - burst: LATE; errors: EST_EARLY, EST_LATE, OVERRUN, LATE set and cleared; registers
+   * - 21
+     - BUSY from a slot's first sample or estimate until its symbols left or it was dropped, and while a unit is busy
+     - registers: 1 through a slot, 0 after its output; burst: 1 during each burst, falls after a dropped one; framing:
+       1 after a first estimate word
+   * - 22
+     - CORE_ON in ON once the datapath is seen out of reset
+     - port model: never 1 outside ON; resets: 0 at the first two edges after rst_n; power: 0 in ON with rst_n held. The
+       edge R+1 itself is not read.
+   * - 23
+     - READY: CORE_ON and the last commit held with ENABLE 1; 0 while PENDING and while sent again
+     - registers: commit sweep; probe: never 1 with PENDING; resets: 0 at the first two edges after rst_n; rules 51, 93
+   * - 24
+     - a snapshot every 7 (up to 9) cycles, taken 2 to 3 cycles before the capture
+     - not checked: the cadence is inside the register side. Its consequence is rule 25.
+   * - 25
+     - a counter shows an event within 12 cycles, its flag one cycle after the capture
+     - registers: SLOT_COUNT within 12 edges of the last symbol; framing: BUSY within 12 edges of a first estimate word.
+       The flag's cycle after the capture is not seen at the ports.
+   * - 26
+     - no snapshot while CORE_ON is 0
+     - power, errors: counters and BUSY read 0 with the domain off
+   * - 27
+     - a datapath reset clears SLOT_COUNT, ENGINE_CYCLES and BUSY and keeps the flags
+     - errors: rst_n and a power cycle, each with OVERRUN set; resets, power: SLOT_COUNT restarts
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - No.
+     - Rule
+     - Checked by
+   * - 28
+     - OFF: pwr_req 0, clamps closed, domain reset asserted, left on REQUEST 1 with pwr_ack seen at 0
+     - port model; symbol monitor: outputs 0 while off; power: pwr_ack cases (rules 53 to 61)
+   * - 29
+     - WAIT_ON: pwr_req 1, left when pwr_ack is seen at 1
+     - power: pwr_ack cases, state read at SETTLE's edge or the edge after, in turn
+   * - 30
+     - SETTLE: 64 cycles
+     - power: read at the edge that enters RELEASE or the edge after, in turn over the seven power-ups of the pwr_ack
+       cases
+   * - 31
+     - RELEASE: 16 cycles, domain reset released
+     - power: as rule 30 for ON; probe: release edge
+   * - 32
+     - ON: clamps open
+     - power: READY set through the clamped acknowledge; probe: clamp edges
+   * - 33
+     - CLOSE: 8 cycles, clamps closed, domain reset asserted
+     - power: power-down edges; probe; timing: symbol outputs 0
+   * - 34
+     - DROP: 1 cycle, pwr_req 0
+     - power: DROP read at its edge, pwr_req each cycle (port model)
+   * - 35
+     - pwr_ack through a two-flop synchronizer, seen at the third edge
+     - power: SETTLE and WAIT_ON read at the third edge after a rise or a fall or at the edge after, in turn
+   * - 36
+     - REQUEST 0 in WAIT_ON, SETTLE or RELEASE goes to CLOSE
+     - power: REQUEST withdrawn in each; pwr_ack never rises: from WAIT_ON at its edges
+   * - 37
+     - pwr_ack is looked at only in OFF and WAIT_ON
+     - power: rules 53 to 61
+   * - 38
+     - STATE code 7 never occurs
+     - every run: each POWER read
+   * - 39
+     - test mode: clamps open and pwr_req 1 in every state
+     - power: pwr_req 1 in test mode in OFF and 0 after it. The clamps in test mode: rule 95.
+   * - 40
+     - clamps close at the third clk edge after ON is left, the domain reset exactly two clk edges later
+     - probe: power-down order; timing: symbol outputs 0 from the edge given
+   * - 41
+     - power-up: domain reset released at the third clk edge after RELEASE, the datapath's own reset two later, clamps
+       open at the third after ON and two or more after the release
+     - probe: release and clamp edges. The datapath's own reset synchronizer is inside zfeq_core, which the bench does
+       not probe.
+   * - 42
+     - power-down: REQUEST 0 taken at W
+     - port model
+   * - 43
+     - power-down: CLOSE at W+1, CORE_ON and READY 0
+     - power: CLOSE read at W+2 in every power-down of the pwr_ack cases, STATUS in CLOSE; timing
+   * - 44
+     - power-down: clamps closed at the third clk edge after W+1
+     - probe
+   * - 45
+     - power-down: symbol outputs 0 one clk edge later
+     - timing: outputs 0 from that edge, with a word held before it
+   * - 46
+     - power-down: domain reset two clk edges after the clamps, counters cleared
+     - probe; power: SLOT_COUNT and ENGINE_CYCLES 0 with the domain off
+   * - 47
+     - power-down: DROP at W+9, pwr_req falls
+     - power: state read at W+9 and W+10 in turn, pwr_req each cycle
+   * - 48
+     - power-down: OFF at W+10
+     - power: state read at W+10 and W+11 in turn
+   * - 49
+     - power-up: pwr_req rises at W+1
+     - port model
+   * - 50
+     - power-up: SETTLE at the third edge after pwr_ack rises, ON 80 cycles later
+     - power: read at each edge or the edge after, in turn over the seven power-ups of the pwr_ack cases
+   * - 51
+     - READY set at the fourth edge after ON, the 87th after pwr_ack rises
+     - power: a STATUS read at that edge returns 0, or one at the edge after returns 1, in turn over the cases
+   * - 52
+     - no synchronizer can lengthen the count, for a reg_clk period above four clk periods
+     - not checked: simulation has no setup window. Both power runs (40 and 100 ns) keep the ratio.
+   * - 53
+     - pwr_ack rises late
+     - power: WAIT_ON for over 100 cycles with CORE_ON 0, then SETTLE at the third edge after the rise
+   * - 54
+     - pwr_ack never rises
+     - power: WAIT_ON for 120 cycles, then REQUEST 0 and the power-down at its edges
+   * - 55
+     - pwr_ack still 1 in OFF
+     - power: after DROP and after a rise in OFF, OFF with pwr_req 0 for 30 cycles after REQUEST 1, WAIT_ON at the third
+       edge after the fall
+   * - 56
+     - pwr_ack rises before pwr_req, fewer than two edges ahead of WAIT_ON
+     - power: rise just before or just after the edge that takes REQUEST 1, SETTLE at the third edge after it
+   * - 57
+     - pwr_ack pulses in WAIT_ON
+     - power: a pulse between two edges leaves WAIT_ON, one over an edge starts SETTLE and ON follows with pwr_ack 0. A
+       pulse that meets a setup window is not checked.
+   * - 58
+     - pwr_ack falls in SETTLE or RELEASE
+     - power: RELEASE, ON and READY at their edges with pwr_ack 0
+   * - 59
+     - pwr_ack falls in ON
+     - power: ON, CORE_ON and READY held for 60 cycles
+   * - 60
+     - pwr_ack falls in CLOSE or DROP
+     - power: power-down at its edges; with REQUEST 1 written in CLOSE, WAIT_ON at W+11
+   * - 61
+     - pwr_ack rises or falls again from SETTLE to DROP
+     - power: pwr_ack dropping and coming back in SETTLE, RELEASE and ON during a power-up
+   * - 62
+     - the four cases that open the clamps or release the domain reset without an acknowledged supply
+     - power: rules 57 to 59
+
+Meeting points
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - No.
+     - Rule
+     - Checked by
+   * - 63
+     - pairs not listed are independent
+     - every run: random clock phases, two reg_clk periods; resets: rst_n or reg_rst_n released first by seed;
+       registers, power: COMMIT before and after a power-up. The order of writes ahead of a COMMIT is not varied (always
+       CTRL, CODE_SEL, SCRAMBLE).
+   * - 64
+     - COMMIT while a slot runs
+     - registers, workload, codes
+   * - 65
+     - COMMIT with ENABLE 0 during a slot, later with ENABLE 1
+     - framing: with the rst_n pulse, slot exact. Without it the reenable run, outside the twelve, checks the
+       specification and fails on release 1.1 as a known miss; release 1.1's own outcome is not checked.
+   * - 66
+     - COMMIT with ENABLE 1 while a disable is pending
+     - not checked: release 1.2 only
+   * - 67
+     - COMMIT while an earlier commit is pending
+     - registers: second COMMIT 4 to 10 edges after the first, and 1 to 15 after rst_n
+   * - 68
+     - COMMIT at the edge that takes the earlier acknowledge
+     - registers; probe: counts the meetings and fails on none. The sign-off's bench does not count them.
+   * - 69
+     - write to CTRL, CODE_SEL or SCRAMBLE while a commit is pending
+     - registers
+   * - 70
+     - COMMIT while the datapath is off or in reset
+     - registers
+   * - 71
+     - REQUEST 0 in WAIT_ON, SETTLE or RELEASE
+     - power
+   * - 72
+     - REQUEST 1 in CLOSE or DROP
+     - power: REQUEST 1 taken in DROP, off and on back to back, REQUEST 1 in CLOSE (rule 60)
+   * - 73
+     - REQUEST 1 in OFF while pwr_ack is still 1
+     - power: power-up right after reg_rst_n, rule 55
+   * - 74
+     - POWER write that does not change REQUEST, or writes STATE
+     - power: three writes in ON, READY kept; registers; port model
+   * - 75
+     - POWER write while rst_n is asserted
+     - power: a power cycle with rst_n held, STATUS 0 in ON until the release; probe
+   * - 76
+     - register access while reg_rst_n is asserted
+     - resets: a request held across the release is served; port model: taken at the third edge
+   * - 77
+     - register access while rst_n or the domain reset is asserted
+     - errors: rst_n and a power cycle with OVERRUN set; registers: COMMIT pending in rst_n and with the domain off;
+       resets: reads during rst_n; power: reads with the domain off
+   * - 78
+     - a read at the edge at which the register changes returns the old value
+     - port model on every read; the timed POWER and STATUS reads of rules 50, 51 and 93
+   * - 79
+     - read of STATUS, SLOT_COUNT or ENGINE_CYCLES in the reg_clk cycle in which a datapath reset asserts
+     - resets, power: eight such reads in each resets run and two in each power run, each acknowledged on time with its
+       unused bits 0 (port model). The value is undefined and not judged.
+   * - 80
+     - write of 1 to a flag at the edge an event sets it
+     - registers; probe: counts the meetings and fails on none
+   * - 81
+     - an event in the last snapshot interval may be lost
+     - not checked: an allowance with no outcome to compare. The bench lets the snapshot settle before its resets.
+   * - 82
+     - inputs during a reset, with the domain off or with ENABLE 0 are ignored
+     - resets: a sample and an estimate in each of the three cycles after the release; power: burst with the domain off;
+       framing
+   * - 83
+     - samples at chip rate while the next slot's estimates arrive
+     - codes: each slot's estimates arrive while its samples do, at least one sample taken at the edge of an estimate
+       word, every slot exact. Estimates before a chip-rate slot's first sample are not run.
+   * - 84
+     - pwr_ack falls while the domain is on
+     - power: rules 58 and 59
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - No.
+     - Rule
+     - Checked by
+   * - 85
+     - rst_n: at least 4 clk cycles, clears the datapath and the strip's clk stages, keeps registers, PENDING, flags and
+       power state
+     - resets: 4-cycle pulses in traffic, registers and POWER read back, slots exact after; errors: flags kept; symbol
+       monitor: outputs 0 during rst_n
+   * - 86
+     - reg_rst_n: at least 4 reg_clk cycles, reset values, OFF, pwr_req low at once, clamps within 4 and domain reset
+       within 6 clk cycles
+     - resets, registers, power: values after it; port model: pwr_req 0 during it; symbol monitor: outputs 0 by the
+       fifth clk edge; probe
+   * - 87
+     - domain reset: held for the power-down, clears the datapath
+     - power, errors
+   * - 88
+     - both resets asserted at once and released through two-flop synchronizers
+     - port model: reg_rst_n; probe: rst_n
+   * - 89
+     - the register side sees a datapath reset of any length
+     - resets: rst_n pulses of 4 clk cycles (29 ns, shorter than a reg_clk cycle) in the sweeps, each seen: the
+       configuration goes again and READY returns
+   * - 90
+     - the configuration bus is cleared by the datapath's reset alone
+     - resets: reg_rst_n in each of 10 cycles of a transfer and rst_n in each of 64 clk cycles after a COMMIT, the next
+       commit in effect after each
+   * - 91
+     - requests taken from the third reg_clk edge after reg_rst_n
+     - port model; resets
+   * - 92
+     - after rst_n: strip at the second clk edge, domain release at the fifth, datapath reset and clamps at the seventh
+     - probe: release at the fifth, clamps at the seventh. The strip's own release and the datapath's reset synchronizer
+       are not checked.
+   * - 93
+     - READY set at the sixth or seventh reg_clk edge after rst_n, by phase (CORE_ON at R+1, transfer at R+2, READY at
+       R+5)
+     - resets: eight releases, each phase case twice, a read at READY's edge returning 0 or one at the edge after
+       returning 1, in turn; power: both ends at both reg_clk periods. CORE_ON's edge alone is not read.
+   * - 94
+     - the count needs a reg_clk period of five clk periods or more; setup windows can add up to two edges
+     - not checked: simulation has no setup window
+
+Test mode
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - No.
+     - Rule
+     - Checked by
+   * - 95
+     - test_mode: clamps open, pwr_req 1, resets from the ports
+     - power: pwr_req 1. The clamps in test mode: check-scan-top. The resets from the ports are not checked: no run
+       drives the datapath in test mode.
+   * - 96
+     - scan_en shifts all ten chains
+     - check-scan-top on the placed netlists; the RTL has no chains
+   * - 97
+     - test_mode and scan_en are 0 in normal operation
+     - a rule on the user. Every run holds both at 0, and the symbol monitor checks scan_out[7:0] at 0.
+
+The rules left unchecked, wholly or in part:
+
+- 18 and 97 bind the sender and the user, not the block.
+- 19 and 66 are release 1.2's (ECO 1), and the RTL is release 1.1.
+- 24, and the flag's cycle in 25: the snapshot cadence is not visible at the ports.
+- 22 and 93: CORE_ON's own edge (R+1) is not read on both sides.
+- 41 and 92: the datapath's own reset synchronizer and the strip's reset release lie inside the design, where only the
+  domain release and the clamps are probed.
+- 52, 94 and the setup-window part of 57: simulation has no setup window, so no synchronizer takes an extra edge.
+- 63: the order of writes ahead of a COMMIT is never varied.
+- 65: release 1.1's own outcome without the ``rst_n`` pulse is not checked; the reenable run checks the specification
+  and fails on release 1.1, as a listed miss outside the twelve runs.
+- 79: the value of the read is undefined and is not judged, only its acknowledge and unused bits.
+- 81 is an allowance with nothing to compare.
+- 83: estimates that start before a chip-rate slot's first sample are not run (codes sends them after it).
+- 95: the resets from the ports in test mode are not checked.

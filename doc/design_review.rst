@@ -100,10 +100,15 @@ keeps each fault that held, with the fix now in the specification and the test o
        slot at chip 0 with the descriptor of its first start, so the slot is solved with the old K, codes and
        scramble (found by reading the frozen RTL against the interface specification, and shown by a probe).
      - medium
-     - None in the frozen RTL. The interface specification states the behaviour and the workaround: a ``rst_n`` pulse
-       after the COMMIT that clears ENABLE. A fix re-arms the slot start on the restart and needs a new sign-off.
-     - open: the bench's reenable run fails on the RTL and is kept out of the sign-off's run lists; the workaround
-       variant passes in a listed run
+     - ECO 1 (release 1.2). The restart drops a started slot whose last data chip has not been taken, with its
+       samples and any estimates or responses of it, and re-arms the slot start, so the restarted slot copies the new
+       configuration and takes new estimates. ENABLE 0 waits while a slot can no longer be dropped cleanly (its
+       factorization can start or has started, or its samples are all in and its estimates are not), so that slot
+       is finished, and a slot whose samples are still arriving starts its factorization only with ENABLE 1. The drop
+       also clears the response builder's reads in flight. Release 1.1 keeps the fault and the workaround of a
+       ``rst_n`` pulse after the COMMIT that clears ENABLE.
+     - ECO 1 sign-off, framing run (re-enable cases by phase); release 1.1: the reenable run stays out of the
+       sign-off's run lists and the workaround variant passes in a listed run
 
 The bench runs, the unit tests and the first placement named above have been run (see runs/), and so have the scan
 shift simulation, flat timing, the power-up gate-level simulation and hold after the clock tree (findings 4, 5 and 8),

@@ -9,7 +9,8 @@ pins on the south edge under it. The datapath (zfeq_core) is on the switched sup
 passes a clamp in the strip that holds it at 0 while the domain is off or being reset.
 
 This document gives what can be seen at the ports. Where the specification (:doc:`plan`) leaves a case open, the
-behaviour stated here is the frozen RTL's, read from its source. "The n-th edge after" counts rising edges and does
+behaviour stated here is the RTL's, read from its source: release 1.1's frozen RTL, and release 1.2's with ECO 1
+where the two differ (section Clearing and setting ENABLE). "The n-th edge after" counts rising edges and does
 not include the edge named. A count that passes a synchronizer can be one edge longer when the change meets the
 setup window of the synchronizer's first flop.
 
@@ -225,20 +226,109 @@ PENDING clears when the datapath holds the last committed configuration. After e
 power cycle, ``reg_rst_n``) the register side sends the committed configuration again by itself, and PENDING is not
 set for it.
 
-K, CODE_SEL and SCRAMBLE apply from the next slot start, where they are copied into the slot's descriptor. ENABLE
-acts as soon as the datapath takes it. With ENABLE 0 the datapath ignores samples and estimates, and when ENABLE
-rises, framing restarts at chip 0. The datapath takes a configuration a few ``clk`` cycles after its transfer starts,
-which is up to three ``reg_clk`` cycles before READY can read 1, and takes samples from then on. After a reset, a
-power-up or a COMMIT that sets ENABLE, the sender must therefore send nothing until it has seen READY.
+K, CODE_SEL and SCRAMBLE apply from the next slot start, where they are copied into the slot's descriptor. ENABLE 1
+acts as soon as the datapath takes it. ENABLE 0 acts then too, except that release 1.2 defers it while a slot can no
+longer be dropped cleanly (section Clearing and setting ENABLE). While ENABLE 0 is in effect the datapath ignores
+samples and estimates, and when ENABLE rises again, framing restarts at chip 0. The datapath takes a configuration a
+few ``clk`` cycles after its transfer starts, which is up to three ``reg_clk`` cycles before READY can read 1, and
+takes samples from then on. After a reset, a power-up or a COMMIT that sets ENABLE, the sender must therefore send
+nothing until it has seen READY.
+
+Clearing and setting ENABLE
+---------------------------
+
+Release 1.2 carries ECO 1, and its behaviour below is read from its RTL. Release 1.1 differs as given at the end. A
+slot is in progress from its start (its first sample or estimate) until its last data chip is taken, and received
+from then on.
+
+A configuration with ENABLE 0 takes effect in the cycle after the datapath takes it, unless one of these holds then:
+
+- the slot in progress has its responses built and its data chip 448 taken, or its factorization has started
+- a received slot lacks estimate words
+
+A data chip taken at the edge that takes the configuration counts as taken here, so a slot whose data chip 448 or
+last data chip comes at that edge is held as above. The disable is then pending. The datapath keeps ENABLE at 1 and takes samples and estimates as before until neither
+holds. ENABLE falls at the second ``clk`` edge after the edge that took the last chip or estimate word it waited for,
+so a sample or estimate at the first edge after that one is still taken. A slot whose last data chip is taken while
+the disable is pending is received, holds ENABLE until its estimates are in and is finished.
+
+PENDING clears and READY stays 0 as for any COMMIT that clears ENABLE, so neither shows whether a disable is pending.
+After such a COMMIT the sender must therefore go on as with ENABLE 1 until the slot in progress is complete. It sends
+the rest of that slot's data chips and every estimate word still owed for it and for the slots before it, each in its
+usual window, and the datapath ignores the words it no longer needs. A COMMIT written after the last of them reaches
+the datapath only once the disable has taken effect.
+
+A COMMIT with ENABLE 1 that the datapath takes while a disable is pending, up to and including the cycle in which the
+disable would take effect, cancels it. Nothing is dropped and framing does not restart, so the samples that follow
+continue the slot in progress. A sender that keeps to the rule above never meets this case. A further COMMIT with
+ENABLE 0 keeps the disable pending. The K, CODE_SEL and SCRAMBLE of a COMMIT that clears ENABLE apply from the next
+slot start too, whether ENABLE then falls at once, later or not at all.
+
+The restart is the first ``clk`` cycle with ENABLE 1 after a disable has taken effect, and samples and estimates in
+that cycle are ignored. Received slots are finished whether ENABLE rises again or not. The slot in progress when
+ENABLE falls, if there is one, is dropped at the restart.
+
+- A finished slot is processed as in normal operation, with its own descriptor and estimates. Its symbols leave at
+  the fixed latency unless it is dropped as LATE, and SLOT_COUNT, ENGINE_CYCLES and the flags follow it as usual.
+- A dropped slot sends no symbol, is not counted in SLOT_COUNT and does not change ENGINE_CYCLES. The drop sets no
+  flag, and a flag that the slot set earlier (EST_LATE, for instance) stays set. Its samples are discarded, and so
+  are its estimates and responses if the response memory holds them. The slot keeps BUSY at 1 until the restart,
+  where it leaves the in-flight count, and BUSY then falls once no other slot is in flight and every unit is idle.
+
+Framing restarts at chip 0. The first sample or estimate after the restart starts the next slot, which copies the K,
+CODE_SEL and SCRAMBLE then committed into its descriptor. No estimate word of a dropped slot is kept, so the sender
+sends all 32K words of the restarted slot again, for the new K and in the usual window. This holds in every phase of
+the table below, which gives when ENABLE falls and what becomes of the slots in flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - The datapath takes ENABLE 0
+     - Release 1.2
+   * - before a slot's first sample or estimate
+     - ENABLE falls at once, or once every received slot has its estimates. Received slots are finished and nothing
+       is dropped.
+   * - while the slot's samples and estimates arrive, before its factorization can start
+     - ENABLE falls at once, or once an earlier received slot has its estimates. The slot in progress is dropped at
+       the restart, and earlier slots are finished.
+   * - while the engine runs
+     - If the engine runs the slot in progress or can start it, ENABLE falls after that slot's last data chip and the
+       slot is finished. A burst's next slot that starts at the edge after that chip is dropped. If the engine runs
+       an earlier slot, the row above applies.
+   * - while symbols leave
+     - The slot whose symbols leave is finished, and the slot in progress is finished or dropped as in the rows
+       above.
+   * - during a power sequence
+     - A COMMIT written while CORE_ON is 0 waits for the power-up. The domain reset of a power-down clears every
+       slot in flight and a pending disable, as ``rst_n`` does, so slots whose symbols have not left are lost. After
+       the power-up the datapath takes the last committed configuration. With ENABLE 1 it frames from chip 0 with
+       it, and with ENABLE 0 it waits for the COMMIT that sets ENABLE, whose restart finds nothing to drop.
+
+A slot in progress starts its factorization only while ENABLE is 1, so a slot whose responses are built after ENABLE
+has fallen waits and is dropped at the restart. A drop also clears the response builder's reads of the dropped slot
+that are still in its pipeline.
+
+Release 1.1 has neither the hold nor the drop, and ENABLE 0 takes effect as soon as the datapath takes it, in every
+phase. Slots with all their samples and estimates in are finished as above. The slot in progress is not dropped. When
+ENABLE rises, its chips are written again from chip 0, but it keeps the descriptor of its first start and is solved
+with the old K, CODE_SEL and SCRAMBLE. Its estimates are kept if they were complete, and every new word then counts
+as EST_EARLY. Otherwise they are discarded, and the words after the restart are taken under the old descriptor. A
+slot whose factorization had started goes on with the restarted slot's samples where its rows stopped. A received
+slot that still lacked estimate words is completed with the first words after the restart, so its symbols are
+undefined or it is dropped as LATE. The workaround is a ``rst_n`` pulse after the COMMIT that clears ENABLE and before
+the one that sets it. The reset clears every slot in flight, received ones included, and the status counters
+(section Resets), and the COMMIT that sets ENABLE then restarts framing from chip 0 with the new configuration.
 
 Status
 ------
 
 STATUS[3:0] are sticky event flags, each set by one or more events and cleared by writing 1. BUSY is 1 from a slot's
-first sample or estimate until its symbols have left or it was dropped, and while any unit of the datapath is busy.
+first sample or estimate until its symbols have left or it was dropped (as LATE, or in release 1.2 at a restart),
+and while any unit of the datapath is busy.
 CORE_ON is 1 in power state ON once the register side has seen the datapath leave reset. READY is 1 when CORE_ON is 1
 and the datapath holds the last committed configuration with ENABLE 1. READY is therefore 0 while PENDING is 1, and
-also while the configuration is sent again after a datapath reset, although PENDING then reads 0.
+also while the configuration is sent again after a datapath reset, although PENDING then reads 0. The edges at which
+READY is set after a power-up and after ``rst_n`` are given in sections Power and Resets.
 
 SLOT_COUNT, ENGINE_CYCLES, BUSY and the flags come from a snapshot of the datapath's counters, which the register side
 requests over a second 4-phase handshake whenever CORE_ON is 1. It captures a new snapshot every 7 ``reg_clk``
@@ -304,8 +394,9 @@ Power
 
 The controller runs on ``reg_clk`` and takes ``pwr_ack`` through a two-flop synchronizer, so "seen" means at the
 third ``reg_clk`` edge after the change. REQUEST = 0 in WAIT_ON, SETTLE or RELEASE goes to CLOSE. ``pwr_ack`` is
-looked at only in OFF and WAIT_ON, and a fall of ``pwr_ack`` in any later state is ignored. STATE code 7 never
-occurs. In test mode the clamps are open and ``pwr_req`` is 1 whatever the state.
+looked at only in OFF and WAIT_ON, and a change of ``pwr_ack`` in any later state is ignored (see below for a switch
+that does not follow ``pwr_req``). STATE code 7 never occurs. In test mode the clamps are open and ``pwr_req`` is 1
+whatever the state.
 
 The clamp-open and domain-release requests leave the controller from flops and reach the strip's ``clk`` stage
 through two-flop synchronizers. The clamps close at the third ``clk`` edge after the ``reg_clk`` edge that leaves
@@ -338,8 +429,58 @@ A power-down written at ``reg_clk`` edge W runs as follows:
      - ``reg_clk`` edge W+10
 
 A power-up written at edge W raises ``pwr_req`` at W+1. SETTLE starts at the third edge after ``pwr_ack`` rises, and
-ON follows 80 ``reg_clk`` cycles later (3.2 us). The configuration is sent at once, and READY reads 1 about four
-``reg_clk`` cycles after ON when the committed ENABLE is 1.
+ON follows 80 ``reg_clk`` cycles later (3.2 us). With the committed ENABLE at 1, READY is set at exactly the fourth
+``reg_clk`` edge after the edge that enters ON, the 87th after ``pwr_ack`` rises. A STATUS read taken at that edge
+still returns 0, and one taken at the next returns 1. The count runs as follows:
+
+- CORE_ON is set at the edge that enters ON, and the configuration transfer starts at the next edge (ON+1).
+- The request passes the datapath's two-flop synchronizer, and the datapath takes the configuration and raises its
+  acknowledge at the third ``clk`` edge after ON+1. Three ``clk`` cycles, or four when the request meets the setup
+  window, end at least 11 ns before edge ON+2. The clamps opened at the third ``clk`` edge after ON.
+- The acknowledge passes the register side's two-flop synchronizer at edges ON+2 and ON+3, and READY is set at ON+4.
+
+Since the acknowledge never comes near a ``reg_clk`` edge, no synchronizer can lengthen this count. It takes a
+``reg_clk`` period of more than four ``clk`` periods (28.9 ns), which the 25 MHz limit gives.
+
+The controller has no time-out and looks at ``pwr_ack`` only in OFF and WAIT_ON, so a switch that does not follow
+``pwr_req`` has these outcomes. No STATUS flag reports any of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``pwr_ack``
+     - Outcome
+   * - rises late
+     - WAIT_ON holds for as long as it takes, with ``pwr_req`` 1, the clamps closed, the domain reset asserted and
+       CORE_ON 0. SETTLE starts at the third edge after the rise, and the sequence goes on as usual.
+   * - never rises
+     - WAIT_ON holds until REQUEST = 0 is written. CLOSE, DROP and OFF then follow as from ON.
+   * - still 1 in OFF (the switch has not opened after DROP, or closed while the state was OFF)
+     - OFF holds with ``pwr_req`` 0 whatever REQUEST. With REQUEST = 1, WAIT_ON follows at the third edge after
+       ``pwr_ack`` falls.
+   * - rises before ``pwr_req``, fewer than two edges ahead of the edge that enters WAIT_ON
+     - taken as the acknowledge. ``pwr_req`` rises with ``pwr_ack`` already 1, and SETTLE starts at the third edge
+       after the rise, one or two edges after WAIT_ON. For a REQUEST = 1 taken at edge W in OFF, WAIT_ON is entered
+       at W+1, so a rise after edge W-1 counts.
+   * - pulses high in WAIT_ON
+     - a pulse that is high at a rising ``reg_clk`` edge is taken as the acknowledge. SETTLE starts at the third edge
+       after its rise, and RELEASE and ON follow on time with ``pwr_ack`` back at 0. A pulse between two edges is not
+       seen, and one that meets a setup window may or may not be.
+   * - falls in SETTLE or RELEASE
+     - ignored. RELEASE and ON follow on time, so the domain reset is released and the clamps open with ``pwr_ack``
+       at 0, and CORE_ON and READY are set as after any power-up.
+   * - falls in ON
+     - ignored. ON holds with the clamps open and the domain reset released, and CORE_ON and READY stay 1.
+   * - falls in CLOSE or DROP
+     - ignored, and the power-down ends on time. A REQUEST = 1 written in CLOSE or DROP then finds ``pwr_ack`` seen
+       at 0 and enters WAIT_ON at the edge after OFF (W+11 for a REQUEST = 0 taken at W).
+   * - rises or falls again from SETTLE to DROP
+     - ignored
+
+In four of these cases the clamps open, or the domain reset is released, without a supply that has acknowledged
+``pwr_req``: a pulse in WAIT_ON and a fall in SETTLE (domain reset released in RELEASE and clamps opened in ON), a
+fall in RELEASE (clamps opened in ON) and a fall in ON (clamps kept open). Release 1.1 has no protection against
+them.
 
 Meeting points
 ==============
@@ -354,14 +495,14 @@ order of writes to CTRL, CODE_SEL and SCRAMBLE ahead of a COMMIT, and a COMMIT b
    * - Case
      - Outcome
    * - COMMIT while a slot runs
-     - the slot keeps its descriptor; K, CODE_SEL and SCRAMBLE apply from the next slot start. A new ENABLE acts at
-       once (see the next row).
+     - the slot keeps its descriptor; K, CODE_SEL and SCRAMBLE apply from the next slot start. ENABLE 1 acts at
+       once, and ENABLE 0 as in the next row.
    * - COMMIT with ENABLE 0 during a slot, later a COMMIT with ENABLE 1
-     - the slot stops taking samples and estimates and BUSY stays 1. When ENABLE rises, its chips are written again
-       from chip 0, but the restarted slot keeps the descriptor of its first start, not the new configuration. If its
-       estimates were complete, they are kept and new estimate words count as EST_EARLY. This departs from the
-       specification (section Configuration per slot) and is an open fault of the RTL. A ``rst_n`` pulse after the
-       ENABLE 0 commit avoids it.
+     - in release 1.2 the slot is finished or dropped by phase, and framing restarts at chip 0 with the new
+       configuration. Release 1.1 restarts the slot with the descriptor of its first start unless ``rst_n`` is
+       pulsed in between. Section Clearing and setting ENABLE gives both.
+   * - COMMIT with ENABLE 1 while a disable is pending (release 1.2)
+     - the disable is cancelled and framing goes on (section Clearing and setting ENABLE)
    * - COMMIT while an earlier commit is pending
      - the committed configuration is replaced. If the earlier transfer had already started, the datapath takes the
        earlier configuration first and the last one after it. PENDING stays 1 and READY 0 until the datapath holds
@@ -396,7 +537,7 @@ order of writes to CTRL, CODE_SEL and SCRAMBLE ahead of a COMMIT, and a COMMIT b
      - the flag stays set
    * - event in the last snapshot interval before a power-down or a datapath reset
      - may be lost: it is neither counted nor flagged
-   * - samples or estimates during a reset, with the domain off, or with ENABLE 0
+   * - samples or estimates during a reset, with the domain off, or while ENABLE 0 is in effect
      - ignored; framing restarts at chip 0
    * - samples at chip rate while the next slot's estimates arrive
      - independent; order free
@@ -437,10 +578,24 @@ alone, so that ``reg_rst_n`` by itself cannot change it while the datapath sampl
 
 After ``reg_rst_n`` rises, the register port takes requests from the third ``reg_clk`` edge on. After ``rst_n`` rises
 with the power state ON, the strip's ``clk`` stage leaves reset at the second ``clk`` edge, the domain reset releases
-at the fifth and the datapath's own reset and the clamps at the seventh. The register side sees the datapath out of
-reset two ``reg_clk`` edges after the domain reset releases and then sends the configuration. Samples are ignored
-until the datapath holds it, about four ``reg_clk`` cycles after ``rst_n`` rises, and READY reads 1 two to three
-cycles later.
+at the fifth and the datapath's own reset and the clamps at the seventh. With the committed ENABLE at 1, READY is then
+set at the sixth or the seventh ``reg_clk`` edge after ``rst_n`` rises. It is the seventh when a ``reg_clk`` edge
+falls between ``rst_n`` rising and the domain release, which the free phase of the two clocks decides. A STATUS read
+taken at that edge still returns 0, and one taken at the next returns 1. Counted from R, the first ``reg_clk`` edge
+after the domain release:
+
+- The register side's reset synchronizer lets go at R+1, and CORE_ON is set there.
+- The configuration transfer starts at R+2. The datapath takes the configuration at the third ``clk`` edge after
+  R+2, before R+3, and ignores samples until then.
+- The acknowledge passes the register side's two-flop synchronizer at R+3 and R+4, and READY is set at R+5, the
+  sixth edge after the domain release.
+
+The domain release comes four to five ``clk`` cycles after ``rst_n`` rises (at most 36.2 ns), so at most one
+``reg_clk`` edge falls in between as long as the ``reg_clk`` period is at least five ``clk`` periods, which the 25 MHz
+limit gives. Two crossings can add an edge each when a change meets a setup window: the ``rst_n`` release at the
+strip's reset synchronizer, which moves the domain release one ``clk`` cycle later, and the domain release at the
+register side's reset synchronizer. READY is therefore set at the ninth edge at the latest. The acknowledge never
+comes near a ``reg_clk`` edge.
 
 Test mode
 =========

@@ -185,17 +185,34 @@ Framing
 
 The sample stream has no slot marker, so the block counts slots itself. Every accepted sample is the next data chip;
 the 704th closes the slot. Framing restarts at chip 0 after every reset of the core (``rst_n``, the domain reset, a
-power cycle) and whenever the committed ENABLE bit rises. Samples and estimates are ignored while the core is in reset
-or off, and while the committed ENABLE is 0. The sender starts a slot at chip 0 only after STATUS.READY has been seen
-at 1 (see :doc:`interface`), which is the one way to find chip 0 again after any reset.
+power cycle) and whenever the core's ENABLE rises again after a disable has taken effect. Samples and estimates are
+ignored while the core is in reset or off, and while ENABLE 0 is in effect in the core (see Configuration per slot).
+The sender starts a slot at chip 0 only after STATUS.READY has been seen at 1 (see :doc:`interface`), which is the
+one way to find chip 0 again after any reset.
 
 Configuration per slot
 ----------------------
 
 A slot starts at its first sample or its first estimate, whichever comes first. At that moment the committed
 configuration (K, the eight code indices, the scramble sequence) is copied into the slot's descriptor, and every later
-stage of that slot (responses, rows, factorization, back substitution, output) uses the descriptor. A COMMIT during a
-slot therefore changes nothing in that slot, and a change of K between adjacent slots is legal.
+stage of that slot (responses, rows, factorization, back substitution, output) uses the descriptor. A COMMIT that
+leaves ENABLE at 1 therefore changes nothing in a slot that has started, and a change of K between adjacent slots is
+legal.
+
+ENABLE 1 takes effect as soon as the core takes it, and so does ENABLE 0 unless a slot can no longer be dropped
+cleanly. That is the case while the slot whose samples are arriving has its responses built and data chip 448 taken
+or is being factorized, and while a slot whose samples are all in lacks estimates. The core then keeps ENABLE at 1
+and goes on taking samples and estimates until neither holds, and that slot is processed as in normal operation.
+A COMMIT that sets ENABLE while the disable is still pending cancels it. When ENABLE rises again after a disable has
+taken effect, a slot that had started but whose last data chip had not been taken is dropped. Its samples and its
+estimates or responses in the response memory are discarded, and it sends no symbol and is not counted in
+SLOT_COUNT. The slot start is re-armed, so the restarted slot copies the new configuration at its first sample or
+estimate and uses only the estimates sent after the restart.
+
+The factorization of a slot whose samples are still arriving starts only while ENABLE is 1, so such a slot waits
+while the disable is in effect and is dropped at the restart. This is release 1.2 (ECO 1). Release 1.1 has neither
+the hold nor the drop, and restarts the slot with the descriptor of its first start. :doc:`interface` (section
+Clearing and setting ENABLE) gives both releases phase by phase, with the workaround for release 1.1.
 
 Estimates
 ---------

@@ -105,6 +105,7 @@ module zfeq_tb;
   real         clk_period;
   real         reg_period;
   real         reg_rise_time = 0.0;
+  real         clk_rise_time = 0.0;
   real         clk_half;              // mean half period
   real         clk_high;
   real         clk_low;
@@ -127,6 +128,8 @@ module zfeq_tb;
   real         pwr_on_delay = 500.0;
   real         pwr_off_delay = 500.0;
   real         pwr_ack_fall_time = -1.0e6;
+  bit          switch_manual = 1'b0;        // pwr_ack driven by the test instead of the switch model
+  int          expect_shift = 0;            // bad cases only: moves every timed expectation by this many edges
 
   // RANDOM NUMBERS
   function automatic int unsigned random_word();
@@ -242,6 +245,7 @@ module zfeq_tb;
     #(phase);
     forever begin
       clk = 1'b1;
+      clk_rise_time = $realtime;
       #(clk_high);
       clk = 1'b0;
       #(clk_low);
@@ -273,19 +277,24 @@ module zfeq_tb;
   endtask
 
   // POWER SWITCH
-  // The switch closes pwr_on_delay after pwr_req rises and opens pwr_off_delay after it falls.
+  // The switch closes pwr_on_delay after pwr_req rises and opens pwr_off_delay after it falls. It stands aside while
+  // a test drives pwr_ack itself.
   initial begin
     forever begin
-      wait (pwr_req === 1'b1);
+      wait (pwr_req === 1'b1 && !switch_manual);
       #(pwr_on_delay);
-      if (pwr_req === 1'b1) begin
+      if (pwr_req === 1'b1 && !switch_manual) begin
         clear_of_reg_edge();
         pwr_ack = 1'b1;
-        wait (pwr_req !== 1'b1);
-        #(pwr_off_delay);
-        clear_of_reg_edge();
-        pwr_ack = 1'b0;
-        pwr_ack_fall_time = $realtime;
+        wait (pwr_req !== 1'b1 || switch_manual);
+        if (!switch_manual) begin
+          #(pwr_off_delay);
+          if (!switch_manual) begin
+            clear_of_reg_edge();
+            pwr_ack = 1'b0;
+            pwr_ack_fall_time = $realtime;
+          end
+        end
       end
     end
   end
@@ -308,9 +317,10 @@ module zfeq_tb;
     pwr_ack = 1'b1;
   endtask
 
-  // A power-up may close the switch only after the controller has seen it open.
+  // A power-up may close the switch only after the controller has seen it open. The pwr_ack cases of the power run
+  // break this on purpose and check their own outcomes.
   always @(posedge pwr_req) begin
-    if (test_mode == 1'b0 && reg_rst_n === 1'b1) begin
+    if (test_mode == 1'b0 && reg_rst_n === 1'b1 && !switch_manual) begin
       if (pwr_ack !== 1'b0)
         fail("pwr_req rose while pwr_ack was still 1");
       else if ($realtime - pwr_ack_fall_time < reg_period)
@@ -863,6 +873,75 @@ module zfeq_tb;
     end
   endtask
 
+  // TIMED ACCESS
+  // A request presented in the cycle before reg_clk edge n is taken at edge n, where reg_edges reaches n, and reads
+  // the register as it was just before that edge. Timed accesses chain every second edge.
+  task automatic settle_on_reg_clk();
+    if (reg_clk !== 1'b0 || $realtime - reg_rise_time >= reg_period - 0.01)
+      @(negedge reg_clk);
+  endtask
+
+  task automatic access_at(longint edge_number, bit write, logic [7:0] address, logic [31:0] data,
+                           output logic [31:0] read_data, input string label);
+    settle_on_reg_clk();
+    if (reg_edges >= edge_number) begin
+      fail($sformatf("%s: bench too late for an access at reg_clk edge %0d", label, edge_number));
+      read_data = '0;
+      return;
+    end
+    while (reg_edges < edge_number - 1)
+      @(negedge reg_clk);
+    reg_access(write, address, data, read_data, 1'b1);
+    if (last_ack_edge - 1 != edge_number)
+      fail($sformatf("%s: access meant for reg_clk edge %0d taken at %0d", label, edge_number, last_ack_edge - 1));
+  endtask
+
+  // pwr_ack driven by the test, changing a fraction of a reg_clk period after edge n
+  task automatic pwr_ack_at(longint edge_number, real fraction, bit level, string label);
+    real target;
+    settle_on_reg_clk();
+    target = reg_rise_time + real'(edge_number - reg_edges + fraction) * reg_period;
+    if (target <= $realtime)
+      fail($sformatf("%s: bench too late for pwr_ack after reg_clk edge %0d", label, edge_number));
+    else
+      #(target - $realtime);
+    pwr_ack = level;
+    if (!level)
+      pwr_ack_fall_time = $realtime;
+  endtask
+
+  function automatic string state_name(int state);
+    case (state)
+      STATE_OFF:     return "OFF";
+      STATE_WAIT_ON: return "WAIT_ON";
+      STATE_SETTLE:  return "SETTLE";
+      STATE_RELEASE: return "RELEASE";
+      STATE_ON:      return "ON";
+      STATE_CLOSE:   return "CLOSE";
+      STATE_DROP:    return "DROP";
+      default:       return $sformatf("code %0d", state);
+    endcase
+  endfunction
+
+  // POWER.STATE read at edge `offset` after the reference edge, which the message names
+  task automatic state_at(longint reference, string reference_name, int offset, int state, string label);
+    logic [31:0] value;
+    access_at(reference + offset, 1'b0, POWER, 32'h0, value, label);
+    if (int'(value[6:4]) != state)
+      fail($sformatf("%s: POWER.STATE %s in the read at reg_clk edge %0d after %s, expected %s", label,
+                     state_name(int'(value[6:4])), offset, reference_name, state_name(state)));
+  endtask
+
+  task automatic ready_at(longint reference, string reference_name, int offset, bit ready, string label);
+    logic [31:0] value;
+    access_at(reference + offset, 1'b0, STATUS, 32'h0, value, label);
+    if (value[READY] !== ready)
+      fail($sformatf("%s: READY %0d in the read at reg_clk edge %0d after %s, expected %0d", label, value[READY],
+                     offset, reference_name, ready));
+    if (value[CORE_ON] !== 1'b1)
+      fail($sformatf("%s: CORE_ON 0 in the read at reg_clk edge %0d after %s", label, offset, reference_name));
+  endtask
+
   // POWER CONTROL
   task automatic read_power_state(output int state, output logic [31:0] value);
     reg_read(POWER, value);
@@ -1018,6 +1097,182 @@ module zfeq_tb;
         fail($sformatf("%s: pwr_req high while the switch still reports closed", label));
     end
     follow_power_up(label, 1'b1);
+  endtask
+
+  // POWER SEQUENCE AT THE EDGE
+  // SETTLE starts at the third reg_clk edge after pwr_ack rises, RELEASE 64 edges and ON 80 edges later. CORE_ON is
+  // set as ON is entered, and the configuration transfer starts at the next edge. The datapath takes it within three
+  // clk cycles, before the following reg_clk edge, and its acknowledge passes a two-flop synchronizer, so READY is set
+  // at the fourth edge after ON. A read taken at an edge still returns the value before it, so the reads without
+  // late_end fall on these edges and see the old value, and those with late_end fall on the edge after and see the new.
+  localparam int SEEN_EDGES     = 3;       // from a pwr_ack change to the state change it makes
+  localparam int READY_AFTER_ON = 4;
+
+  // pwr_ack rose after edge rise_edge; with fall_offset, it falls again half a cycle after that many edges more.
+  task automatic settle_edges(longint rise_edge, bit late_end, string label, int fall_offset = -1);
+    string from;
+    int    settle;
+    int    on;
+    from = "the rise of pwr_ack";
+    settle = SEEN_EDGES + expect_shift;
+    on = settle + SETTLE_CYCLES + RELEASE_CYCLES;
+    fork
+      if (fall_offset >= 0)
+        pwr_ack_at(rise_edge + fall_offset, 0.5, 1'b0, label);
+      if (!late_end) begin
+        state_at(rise_edge, from, settle, STATE_WAIT_ON, label);
+        state_at(rise_edge, from, settle + SETTLE_CYCLES, STATE_SETTLE, label);
+        state_at(rise_edge, from, on, STATE_RELEASE, label);
+        ready_at(rise_edge, from, on + READY_AFTER_ON, 1'b0, label);
+        ready_at(rise_edge, from, on + READY_AFTER_ON + 2, 1'b1, label);
+      end else begin
+        state_at(rise_edge, from, settle + 1, STATE_SETTLE, label);
+        state_at(rise_edge, from, settle + SETTLE_CYCLES + 1, STATE_RELEASE, label);
+        state_at(rise_edge, from, on + 1, STATE_ON, label);
+        ready_at(rise_edge, from, on + READY_AFTER_ON - 1, 1'b0, label);
+        ready_at(rise_edge, from, on + READY_AFTER_ON + 1, 1'b1, label);
+      end
+    join
+    outputs_zero = 1'b0;
+  endtask
+
+  // REQUEST 0 taken at edge W: CLOSE at W+1, DROP with pwr_req low at W+9, OFF at W+10. With fall_offset, pwr_ack
+  // falls a fraction of a cycle after edge W plus that offset; with request_again, REQUEST 1 is written back at once
+  // and taken in CLOSE, and WAIT_ON follows OFF at the next edge when pwr_ack has been seen at 0 by then.
+  task automatic power_down_edges(bit late_end, string label, real fall_offset = -1.0, bit request_again = 1'b0);
+    logic [31:0] unused;
+    longint      written;
+    string       from;
+    int          drop;
+    int          off;
+    int          close_read;
+    from = "the REQUEST 0 write";
+    cancel_windows();
+    settle_on_reg_clk();
+    written = reg_edges + 1;
+    drop = 1 + CLOSE_CYCLES + expect_shift;
+    off = drop + 1;
+    close_read = 2;
+    fork
+      if (fall_offset >= 0.0)
+        pwr_ack_at(written + $rtoi(fall_offset), fall_offset - $floor(fall_offset), 1'b0, label);
+      begin
+        access_at(written, 1'b1, POWER, random_word() & 32'hFFFF_FFFE, unused, label);
+        if (request_again) begin
+          access_at(written + 2, 1'b1, POWER, 32'h1 | (random_word() & 32'hFFFF_FF8E), unused, label);
+          close_read = 4;
+        end
+        state_at(written, from, close_read, STATE_CLOSE, label);
+        if (!late_end) begin
+          state_at(written, from, drop, STATE_CLOSE, label);
+          state_at(written, from, off + 1, STATE_OFF, label);
+          if (request_again)
+            state_at(written, from, off + 3, STATE_WAIT_ON, label);
+        end else begin
+          state_at(written, from, drop + 1, STATE_DROP, label);
+          state_at(written, from, off + 2, request_again ? STATE_WAIT_ON : STATE_OFF, label);
+        end
+      end
+    join
+    if (pwr_req !== request_again)
+      fail($sformatf("%s: pwr_req %b after the power-down", label, pwr_req));
+    outputs_zero = 1'b1;
+    outputs_zero_edge = clk_edges + 2;
+  endtask
+
+  // REQUEST 1 written at the next edge, which is returned
+  task automatic power_request_edge(string label, output longint written);
+    logic [31:0] unused;
+    settle_on_reg_clk();
+    written = reg_edges + 1;
+    access_at(written, 1'b1, POWER, 32'h1 | (random_word() & 32'hFFFF_FF8E), unused, label);
+  endtask
+
+  // READY AFTER rst_n
+  // With the power state ON, the domain reset releases at the fifth clk edge after rst_n rises. The register side's
+  // reset synchronizer lets go at the second reg_clk edge after that, the transfer starts at the third, the datapath
+  // takes it within three clk cycles and its acknowledge passes the synchronizer, so READY is set at the sixth reg_clk
+  // edge after the domain release. Counted from rst_n that is the sixth edge, or the seventh when a reg_clk edge falls
+  // between rst_n and the domain release. The bench picks a release time that gives the case it wants.
+  localparam int RELEASE_CLK_EDGES   = 5;
+  localparam int READY_AFTER_RELEASE = 6;
+  int ready_after_rst_n_cases [2] = '{0, 0};
+
+  // reg_clk edges in (from, to]; close when either end lies within 0.1 ns of one
+  function automatic int reg_edges_within(real from, real to, output bit close);
+    real phase_from;
+    real phase_to;
+    phase_from = (from - reg_rise_time) - reg_period * $floor((from - reg_rise_time) / reg_period);
+    phase_to = (to - reg_rise_time) - reg_period * $floor((to - reg_rise_time) / reg_period);
+    close = phase_from < 0.1 || reg_period - phase_from < 0.1 || phase_to < 0.1 || reg_period - phase_to < 0.1;
+    return $rtoi($floor((to - reg_rise_time) / reg_period) - $floor((from - reg_rise_time) / reg_period));
+  endfunction
+
+  // A read of STATUS, SLOT_COUNT or ENGINE_CYCLES is taken at the edge that ends the reg_clk cycle in which rst_n
+  // falls. Its value is undefined, but it must be acknowledged, and reads during the reset must show the counters,
+  // BUSY, CORE_ON and READY at 0 and the flags kept. rst_n then rises at a time picked for edge_between.
+  task automatic ready_after_rst_n(bit late_end, bit edge_between, string label);
+    logic [31:0] value;
+    logic [31:0] status_before;
+    logic [7:0]  address;
+    real         period;
+    real         rise_time;
+    real         release_time;
+    longint      base;
+    int          between;
+    int          ready_offset;
+    bit          close;
+    bit          found;
+    read_status(status_before);
+    case (random_word() % 3)
+      0:       address = STATUS;
+      1:       address = SLOT_COUNT;
+      default: address = ENGINE_CYCLES;
+    endcase
+    cancel_windows();
+    @(negedge reg_clk);
+    fork
+      begin
+        @(negedge reg_clk);
+        reg_access(1'b0, address, 32'h0, value, 1'b1);
+      end
+      begin
+        #(reg_period / 2.0 + 0.5 + random_fraction() * (reg_period - 1.0));
+        rst_n = 1'b0;
+      end
+    join
+    read_status(value);
+    if (value[10:8] !== 3'b000 || value[3:0] !== status_before[3:0])
+      fail($sformatf("%s: STATUS %h during rst_n, flags before %b", label, value, status_before[3:0]));
+    expect_read(SLOT_COUNT, 32'h0, 32'hFFFF_FFFF, $sformatf("%s: SLOT_COUNT during rst_n", label));
+    expect_read(ENGINE_CYCLES, 32'h0, 32'hFFFF_FFFF, $sformatf("%s: ENGINE_CYCLES during rst_n", label));
+
+    period = clk_high + clk_low;
+    found = 1'b0;
+    for (int attempt = 0; attempt < 400 && !found; attempt++) begin
+      rise_time = clk_rise_time + real'(1 + attempt / 4) * period + 0.5 + random_fraction() * (period - 1.0);
+      release_time = clk_rise_time + real'(1 + attempt / 4 + RELEASE_CLK_EDGES) * period;
+      between = reg_edges_within(rise_time, release_time, close);
+      found = !close && between == int'(edge_between);
+    end
+    if (!found) begin
+      fail($sformatf("%s: no rst_n release time with %0d reg_clk edges before the domain release", label,
+                     edge_between));
+      rise_time = $realtime + 0.5;
+    end
+    #(rise_time - $realtime);
+    rst_n = 1'b1;
+    base = reg_edges;
+    ready_offset = READY_AFTER_RELEASE + between + expect_shift;
+    if (!late_end) begin
+      ready_at(base, "rst_n rose", ready_offset, 1'b0, label);
+      ready_at(base, "rst_n rose", ready_offset + 2, 1'b1, label);
+    end else begin
+      ready_at(base, "rst_n rose", ready_offset - 1, 1'b0, label);
+      ready_at(base, "rst_n rose", ready_offset + 1, 1'b1, label);
+    end
+    if (found)
+      ready_after_rst_n_cases[between]++;
   endtask
 
   // RESETS
@@ -1186,6 +1441,13 @@ module zfeq_tb;
   // START-UP
   // Both resets from just after time zero, with random input data and random valids that the block must ignore.
   bit input_noise = 1'b0;
+
+  // Samples taken at the edge of an estimate word, the densest meeting of the two streams
+  int sample_estimate_meetings = 0;
+
+  always @(posedge clk)
+    if (!input_noise && rst_n === 1'b1 && smp_valid === 1'b1 && est_valid === 1'b1)
+      sample_estimate_meetings++;
 
   initial begin
     forever begin
@@ -1390,7 +1652,15 @@ module zfeq_tb;
     wait_window(windows[8], 40);
     expect_slot_count(9, "after eight chip-rate slots and a burst");
     check_flags(NO_FLAGS, "after eight chip-rate slots and a burst");
+    check_meetings();
   endtask
+
+  // Chip-rate slots take their estimates while their samples arrive, and each must still be exact. The codes run
+  // checks that the two met at all; +check_meetings asks the same of another run, for the bad case.
+  function automatic void check_meetings();
+    check(sample_estimate_meetings > 0, $sformatf("%0d samples taken at the edge of an estimate word",
+                                                  sample_estimate_meetings));
+  endfunction
 
   // RUN: REGISTERS
   function automatic bit unmapped(logic [7:0] address);
@@ -1805,11 +2075,10 @@ module zfeq_tb;
 
   // The register side learns that the datapath has left reset through a two-flop reset synchronizer on reg_clk, so
   // a STATUS read taken at the first or second reg_clk edge after rst_n rises must show CORE_ON and READY at 0.
-  // reg_clk edges from the rst_n release to the edge that takes the first STATUS read with READY 1: about four until
-  // the datapath holds the configuration and three more for READY, one edge for each of the three synchronizers on
-  // the way (domain release, the register side's reset, the acknowledge) and one for a STATUS read every second
-  // edge. With COMMIT read in between, STATUS is read every fourth edge and the bound grows by four.
-  localparam int READY_AFTER_RST_N = 11;
+  // READY is set at the sixth or seventh reg_clk edge after rst_n rises (READY AFTER rst_n above). The polls below
+  // read STATUS every third edge, so the first read of READY 1 comes by the tenth edge, and with a COMMIT read in
+  // between (STATUS every sixth edge) by the thirteenth.
+  localparam int READY_AFTER_RST_N = 10;
   longint latest_ready = 0;
 
   task automatic status_across_release(int edge_number, bit with_commit, string label);
@@ -1858,7 +2127,7 @@ module zfeq_tb;
       reached = value[READY];
     end
     ready_edges = last_ack_edge - 1 - release_edge;
-    if (!reached || ready_edges > READY_AFTER_RST_N + (with_commit ? 4 : 0))
+    if (!reached || ready_edges > READY_AFTER_RST_N + (with_commit ? 3 : 0))
       fail($sformatf("%s: READY %s %0d reg_clk edges after rst_n rose, bound %0d", label, reached ? "first read" :
                      "not read", ready_edges, READY_AFTER_RST_N));
     if (!with_commit && ready_edges > latest_ready)
@@ -1968,8 +2237,19 @@ module zfeq_tb;
     for (int trial = 0; trial < 8; trial++)
       status_across_release(1 + trial % 2, trial[1], $sformatf("rst_n release %0d", trial));
     check(errors == misses, "CORE_ON and READY read 0 during rst_n and at the first two reg_clk edges after it");
-    note($sformatf("READY read 1 at most %0d reg_clk edges after rst_n rose, STATUS read every second edge",
+    note($sformatf("READY read 1 at most %0d reg_clk edges after rst_n rose, STATUS read every third edge",
                    latest_ready));
+
+    // READY at its edge after rst_n, from both sides, with and without a reg_clk edge before the domain release
+    misses = errors;
+    for (int trial = 0; trial < 8; trial++)
+      if (trial[0])
+        ready_after_rst_n(1'b1, trial[1], "READY after rst_n, latest edge");
+      else
+        ready_after_rst_n(1'b0, trial[1], "READY after rst_n, earliest edge");
+    check(errors == misses, $sformatf({"READY set at the %0dth reg_clk edge after rst_n in %0d trials and at the ",
+                                       "%0dth in %0d; reads in the cycle of rst_n acknowledged"}, READY_AFTER_RELEASE,
+                                      ready_after_rst_n_cases[0], READY_AFTER_RELEASE + 1, ready_after_rst_n_cases[1]));
 
     // ENABLE rising by a COMMIT acts before READY reads 1: samples sent for two reg_clk cycles from the acknowledge
     // on are taken, although the STATUS read that follows them still shows READY 0
@@ -2008,8 +2288,9 @@ module zfeq_tb;
   endtask
 
   // RUN: POWER
-  // About four reg_clk cycles from ON to READY, with an edge for each synchronizer and for reads every second edge
-  localparam int READY_AFTER_ON = 8;
+  // The polls read every third edge from the first read of ON, which comes within three edges of ON, so READY, set at
+  // the fourth edge after ON, is read at the second poll after it.
+  localparam int READY_POLL_AFTER_ON = 6;
 
   task automatic test_power();
     logic [31:0] value;
@@ -2086,9 +2367,9 @@ module zfeq_tb;
       end
     join
     wait_ready("after the power-up with pwr_ack dropping");
-    check(last_ack_edge - 1 - on_read_edge <= READY_AFTER_ON, $sformatf(
+    check(last_ack_edge - 1 - on_read_edge <= READY_POLL_AFTER_ON, $sformatf(
           "READY first read %0d reg_clk edges after the first read of STATE ON, bound %0d",
-          last_ack_edge - 1 - on_read_edge, READY_AFTER_ON));
+          last_ack_edge - 1 - on_read_edge, READY_POLL_AFTER_ON));
     wait_not_pending(100, "commit made while off", reached);
     run_checked_burst(0, "one-code burst after power-up");
 
@@ -2144,11 +2425,188 @@ module zfeq_tb;
     wait_status(CORE_ON, 1'b1, 20, "CORE_ON after rst_n with the domain on", reached);
     outputs_zero = 1'b0;
     wait_ready("after rst_n with the domain on");
+    ready_after_rst_n(1'b0, 1'b0, "READY after rst_n, earliest edge");
+    ready_after_rst_n(1'b1, 1'b1, "READY after rst_n, latest edge");
 
     // off then on back to back; the commit comes back by itself
     power_cycle_back_to_back("off and on back to back");
     run_checked_burst(2, "one-code burst after a power cycle, configuration kept");
     expect_slot_count(1, "SLOT_COUNT restarts after a power cycle");
+
+    power_ack_cases();
+    run_checked_burst(2, "one-code burst after the pwr_ack cases");
+  endtask
+
+  // Each pwr_ack case reads one side of its edges, and the two power runs (seeds 1 and 3) take opposite sides.
+  function automatic bit case_side(int index);
+    return 1'((seed >> 1) + index);
+  endfunction
+
+  // pwr_ack off its handshake, with the test driving it. The controller looks at pwr_ack only in OFF and WAIT_ON,
+  // through a two-flop synchronizer, so a change acts at the third reg_clk edge after it and is ignored in every other
+  // state. The cases run from ON with ENABLE 1 committed, and end in ON with the switch model back in charge.
+  task automatic power_ack_cases();
+    logic [31:0] value;
+    longint      written;
+    longint      rise_edge;
+    bit          late_end;
+    bit          wrong;
+    int          state;
+    string       label;
+    switch_manual = 1'b1;
+
+    // falls in ON: ON, CORE_ON and READY stay
+    label = "pwr_ack falls in ON";
+    late_end = case_side(0);
+    settle_on_reg_clk();
+    pwr_ack_at(reg_edges + 1, 0.5, 1'b0, label);
+    wrong = 1'b0;
+    for (int i = 0; i < 10; i++) begin
+      read_status(value);
+      wrong |= value[CORE_ON] !== 1'b1 || value[READY] !== 1'b1;
+      read_power_state(state, value);
+      wrong |= state != STATE_ON;
+    end
+    check(!wrong, $sformatf("%s: ON, CORE_ON and READY held for 60 reg_clk cycles with pwr_ack 0", label));
+    power_down_edges(late_end, label);
+
+    // never rises: WAIT_ON until REQUEST 0
+    label = "pwr_ack never rises";
+    late_end = case_side(1);
+    power_request_edge(label, written);
+    state_at(written, "the REQUEST 1 write", 2, STATE_WAIT_ON, label);
+    wrong = 1'b0;
+    for (int i = 0; i < 20; i++) begin
+      read_power_state(state, value);
+      wrong |= state != STATE_WAIT_ON || pwr_req !== 1'b1;
+      read_status(value);
+      wrong |= value[10:8] !== 3'b000;
+    end
+    check(!wrong, $sformatf("%s: WAIT_ON with pwr_req 1 and CORE_ON 0 for 120 reg_clk cycles", label));
+    power_down_edges(late_end, label);
+
+    // rises late: WAIT_ON for as long as it takes, then the normal sequence
+    label = "pwr_ack rises late";
+    late_end = case_side(2);
+    power_request_edge(label, written);
+    wrong = 1'b0;
+    for (int i = 0; i < 34; i++) begin
+      read_power_state(state, value);
+      wrong |= state != STATE_WAIT_ON;
+    end
+    check(!wrong, $sformatf("%s: WAIT_ON for over 100 reg_clk cycles, longer than SETTLE and RELEASE together",
+                            label));
+    rise_edge = reg_edges + 1;
+    pwr_ack_at(rise_edge, random_between(10, 90) / 100.0, 1'b1, label);
+    settle_edges(rise_edge, late_end, label);
+
+    // falls in CLOSE, with REQUEST 1 written back in CLOSE: WAIT_ON at the edge after OFF
+    label = "pwr_ack falls in CLOSE";
+    late_end = case_side(3);
+    power_down_edges(late_end, label, 1.75, 1'b1);
+    rise_edge = reg_edges + 2;
+    pwr_ack_at(rise_edge, 0.5, 1'b1, label);
+    settle_edges(rise_edge, late_end, label);
+
+    // falls in DROP: OFF at the usual edge
+    label = "pwr_ack falls in DROP";
+    late_end = case_side(4);
+    power_down_edges(late_end, label, 9.25);
+
+    // rises in OFF before REQUEST 1 and is seen there: OFF until it falls
+    label = "pwr_ack rises in OFF";
+    late_end = case_side(5);
+    settle_on_reg_clk();
+    pwr_ack_at(reg_edges + 1, 0.5, 1'b1, label);
+    wait_reg(4);
+    power_request_edge(label, written);
+    off_until_fall(late_end, label, written);
+    rise_edge = reg_edges + 3;
+    pwr_ack_at(rise_edge, 0.5, 1'b1, label);
+    settle_edges(rise_edge, late_end, label);
+
+    // still 1 in OFF after a power-down: OFF until it falls
+    label = "pwr_ack still 1 in OFF";
+    late_end = case_side(6);
+    power_down_edges(late_end, label);
+    wait_reg(2);
+    power_request_edge(label, written);
+    off_until_fall(late_end, label, written);
+
+    // pulses in WAIT_ON: one between two edges is not seen, one across an edge starts the sequence, which then runs
+    // to ON with pwr_ack 0
+    label = "pwr_ack pulse in WAIT_ON";
+    late_end = case_side(7);
+    settle_on_reg_clk();
+    rise_edge = reg_edges + 2;
+    pwr_ack_at(rise_edge, 0.2, 1'b1, label);
+    pwr_ack_at(rise_edge, 0.6, 1'b0, label);
+    state_at(rise_edge, "a pulse between two edges", 6, STATE_WAIT_ON, label);
+    settle_on_reg_clk();
+    rise_edge = reg_edges + 1;
+    pwr_ack_at(rise_edge, 0.75, 1'b1, label);
+    pwr_ack_at(rise_edge + 1, 0.25, 1'b0, label);
+    settle_edges(rise_edge, late_end, label);
+    note($sformatf("%s: domain reset released and clamps open with pwr_ack 0", label));
+    power_down_edges(late_end, label);
+
+    // falls in SETTLE or in RELEASE: ON follows on time with pwr_ack 0
+    label = "pwr_ack falls in SETTLE";
+    late_end = case_side(8);
+    power_request_edge(label, written);
+    rise_edge = written + 4;
+    pwr_ack_at(rise_edge, 0.5, 1'b1, label);
+    settle_edges(rise_edge, late_end, label, SEEN_EDGES + 10);
+    note($sformatf("%s: domain reset released and clamps open with pwr_ack 0", label));
+    power_down_edges(late_end, label);
+
+    label = "pwr_ack falls in RELEASE";
+    late_end = case_side(9);
+    power_request_edge(label, written);
+    rise_edge = written + 4;
+    pwr_ack_at(rise_edge, 0.5, 1'b1, label);
+    settle_edges(rise_edge, late_end, label, SEEN_EDGES + SETTLE_CYCLES + 6);
+    note($sformatf("%s: clamps open with pwr_ack 0", label));
+    power_down_edges(late_end, label);
+
+    // rises before pwr_req, less than two edges ahead of WAIT_ON: taken as the acknowledge
+    label = "pwr_ack rises before pwr_req";
+    late_end = case_side(10);
+    settle_on_reg_clk();
+    written = reg_edges + 2;
+    rise_edge = late_end ? written : written - 1;
+    fork
+      access_at(written, 1'b1, POWER, 32'h1, value, label);
+      pwr_ack_at(rise_edge, late_end ? 0.5 : 0.75, 1'b1, label);
+    join
+    settle_edges(rise_edge, late_end, label);
+
+    switch_manual = 1'b0;
+  endtask
+
+  // REQUEST 1 taken at edge `written` in OFF with pwr_ack 1: OFF and pwr_req 0 until pwr_ack falls, then WAIT_ON at
+  // the third edge after the fall. pwr_ack stays 0.
+  task automatic off_until_fall(bit late_end, string label, longint written);
+    logic [31:0] value;
+    longint      fall_edge;
+    bit          wrong;
+    int          state;
+    state_at(written, "the REQUEST 1 write", 2, STATE_OFF, label);
+    wrong = 1'b0;
+    for (int i = 0; i < 10; i++) begin
+      read_power_state(state, value);
+      wrong |= state != STATE_OFF || pwr_req !== 1'b0;
+    end
+    check(!wrong, $sformatf("%s: OFF with pwr_req 0 for 30 reg_clk cycles after REQUEST 1", label));
+    settle_on_reg_clk();
+    fall_edge = reg_edges + 1;
+    pwr_ack_at(fall_edge, 0.5, 1'b0, label);
+    if (!late_end) begin
+      state_at(fall_edge, "the fall of pwr_ack", SEEN_EDGES + expect_shift, STATE_OFF, label);
+      state_at(fall_edge, "the fall of pwr_ack", SEEN_EDGES + expect_shift + 2, STATE_WAIT_ON, label);
+    end else begin
+      state_at(fall_edge, "the fall of pwr_ack", SEEN_EDGES + expect_shift + 1, STATE_WAIT_ON, label);
+    end
   endtask
 
   // RUN: ERRORS
@@ -2231,6 +2689,20 @@ module zfeq_tb;
     reg_write(STATUS, random_word() & 32'hFFFF_FFF0);
     expect_read(STATUS, 32'(OVERRUN), 32'(OVERRUN), "OVERRUN after writing 0 to every flag");
     pass("rst_n clears SLOT_COUNT, ENGINE_CYCLES and BUSY and keeps OVERRUN, which a write of 0 leaves set");
+
+    // the domain reset of a power cycle keeps OVERRUN as well; +clear_before_power_cycle clears it first, the bad case
+    if ($test$plusargs("clear_before_power_cycle"))
+      reg_write(STATUS, 32'(OVERRUN));
+    power_down("power-down with OVERRUN set");
+    read_status(value);
+    check(value[10:8] == 3'b000 && (value[3:0] & ~LATE) == OVERRUN,
+          $sformatf("STATUS %h with the domain off: CORE_ON, READY and BUSY 0, OVERRUN kept", value));
+    expect_read(SLOT_COUNT, 32'h0, 32'hFFFF_FFFF, "SLOT_COUNT with the domain off");
+    expect_read(ENGINE_CYCLES, 32'h0, 32'hFFFF_FFFF, "ENGINE_CYCLES with the domain off");
+    power_up("power-up with OVERRUN set");
+    wait_reg(SNAPSHOT_SETTLE);
+    read_status(value);
+    check((value[3:0] & ~LATE) == OVERRUN, $sformatf("STATUS %h after the power cycle, OVERRUN kept", value));
     clear_flags(OVERRUN | LATE, "OVERRUN");
     datapath_reset(4);
     wait_ready("after overrun");
@@ -2512,6 +2984,8 @@ module zfeq_tb;
       clk_period = 7.233;
     if (!$value$plusargs("reg_period_ns=%f", reg_period))
       reg_period = 40.0;
+    if ($value$plusargs("expect_shift=%d", expect_shift))
+      $display("NOTE %s: every timed expectation moved by %0d reg_clk edges, a bad case", test_name, expect_shift);
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0)
       random_state = 1;
@@ -2533,7 +3007,7 @@ module zfeq_tb;
       "codes":     run_cycles = 900_000;
       "registers": run_cycles = 400_000;
       "resets":    run_cycles = 360_000;
-      "power":     run_cycles = 300_000;
+      "power":     run_cycles = 360_000;
       "errors":    run_cycles = 330_000;
       "framing":   run_cycles = 400_000;
       "timing":    run_cycles = 90_000;
@@ -2556,6 +3030,8 @@ module zfeq_tb;
       "reenable":  test_reenable();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
+    if ($test$plusargs("check_meetings") && test_name != "codes")
+      check_meetings();
     finished = 1'b1;
 
     for (int w = 0; w < window_total; w++)
