@@ -313,6 +313,11 @@ per corner. All of them stand in ``build/zfeq/`` and are not committed.
      - unchecked
 
 ``make views`` builds all of these for zfeq and for zfeq_core into build/views, with SPEF at the three corners.
+The typical SPEF is extracted with the flow's nominal rules, the kit's IHP_rcx_patterns set, which sign-off also
+uses. The slow and fast SPEFs are the same extraction with the capacitance and resistance units set to 1.12 and 0.88,
+the spread of the kit's maximum and minimum rule sets about their own nominal set. Sign-off scales the capacitance
+alone by these factors at its slow and fast corners. We do not hand off the kit's minimum, nominal and maximum sets as
+they stand, because on zfeq_core's layout of run r08 they read 2.2 to 2.8 times the capacitance of the nominal rules.
 
 The own checks are described in :doc:`checks`. The mode files take the port budgets from the sign-off command's SDC
 helper, so a chip flow that reads them needs that helper or the budgets above.

@@ -5,12 +5,6 @@ set ::clock_tree_built 1
 set views $::env(VIEWS_OUT)
 file mkdir $views
 
-# The kit has one extraction model, the nominal one that the flow uses. Its min and max rule sets, made with open
-# tools, read 11 to 12% more and less capacitance and resistance than their own nominal set on the r05 top, so the
-# slow and fast SPEFs are the nominal extraction in units 12% larger and smaller.
-set spef_scale(slow) 1.12
-set spef_scale(fast) 0.88
-
 proc spef_file {corner} {
   return $::views/${::design}_[string map {typ typical} $corner].spef
 }
@@ -20,8 +14,19 @@ if {$::env(VIEWS_MODE) eq ""} {
   write_verilog -include_pwr_gnd $views/${design}_supplies.v
 
   # PARASITICS BY CORNER
+  # Given no rules, the extraction takes others without a word, so a missing file stops the session.
+  if {![file isfile $extraction_rules] || ![file readable $extraction_rules]} {
+    error "views: no extraction rules at '$extraction_rules'"
+  }
   extract_parasitics -ext_model_file $extraction_rules
   write_spef [spef_file typ]
+
+  # The kit's min, nom and max rule sets read 2.2 to 2.8 times the capacitance of the flow's rules on zfeq_core of
+  # r08, so only their spread is taken: from nom, max and min read 12% more and less capacitance and 10% more and
+  # less resistance. The slow and fast SPEFs are the typical one with its units 12% larger and smaller. Sign-off
+  # scales the capacitance alone by the same factors.
+  set spef_scale(slow) 1.12
+  set spef_scale(fast) 0.88
 
   # Only the unit lines of the header change.
   foreach corner {slow fast} {
