@@ -228,52 +228,158 @@ CORE_MODES := func scan_shift
 TOP_MODES := func domain_off scan_shift
 KEPT_VIEWS := zfeq.lef $(VIEW_CORNERS:%=zfeq_%.lib)
 
-# $(1) level, $(2) its modes.
-level_views = $(addprefix $(VIEWS)/$(1)/$(1),.gds .v .lef _supplies.v $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) \
+# $(1) level, $(2) its modes, $(3) views folder.
+level_views = $(addprefix $(3)/$(1)/$(1),.gds .v .lef _supplies.v $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) \
   $(2:%=_%.sdc))
 
-# The sessions of flow/views.tcl: $(1) level, $(2) its build folder, $(3) mode, or none for the netlist and SPEFs.
+# The sessions of flow/views.tcl: $(1) level, $(2) its build folder, $(3) mode, or none for the netlist and SPEFs,
+# $(4) views folder, $(5) zfeq_core's build folder, whose views the top reads.
 views_session = $(call layout_stage,flow/views.tcl,$(2),,$(if $(3),constraints/$(1)_$(3).sdc),views$(3:%=_%), \
-  $(VIEWS)/$(1)/logs,VIEWS_DESIGN=$(1) VIEWS_OUT=$(VIEWS)/$(1) VIEWS_MODE=$(3) FLOW_CORNERS="slow typ fast" \
-  FLOW_BLOCK_VIEWS=$(CORE))
+  $(4)/$(1)/logs,VIEWS_DESIGN=$(1) VIEWS_OUT=$(4)/$(1) VIEWS_MODE=$(3) FLOW_CORNERS="slow typ fast" \
+  FLOW_BLOCK_VIEWS=$(5))
 
 define views_of_level
-$(VIEWS)/$(1)/$(1).gds: $(2)/6_final.gds
+$(3)/$(1)/$(1).gds: $(2)/6_final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(VIEWS)/$(1)/$(1).v: $(2)/6_final.gds
+$(3)/$(1)/$(1).v: $(2)/6_final.gds
 	@mkdir -p $$(@D)
 	cp $(2)/6_final.v $$@
 
 # The slow session writes the LEF. The tool's first line gives way to the generator's, as in views/.
-$(VIEWS)/$(1)/$(1).lef: $(2)/$(1)_slow.lib
+$(3)/$(1)/$(1).lef: $(2)/$(1)_slow.lib
 	@mkdir -p $$(@D)
 	$$(call retitle,$(2)/$(1).lef,# Written by make views from flow/$(1)/abstract.tcl) > $$@ || { rm -f $$@; exit 1; }
 
-$(VIEWS)/$(1)/$(1)_%.lib: $(2)/$(1)_%.lib
+$(3)/$(1)/$(1)_%.lib: $(2)/$(1)_%.lib
 	@mkdir -p $$(@D)
 	$$(call retitle,$$<,/* Written by make views from flow/$(1)/abstract.tcl */) > $$@ || { rm -f $$@; exit 1; }
 
-$(VIEWS)/$(1)/$(1)_supplies.v $(VIEW_CORNERS:%=$(VIEWS)/$(1)/$(1)_%.spef) &: $(2)/6_final.gds flow/views.tcl
-	$$(call views_session,$(1),$(2))
+$(3)/$(1)/$(1)_supplies.v $(VIEW_CORNERS:%=$(3)/$(1)/$(1)_%.spef) &: $(2)/6_final.gds flow/views.tcl
+	$$(call views_session,$(1),$(2),,$(3),$(4))
 
-$(VIEWS)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc $(VIEW_CORNERS:%=$(VIEWS)/$(1)/$(1)_%.spef)
-	$$(call views_session,$(1),$(2),$$*)
+$(3)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc $(VIEW_CORNERS:%=$(3)/$(1)/$(1)_%.spef)
+	$$(call views_session,$(1),$(2),$$*,$(3),$(4))
 endef
 
-$(eval $(call views_of_level,zfeq_core,$(CORE)))
-$(eval $(call views_of_level,zfeq,$(TOP)))
+$(eval $(call views_of_level,zfeq_core,$(CORE),$(VIEWS),$(CORE)))
+$(eval $(call views_of_level,zfeq,$(TOP),$(VIEWS),$(CORE)))
 
 $(VIEWS)/zfeq/zfeq.upf: upf/zfeq.upf
 	@mkdir -p $(@D)
 	cp $< $@
 
 .PHONY: views update-views
-views: $(call level_views,zfeq_core,$(CORE_MODES)) $(call level_views,zfeq,$(TOP_MODES)) $(VIEWS)/zfeq/zfeq.upf
+views: $(call level_views,zfeq_core,$(CORE_MODES),$(VIEWS)) $(call level_views,zfeq,$(TOP_MODES),$(VIEWS)) \
+  $(VIEWS)/zfeq/zfeq.upf
 
 update-views: views
 	cp $(addprefix $(VIEWS)/zfeq/,$(KEPT_VIEWS)) views/
+
+# FUNCTIONAL ECO 1
+# Release 1.1's layouts stay as the flow above builds them, and ECO 1 edits copies of them (eco/eco.mk). The top keeps
+# its database: its netlist is synthesized again from the patched copy only for the sign-off, and its views are written
+# again against the ECO's zfeq_core views.
+include eco/eco.mk
+
+ECO_TOP := $(ECO)/zfeq
+ECO_VIEWS := $(ECO)/views
+ECO_TOP_RTL = $(patsubst rtl/%,$(ECO)/rtl/%,$(TOP_RTL))
+ECO_TOP_INC = $(patsubst rtl/%,$(ECO)/rtl/%,$(TOP_INC))
+
+$(ECO_TOP)/synth.v: $(call hashed,$(ECO_TOP_RTL) $(TOP_SDC) tools/synth.tcl flow/kit.tcl)
+	$(call synthesize,zfeq,$(ECO_TOP),$(ECO_TOP_RTL),$(TOP_SDC),zfeq_core,$(ECO_TOP_INC),$(TOP_DEFINES))
+
+# The top's routed database, netlist and parasitics, as release 1.1 has them.
+$(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef $(ECO_TOP)/6_final.def: $(ECO_TOP)/%: $(TOP)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_TOP)/%: export FLOW_BLOCK_VIEWS = $(ECO_CORE)
+
+$(ECO_TOP)/zfeq_slow.lib: private export FLOW_CORNERS = slow
+$(ECO_TOP)/zfeq_typical.lib: private export FLOW_CORNERS = typ
+$(ECO_TOP)/zfeq_fast.lib: private export FLOW_CORNERS = fast
+$(ECO_TOP)/zfeq_%.lib: $(call hashed,$(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.spef flow/zfeq/abstract.tcl $(TOP_SDC) \
+  $(ECO_CORE)/zfeq_core.lef $(ECO_CORE)/zfeq_core_slow.lib $(ECO_CORE)/zfeq_core_typical.lib \
+  $(ECO_CORE)/zfeq_core_fast.lib) $(TOP_COMMON)
+	$(call layout_stage,flow/zfeq/abstract.tcl,$(ECO_TOP),,$(TOP_SDC),abstract_$*)
+
+$(filter-out $(ECO_TOP)/zfeq_slow.lib,$(ECO_TOP)/zfeq_typical.lib $(ECO_TOP)/zfeq_fast.lib): $(ECO_TOP)/zfeq_slow.lib
+$(ECO_TOP)/zfeq.lef: $(ECO_TOP)/zfeq_slow.lib
+
+# Hand-off views of release 1.2: zfeq_core's from the ECO's layout, the top's from its kept database.
+$(eval $(call views_of_level,zfeq_core,$(ECO_CORE),$(ECO_VIEWS),$(ECO_CORE)))
+$(eval $(call views_of_level,zfeq,$(ECO_TOP),$(ECO_VIEWS),$(ECO_CORE)))
+
+# The top's views read its kept database, which the rules above copy next to the ECO's GDS.
+$(ECO_VIEWS)/zfeq/zfeq.v: $(ECO_TOP)/6_final.v
+$(ECO_VIEWS)/zfeq/zfeq_supplies.v $(VIEW_CORNERS:%=$(ECO_VIEWS)/zfeq/zfeq_%.spef): $(ECO_TOP)/6_final.odb \
+  $(ECO_TOP)/6_final.spef $(ECO_TOP)/6_final.def
+
+$(ECO_VIEWS)/zfeq/zfeq.upf: upf/zfeq.upf
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: eco-synth-top eco-abstract-top eco-views update-eco-views eco-checks
+eco-synth-top: $(ECO_TOP)/synth.v
+eco-abstract-top: $(ECO_TOP)/zfeq_slow.lib $(ECO_TOP)/zfeq_typical.lib $(ECO_TOP)/zfeq_fast.lib
+eco-views: $(call level_views,zfeq_core,$(CORE_MODES),$(ECO_VIEWS)) $(call level_views,zfeq,$(TOP_MODES),$(ECO_VIEWS)) \
+  $(ECO_VIEWS)/zfeq/zfeq.upf
+
+update-eco-views: eco-views
+	@mkdir -p views/eco1
+	cp $(addprefix $(ECO_VIEWS)/zfeq/,$(KEPT_VIEWS)) views/eco1/
+
+# The own checks that read a routed layout, on the top with the ECO's zfeq_core, into build/eco1/checks.
+ECO_OWN_CHECKS := check-eco-netlist check-eco-netlist-bad check-eco-registers-bad check-eco-lef-bad check-eco-top-kept \
+  check-eco-top-kept-bad check-power-up check-power-up-bad \
+  check-domain-layout check-domain-layout-bad check-scan-top check-scan-top-bad check-flat-timing \
+  check-flat-timing-bad check-clock-figures check-clock-figures-bad check-west-ports check-west-ports-bad
+ECO_CHECK_INPUTS := CHECKS=$(ECO)/checks POWER_UP_CORE_NETLIST=$(ECO_CORE)/6_final.v \
+  POWER_UP_CORE_SPEF=$(ECO_CORE)/6_final.spef DOMAIN_CORE_DEF=$(ECO_CORE)/6_final.def \
+  DOMAIN_CORE_LEF=$(ECO_CORE)/zfeq_core.lef \
+  SCAN_TOP_CORE_NETLIST=$(ECO_CORE)/6_final.v SCAN_TOP_CORE_CHAINS=$(ECO_CORE)/scan_chains.txt \
+  FLAT_CORE_NETLIST=$(ECO_CORE)/6_final.v FLAT_CORE_SPEF=$(ECO_CORE)/6_final.spef FIGURES_CORE_DEF=$(ECO_CORE)/6_final.def \
+  FIGURES_CORE_LEF=$(ECO_CORE)/zfeq_core.lef WEST_CORE_DEF=$(ECO_CORE)/6_final.def
+
+eco-checks:
+	$(MAKE) -k $(ECO_OWN_CHECKS) check-proofs-eco1 $(ECO_CHECK_INPUTS)
+
+# The top's layout of ECO 1 is release 1.1's: its DEF hash, header lines aside, and its netlist must be the release's.
+# The sign-off's frozen item cannot compare a layout with itself, so this stands in for it at the top.
+eco_top_kept = $(PYTHON) eco/def_hash.py $(1) --expect "$$(cat eco/release_top_def.sha256)" && cmp -s $(2) $(TOP)/6_final.v
+
+.PHONY: check-eco-top-kept check-eco-top-kept-bad
+check-eco-top-kept: $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v
+	@$(call eco_top_kept,$(ECO_TOP)/6_final.def,$(ECO_TOP)/6_final.v) && echo "the top of ECO 1 is release 1.1's" \
+	  || { echo "FAIL: the top of ECO 1 differs from release 1.1's"; exit 1; }
+
+# One component of the top's DEF moved along its row.
+check-eco-top-kept-bad: $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v
+	@mkdir -p $(ECO)/checks/top_kept_bad
+	awk '!done && /^ *- .* \+ PLACED \( [0-9]+ [0-9]+ \)/ { sub(/\( [0-9]+/, "&1"); done = 1 } 1' $(ECO_TOP)/6_final.def \
+	  > $(ECO)/checks/top_kept_bad/6_final.def
+	@if $(call eco_top_kept,$(ECO)/checks/top_kept_bad/6_final.def,$(ECO_TOP)/6_final.v) > /dev/null; then \
+	  echo "the kept-top check passed a moved component"; exit 1; fi
+	@echo "the kept-top check failed the moved component, as it must"
+
+# The proofs behind the survivors of the top's mutants, on the patched copy. The response builder's two proofs are
+# left out: their harness predates the builder's drop input, and the sign-off sets their survivor aside on the ECO.
+ECO_PROOFS := stubs_free fin_guard backsub_idle_decode domain_reset_window row_order diag_queue_rows diag_queue_tokens \
+  diag_queue_lanes fin_read_address
+
+.PHONY: check-proofs-eco1
+check-proofs-eco1: eco-rtl
+	PROOF_RTL=$(ECO)/rtl tests/proofs/run_all.sh $(ECO)/checks/proofs $(ECO_PROOFS)
+
+.PHONY: picture-eco
+picture-eco: $(ECO_CORE)/pictures/6_final.png
+
+$(ECO_CORE)/pictures/6_final.png: $(call hashed,$(ECO_CORE)/6_final.gds flow/zfeq_core/picture.tcl flow/kit.tcl)
+	@mkdir -p $(@D)
+	$(call picture,$(ECO_CORE)/6_final.def,$@,flow/zfeq_core/picture.tcl)
 
 # CONTINUOUS INTEGRATION
 # The bench, the flow of zfeq_core to global placement and the checks that need no routed layout. THREADS is the
@@ -449,10 +555,12 @@ check-engine-cycles:
 	$(PYTHON) tests/cases/gen_engine_cycles.py --check
 
 # SIGN-OFF
-# Every level from its RTL to GDS and its views, the hand-off views, the sign-off command on zfeq_core and then on the
-# top, and every own check beside them, since the checks read only the layouts. The sign-off command takes
-# SIGNOFF_THREADS and the checks the rest. Each part runs even when one before it fails, and the target fails if any
-# did; the checks' output is in build/checks/own_checks.log.
+# Release 1.1: every level from its RTL to GDS and its views. ECO 1 on it, with release 1.2's views. Then the sign-off
+# command on zfeq_core and the top of release 1.1 and of ECO 1, one after the other, and every own check beside them
+# (release 1.1's, then those that read the ECO's layout), since the checks read only the layouts. The release layouts
+# must be built with THREADS=14, the count of release 1.1's run, or the ECO stops at its start check. The sign-off
+# command takes SIGNOFF_THREADS and the checks the rest. Each part runs even when one before it fails, and the target
+# fails if any did; the checks' output is in build/checks/own_checks.log and build/eco1/checks/own_checks.log.
 OWN_CHECKS := check-floorplan check-floorplan-bad check-reset-x check-reset-x-bad check-reset-x-gates \
   check-reset-x-gates-bad check-scan-shift check-scan-shift-bad equiv-core equiv-final check-west-ports \
   check-west-ports-bad check-domain-layout check-domain-layout-bad check-scan-top check-scan-top-bad \
@@ -464,14 +572,19 @@ SIGNOFF_THREADS ?= $(shell echo $$(( $(THREADS) * 2 / 3 > 0 ? $(THREADS) * 2 / 3
 CHECK_THREADS ?= $(shell echo $$(( $(THREADS) - $(SIGNOFF_THREADS) > 0 ? $(THREADS) - $(SIGNOFF_THREADS) : 1 )))
 
 .PHONY: signoff own-checks
-signoff: gds-core abstract-core gds-top abstract-top picture-core picture-top views
-	@mkdir -p $(CHECKS)
+signoff: gds-core abstract-core gds-top abstract-top picture-core picture-top views eco-rtl eco-core eco-top-gds \
+  eco-synth-top eco-abstract-top eco-views picture-eco $(ECO_TOP)/6_final.def
+	@mkdir -p $(CHECKS) $(ECO)/checks
 	@status=0; \
-	$(MAKE) -k own-checks THREADS=$(CHECK_THREADS) > $(CHECKS)/own_checks.log 2>&1 & checks=$$!; \
+	{ $(MAKE) -k own-checks THREADS=$(CHECK_THREADS) > $(CHECKS)/own_checks.log 2>&1; release=$$?; \
+	  $(MAKE) -k eco-checks THREADS=$(CHECK_THREADS) > $(ECO)/checks/own_checks.log 2>&1 && exit $$release; } & \
+	checks=$$!; \
 	signoff run signoff/zfeq_core.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/zfeq.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	wait $$checks || { status=1; echo "own checks: FAIL, see $(CHECKS)/own_checks.log"; }; \
-	grep -E '^make.*Error|FAIL' $(CHECKS)/own_checks.log | head -40; \
+	signoff run signoff/zfeq_core_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/zfeq_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	wait $$checks || { status=1; echo "own checks: FAIL, see $(CHECKS)/own_checks.log and $(ECO)/checks/own_checks.log"; }; \
+	grep -E '^make.*Error|FAIL' $(CHECKS)/own_checks.log $(ECO)/checks/own_checks.log | head -40; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)

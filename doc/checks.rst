@@ -689,7 +689,9 @@ Configuration
      - a rule on the sender, not checked at the block. Every run keeps it.
    * - 19
      - section Clearing and setting ENABLE
-     - not checked here: release 1.2 (ECO 1) rules, and the frozen RTL is release 1.1. Release 1.1's outcome: rule 65
+     - ECO 1's framing run (the bench with eco/bench.patch on the patched copy): every phase of the section, with
+       symbols, SLOT_COUNT, BUSY and the flags; the cycle-exact edges in the unit test tests/unit/eco1. Release
+       1.1's outcome: rule 65
 
 Status
 ------
@@ -874,7 +876,8 @@ Meeting points
        specification and fails on release 1.1 as a known miss; release 1.1's own outcome is not checked.
    * - 66
      - COMMIT with ENABLE 1 while a disable is pending
-     - not checked: release 1.2 only
+     - ECO 1's framing run: a COMMIT with ENABLE 1 before the held slot's last chip cancels the disable, and the
+       slot and the next are exact; tests/unit/eco1 meets the edge at which the disable would take effect
    * - 67
      - COMMIT while an earlier commit is pending
      - registers: second COMMIT 4 to 10 edges after the first, and 1 to 15 after rst_n
@@ -1008,7 +1011,8 @@ Test mode
 The rules left unchecked, wholly or in part:
 
 - 18 and 97 bind the sender and the user, not the block.
-- 19 and 66 are release 1.2's (ECO 1), and the RTL is release 1.1.
+- 19 and 66 are release 1.2's (ECO 1). They are checked by ECO 1's framing run and unit test, not by release 1.1's
+  bench.
 - 24, and the flag's cycle in 25: the snapshot cadence is not visible at the ports.
 - 22 and 93: CORE_ON's own edge (R+1) is not read on both sides.
 - 41 and 92: the datapath's own reset synchronizer and the strip's reset release lie inside the design, where only the

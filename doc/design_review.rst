@@ -4,7 +4,8 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it from the requirements alone. The table
 keeps each fault that held, with the fix now in the specification and the test or run that covers it. Findings 10 to
-14 come from a second review round.
+14 come from a second review round, 15 and 16 from reading release 1.1's RTL against the specification, and 17 and
+18 from a review of ECO 1's patch, given only the specification, the plan and the patch.
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +110,41 @@ keeps each fault that held, with the fix now in the specification and the test o
        ``rst_n`` pulse after the COMMIT that clears ENABLE.
      - ECO 1 sign-off, framing run (re-enable cases by phase); release 1.1: the reenable run stays out of the
        sign-off's run lists and the workaround variant passes in a listed run
+   * - 16
+     - The power controller looks at ``pwr_ack`` only in OFF and WAIT_ON. A ``pwr_ack`` high at a single
+       ``reg_clk`` edge in WAIT_ON runs the whole sequence to ON, and a ``pwr_ack`` that falls in SETTLE, RELEASE or
+       ON is ignored, so the domain reset releases and the clamps open, or stay open, without an acknowledged supply.
+       CORE_ON and READY then read 1 and no flag is set (found by reading the frozen RTL for the Power section's new
+       table of ``pwr_ack`` outcomes).
+     - medium
+     - None in releases 1.1 and 1.2: the fix is in the power controller, which sits in the top's strip, and the
+       top keeps its database through ECO 1. The interface specification states each outcome, so the chip's supply
+       switch must hold ``pwr_ack`` high from its rise until ``pwr_req`` falls.
+     - power run, both seeds (eleven ``pwr_ack`` cases, each outcome as stated), with make check-bench-bad
+   * - 17
+     - ECO 1's patch as first reviewed: a chip-rate slot whose estimates were in before data chip 448, but whose
+       responses were still being built, let ENABLE fall on a COMMIT that cleared it after that chip. The build then
+       ended while ENABLE was 0, and in the restart cycle the engine start was computed from the built responses
+       while the builder dropped them. The engine started on the dropped slot, the restarted slot's estimates
+       counted as early, its symbols were wrong and BUSY stayed 1. A COMMIT taken in the cycle that took chip 448,
+       with the responses built, also missed the hold, so a slot that should have been finished was dropped (shown
+       by a core-level simulation).
+     - high
+     - The engine start also requires that the restart does not drop the slot in the response memory, and the
+       hold counts chip 448 from the cycle that takes it.
+     - ECO 1 unit test in tests/unit/eco1 (build-after-middle, build-last-cycle, restart-at-ready,
+       middle-same-cycle), which fails on release 1.1 and on the patch before the fix (targets frozen-fails and
+       review-fails)
+   * - 18
+     - ECO 1's patch as first reviewed: a COMMIT that cleared ENABLE, taken in the cycle that took a burst slot's
+       last data chip while its estimates were still to come, missed the hold. ENABLE fell, the received slot was
+       left without estimates, and every later slot was solved with the estimates of the slot after it (shown by a
+       core-level simulation).
+     - high
+     - The hold counts the last chip from the cycle that takes it, while that slot's estimates are incomplete or
+       an earlier slot still holds the response memory.
+     - ECO 1 unit test (last-same-cycle, with last-before and last-after one cycle either side), which fails on
+       release 1.1 and on the patch before the fix
 
 The bench runs, the unit tests and the first placement named above have been run (see runs/), and so have the scan
 shift simulation, flat timing, the power-up gate-level simulation and hold after the clock tree (findings 4, 5 and 8),

@@ -230,9 +230,10 @@ Factorization start and row pacing
 ----------------------------------
 
 The engine starts a slot when its responses are complete, data chip 448 of the slot has been taken (or all its
-samples are in), and the back substitution has released the finished-row memories. At chip rate the start comes two
-cycles after the cycle in which the ring takes data chip 448. The rows of chip n are generated
-only once sample 352+n (block 2) of that slot is in the ring. At chip rate with K = 8 the engine is slower than the
+samples are in), and the back substitution has released the finished-row memories. Complete means built: the
+response builder builds each code once its 32 words are in, which takes some hundreds of cycles a code. At chip rate
+with the estimates in well ahead, the start comes two cycles after the cycle in which the ring takes data chip 448.
+The rows of chip n are generated only once sample 352+n (block 2) of that slot is in the ring. At chip rate with K = 8 the engine is slower than the
 samples from chip 448 on, so it never waits for one and ENGINE_CYCLES counts the factorization alone. With K <= 4 the
 engine is faster than the samples, and the row rule keeps it behind them.
 

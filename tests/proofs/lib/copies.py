@@ -4,7 +4,13 @@ import os
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
 
 
+# PROOF_RTL names another copy of rtl/, such as ECO 1's patched copy under build/eco1/rtl.
+RTL = os.environ.get("PROOF_RTL")
+
+
 def read_rtl(path):
+    if RTL and path.startswith("rtl/"):
+        path = os.path.join(RTL, path[len("rtl/"):])
     with open(os.path.join(ROOT, path)) as handle:
         return handle.read()
 

@@ -1,0 +1,1 @@
+727bdde06316cde17e93c4e70295722a4706d16640b1ef20c88ffd3b8b6b68d9

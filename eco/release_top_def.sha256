@@ -1,0 +1,1 @@
+028178d75b7c92c778b05fa2b77a72d3ebbb9abd1e2f62ac1cc6b0e70892591a
