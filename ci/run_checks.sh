@@ -32,14 +32,19 @@ step() {
 
 # SPECIFICATION AND BENCH
 # Coverage is part of every run from the RTL freeze on.
+# Each level runs release 1.1's configuration and then ECO 1's, on the patched copies that make eco-rtl writes.
 bench_top() {
   step signoff-top-bench signoff run signoff/zfeq.toml --only lock,design,bench,coverage,mutants -j "$BENCH_JOBS" \
     --out build/ci/signoff_top
+  step signoff-top-eco1-bench signoff run signoff/zfeq_eco1.toml --only lock,design,bench,coverage,mutants \
+    -j "$BENCH_JOBS" --out build/ci/signoff_top_eco1
 }
 
 bench_core() {
   step signoff-core-bench signoff run signoff/zfeq_core.toml --only lock,design,bench,coverage,mutants -j "$BENCH_JOBS" \
     --out build/ci/signoff_core
+  step signoff-core-eco1-bench signoff run signoff/zfeq_core_eco1.toml --only lock,design,bench,coverage,mutants \
+    -j "$BENCH_JOBS" --out build/ci/signoff_core_eco1
 }
 
 # FLOW TO GLOBAL PLACEMENT AND THE CHECKS THAT NEED NO ROUTED LAYOUT
@@ -49,6 +54,7 @@ flow() {
   step unit-backsub make -C tests/unit/backsub
   step unit-core make -C tests/unit/core
   step unit-top make -C tests/unit/top
+  step unit-eco1 make -C tests/unit/eco1 all frozen-fails review-fails
 
   step place-core make place-core "$threads"
   step equiv-core make equiv-core "$threads"
@@ -68,9 +74,11 @@ flow() {
   step proofs make check-proofs "$threads"
   step engine-cycles make check-engine-cycles "$threads"
   step bench-probes make check-bench-probes "$threads"
+  step bench-bad make check-bench-bad "$threads"
 }
 
 echo "threads: $BENCH_JOBS for each bench run, $FLOW_THREADS for the flow"
+step eco-rtl make eco-rtl
 bench_top > "$LOG/group_top_bench.txt" &
 top_bench=$!
 bench_core > "$LOG/group_core_bench.txt" &
