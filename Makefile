@@ -375,7 +375,11 @@ check-proofs-eco1: eco-rtl
 	PROOF_RTL=$(ECO)/rtl tests/proofs/run_all.sh $(ECO)/checks/proofs $(ECO_PROOFS)
 
 .PHONY: picture-eco
-picture-eco: $(ECO_CORE)/pictures/6_final.png
+picture-eco: $(ECO_CORE)/pictures/6_final.png $(ECO_CORE)/pictures/eco_cells.png
+
+$(ECO_CORE)/pictures/eco_cells.png: $(call hashed,$(ECO_CORE)/6_final.gds eco/picture.tcl flow/kit.tcl)
+	@mkdir -p $(@D)
+	$(call picture,$(ECO_CORE)/6_final.def,$@,eco/picture.tcl)
 
 $(ECO_CORE)/pictures/6_final.png: $(call hashed,$(ECO_CORE)/6_final.gds flow/zfeq_core/picture.tcl flow/kit.tcl)
 	@mkdir -p $(@D)
