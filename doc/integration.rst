@@ -73,8 +73,8 @@ POWER write:
      - ``pwr_req`` rises only after ``pwr_ack`` has been seen at 0
      - as above
 
-From ``pwr_ack`` rising to POWER.STATE = 4 takes 83 ``reg_clk`` cycles (3.3 us), and READY follows about four cycles
-later when ENABLE is committed. The switch must also meet these rules:
+From ``pwr_ack`` rising to POWER.STATE = 4 takes 83 ``reg_clk`` cycles (3.3 us), and READY follows at the fourth
+edge after ON when ENABLE is committed (:doc:`interface`, section Power). The switch must also meet these rules:
 
 - ``reg_rst_n`` drops ``pwr_req`` at once, while the clamps close through the strip's ``clk`` stage within four
   ``clk`` cycles. The switch must therefore keep VDD_EQ up for at least 50 ns after ``pwr_req`` falls.
@@ -82,8 +82,10 @@ later when ENABLE is committed. The switch must also meet these rules:
   from power-on, with ``test_mode`` at 0, until ``reg_clk`` runs.
 - The controller has no time-out. A switch that never raises ``pwr_ack`` leaves POWER.STATE at 1, and one that never
   drops it blocks the next power-up, so software must time both.
-- ``pwr_ack`` falling while the domain is on is ignored. A supply failure must be handled by software, which powers
-  the block down.
+- ``pwr_ack`` is looked at only in OFF and WAIT_ON. A high level at one ``reg_clk`` edge in WAIT_ON runs the whole
+  sequence to ON, and a fall in SETTLE, RELEASE or ON is ignored, so the switch must hold ``pwr_ack`` high from its
+  rise until ``pwr_req`` falls (design review, finding 16; :doc:`interface`, section Power, gives every case). A supply
+  failure must be handled by software, which powers the block down.
 - ``test_mode`` forces ``pwr_req`` to 1 and opens the clamps at once, so a tester must wait for ``pwr_ack`` and the
   rail to settle before it relies on chain data.
 
@@ -114,7 +116,8 @@ Resets
 
 Both resets are asserted asynchronously and released through synchronizers, in either order. After ``reg_rst_n`` the
 register port answers from the third ``reg_clk`` edge. After ``rst_n`` the datapath takes its configuration again by
-itself, and READY reads 1 about seven ``reg_clk`` cycles after the release.
+itself, and READY is set at the sixth or seventh ``reg_clk`` edge after the release (:doc:`interface`, section
+Resets, gives the derivation).
 
 Clocks
 ======
@@ -313,6 +316,9 @@ per corner. All of them stand in ``build/zfeq/`` and are not committed.
      - unchecked
 
 ``make views`` builds all of these for zfeq and for zfeq_core into build/views, with SPEF at the three corners.
+Release 1.2 (ECO 1) comes from ``make eco-views`` into build/eco1/views. Its top keeps release 1.1's database, so its
+LEF, netlist, DEF, SPEF and SDC are release 1.1's; its GDS holds the ECO's zfeq_core, and its Liberty views are
+written again against the ECO's zfeq_core views (committed in views/eco1). zfeq_core's LEF is release 1.1's too.
 The typical SPEF is extracted with the flow's nominal rules, the kit's IHP_rcx_patterns set, which sign-off also
 uses. The slow and fast SPEFs are the same extraction with the capacitance and resistance units set to 1.12 and 0.88,
 the spread of the kit's maximum and minimum rule sets about their own nominal set. Sign-off scales the capacitance
@@ -328,6 +334,8 @@ Open for the chip
 - Memory test and BIST, as above.
 - The UPF is handed off as written and was not read by any check, nor were the top's Liberty views.
 - A supply failure and a switch that never answers are left to software.
-- A COMMIT with ENABLE 0 in mid-slot followed by ENABLE 1 restarts the slot with its old configuration, a fault of
-  the frozen RTL (:doc:`interface`, Meeting points). Software should pulse ``rst_n`` after clearing ENABLE in
-  mid-slot.
+- Release 1.1: a COMMIT with ENABLE 0 in mid-slot followed by ENABLE 1 restarts the slot with its old configuration
+  (design review, finding 15). Software should pulse ``rst_n`` after clearing ENABLE in mid-slot. Release 1.2 (ECO 1)
+  drops the cut slot at the restart and takes the new configuration; after a COMMIT that clears ENABLE the front end
+  must finish the slot in progress, since ENABLE 0 waits while a slot can no longer be dropped cleanly
+  (:doc:`interface`, section Clearing and setting ENABLE).
