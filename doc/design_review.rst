@@ -108,8 +108,9 @@ keeps each fault that held, with the fix now in the specification and the test o
        is finished, and a slot whose samples are still arriving starts its factorization only with ENABLE 1. The drop
        also clears the response builder's reads in flight. Release 1.1 keeps the fault and the workaround of a
        ``rst_n`` pulse after the COMMIT that clears ENABLE.
-     - ECO 1 sign-off, framing run (re-enable cases by phase); release 1.1: the reenable run stays out of the
-       sign-off's run lists and the workaround variant passes in a listed run
+     - closed in release 1.2 by release run r09: ECO 1's framing run (re-enable cases by phase) passes in
+       zfeq_core_eco1's and zfeq_eco1's bench and gatesim items, on the patched RTL and both netlists, and fails on
+       release 1.1's RTL (zfeq_core_eco1's fault frozen_rtl); release 1.1's reenable run stays out of its run lists
    * - 16
      - The power controller looks at ``pwr_ack`` only in OFF and WAIT_ON. A ``pwr_ack`` high at a single
        ``reg_clk`` edge in WAIT_ON runs the whole sequence to ON, and a ``pwr_ack`` that falls in SETTLE, RELEASE or

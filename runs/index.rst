@@ -106,8 +106,28 @@ Runs
      - 0 at both levels
      - 95,139 cells, 60.4% (zfeq_core); 2,119 cells in the strip
      - r08_release.rst, with r08_register_names.rst
+   * - r09 (ECO trials)
+     - working tree before 11d95a7, and a worktree of release 1.1's committed files
+     - ECO 1 on release 1.1's routed zfeq_core, to GDS and views; sign-off items in part
+     - +0.515 (zfeq_core, ECO), sign-off in part
+     - 0
+     - +0.130 (fast corner)
+     - 0 in both rounds of the ECO's incremental global route
+     - 0 router markers
+     - 528 cells added, 299 removed (zfeq_core)
+     - r09_eco1.rst
+   * - r09
+     - e65493d (release run from a clean checkout)
+     - release 1.1 and ECO 1, both levels; whole sign-off of all four configurations; every own check
+     - +0.603 (zfeq_core), +0.946 (zfeq); ECO 1 +0.515 (zfeq_core), +0.964 (zfeq), sign-off
+     - 0
+     - +0.130, +0.108; ECO 1 +0.130, +0.108 (fast corner)
+     - release 1.1 as r08; 0 in the ECO's global route
+     - 0 at both levels, both revisions
+     - release 1.1 as r08; ECO 1 95,368 cells, 60.4% (zfeq_core)
+     - r09_release.rst
 
 Slack is setup at the slow corner: with ideal clocks after detailed placement for r01 to r03, and from sign-off's
-extracted timing for r04 to r08. Overflow is the placer's congestion estimate for r01 to r03 and the global route's
-for r04 to r08. Bench runs that decided something: b01_engine_cycles.rst. Cells per unit and the
+extracted timing for r04 to r09. Overflow is the placer's congestion estimate for r01 to r03 and the global route's
+for r04 to r09. Bench runs that decided something: b01_engine_cycles.rst. Cells per unit and the
 lane count: synthesis_cells.rst.

@@ -29,3 +29,33 @@ zfeq_core,setup_slack_ns,0.603483
 zfeq_core,synth_cells,78482
 zfeq_core,timed_endpoints,66241
 zfeq_core,wire_length_um,5.17592e+06
+zfeq_core_eco1,bench_givens_cycles,50128
+zfeq_core_eco1,bench_latency_cycles,46656
+zfeq_core_eco1,cell_area_um2,1.72144e+06
+zfeq_core_eco1,core_area_um2,4.64387e+06
+zfeq_core_eco1,die_area_um2,4.68161e+06
+zfeq_core_eco1,excepted_endpoints,5628
+zfeq_core_eco1,exceptions,16
+zfeq_core_eco1,hold_slack_ns,0.130332
+zfeq_core_eco1,max_delays_ns,4.5
+zfeq_core_eco1,period_ns,7.233
+zfeq_core_eco1,power_mw,59.9845
+zfeq_core_eco1,setup_slack_ns,0.514635
+zfeq_core_eco1,synth_cells,78430
+zfeq_core_eco1,timed_endpoints,66247
+zfeq_core_eco1,wire_length_um,5.22212e+06
+zfeq_eco1,bench_givens_cycles,50128
+zfeq_eco1,bench_latency_cycles,46656
+zfeq_eco1,cell_area_um2,39586.6
+zfeq_eco1,core_area_um2,153580
+zfeq_eco1,die_area_um2,4.92005e+06
+zfeq_eco1,excepted_endpoints,2983
+zfeq_eco1,exceptions,50
+zfeq_eco1,hold_slack_ns,0.107732
+zfeq_eco1,max_delays_ns,7
+zfeq_eco1,period_ns,7.233
+zfeq_eco1,power_mw,61.0758
+zfeq_eco1,setup_slack_ns,0.963666
+zfeq_eco1,synth_cells,1424
+zfeq_eco1,timed_endpoints,4378
+zfeq_eco1,wire_length_um,183841

@@ -9,23 +9,51 @@ output registers sit in an always-on strip at the top level zfeq.
 
 ![zfeq_core routed](doc/images/zfeq_core_routed.png)
 
-*zfeq_core routed (release run r08, `make picture-core`): SRAMs in the west, centre and east zones with their pin
-edges toward the central band and its pin channels. doc/images/zfeq_routed.png (`make picture-top`) shows the top,
-with zfeq_core as its block view and the strip at the east edge.*
+*zfeq_core routed (release run r08, `make picture-core`; release 1.2's ECO layout looks the same at this scale):
+SRAMs in the west, centre and east zones with their pin edges toward the central band and its pin channels.
+doc/images/zfeq_routed.png (`make picture-top`) shows the top, with zfeq_core as its block view and the strip at the
+east edge, and doc/images/zfeq_core_eco1_cells.png (`make picture-eco`) the cells that ECO 1 added.*
 
-**Release 1.1 is declared at commit 89de85f. The design is not signed off.** The release run r08 rebuilt both levels
-from a clean checkout of that commit and ran `make signoff` (runs/r08_release.rst). zfeq_core ends SIGNOFF PASS (29
-passed), with its rtl check pairing every register by name and no exception. The top ends SIGNOFF OPEN (29 passed;
-open: mutants, electrical), both on rows of signoff/pending: the all-modules mutants (23 of 30 caught, 85% needed;
-three survivors proved equivalent, which makes 23 of 27) and the sign-off command's port-buffer item at the 74 west
-ports, which it reads against zfeq_core's pins (a 'tool:' row; the west-port check stands in). Every own check
-passes. The one later commit that touches the flow (b9f6158) sets the global-route gate to zero overflow, which r08's
-route (0 tracks) meets; records and documents follow it.
+**Release 1.2 is declared at commit e65493d: release 1.1 with functional ECO 1. The design is not signed off.**
+ECO 1 corrects release 1.1's re-enable fault (doc/design_review.rst, finding 15): a COMMIT that clears ENABLE in
+mid-slot and one that sets it now drop the cut slot and restart with the new configuration. The frozen RTL and flow are
+unchanged and still build release 1.1; the change is a patch (eco/rtl.patch) that a scripted stage puts into release
+1.1's routed zfeq_core (eco/README.rst), and the top keeps its routed database. The release run r09 ran
+`make signoff` on a clean checkout of e65493d (runs/r09_release.rst): release 1.1 rebuilt with its layouts exactly as
+before (DEF hashes), then ECO 1, then the sign-off of all four configurations and every own check.
+zfeq_core_eco1 ends SIGNOFF PASS (31 passed), with the re-enable cases in its framing run on the patched RTL and
+both netlists, and its faults, frozen item and ECO-size goals passing. zfeq_eco1 ends SIGNOFF OPEN (28 passed) on
+release 1.1's two rows (mutants, 24 of 30 in the ECO's draw; the port-buffer 'tool:' row) and on the frozen item,
+which cannot compare the top's kept layout with itself, and the two goals that item measures ('tool:' rows in
+signoff/pending; `make check-eco-top-kept` stands in). Release 1.1 gave its r08 verdicts again: zfeq_core PASS (29),
+zfeq OPEN on its two rows. Release 1.1's own checks all pass; on the ECO's layout the netlist proof, the LEF and kept-top checks, the power-up
+simulation (seeds 1 to 3 and routed delays) and the domain check pass, and the scan check is the listed miss below
+(runs/r09_release.rst gives the rest).
+
+## Release 1.2 beside release 1.1
+
+Sign-off figures of release run r09 (runs/r09_release.rst). Release 1.1's equal r08's.
+
+| Figure | zfeq_core 1.1 | zfeq_core 1.2 (ECO 1) | zfeq 1.1 | zfeq 1.2 (ECO 1) |
+|---|---|---|---|---|
+| verdict | PASS | PASS | OPEN (mutants, port buffers) | OPEN (the same, and frozen with its goals, 'tool:') |
+| setup, func slow | +0.603 ns | +0.515 ns | +0.946 ns | +0.964 ns |
+| setup, scan_shift slow | +1.157 ns | +1.141 ns | +3.031 ns | +3.016 ns |
+| hold, fast | +0.130 ns | +0.130 ns | +0.108 ns | +0.108 ns |
+| DRC, LVS | 0, clean | 0, clean | 0, clean | 0, clean |
+| power, IR drop | 59.95 mW, 0.229% | 59.98 mW, 0.229% | 61.04 mW, 0.088% | 61.08 mW, 0.088% |
+| coverage, lines / branches | 98.3% / 97.1% | 98.5% / 97.3% | 98.5% / 97.5% | 98.7% / 97.7% |
+| mutants, all / control | 27 of 30 / 17 of 20 | 27 of 30 / 17 of 20 | 23 of 30 / 17 of 20 | 24 of 30 / 17 of 20 |
+| ECO size | | 528 cells added (goal 580), 299 removed, 0 moved or resized; 1,170 nets rerouted (goal 1,290) | | top database kept |
+
+The ECO's cells (doc/images/zfeq_core_eco1_cells.png, `make picture-eco`) sit in the central band toward the east
+memories, near the registers whose cones they replace. Release 1.2's hand-off views come
+from `make eco-views`; the LEFs of both levels are release 1.1's (doc/integration.rst).
 
 ## Targets and results
 
-Figures come from the release run r08 (`make signoff` on a clean checkout of 89de85f, runs/r08_release.rst) unless a
-row names another run. Sign-off times every mode at the slow and fast corners on extracted wires with 5% derates.
+Figures are release 1.1's, from the release run r08 (`make signoff` on a clean checkout of 89de85f,
+runs/r08_release.rst), which r09 repeated, unless a row names another run; release 1.2's are in the table above. Sign-off times every mode at the slow and fast corners on extracted wires with 5% derates.
 
 | Target | Specification | Measured (r08) | State |
 |---|---|---|---|
@@ -53,26 +81,31 @@ row names another run. Sign-off times every mode at the slow and fast corners on
 
 ## What is closed and what is open
 
-Closed in r08: zfeq_core's flops of four single-bit arrays in the Givens control are named as the sign-off's RTL
-reading names them, so its rtl check pairs every register and the [[retimed]] entry is gone
-(runs/r08_register_names.rst); survivors 10 and 19 of the all-modules draw are proved equivalent (tests/proofs); the
-power-up check's bench drops samples after a slot's last chip (holding them had set EST_LATE) and fails on any STATUS
-flag. Closed in r07: the top's scan enable tree is built from buffers after placement (runs/r07_scan_enable.rst), and
-resp's memory clock hangs from a buffer beside its clock gate, so every memory clock leads within 0.5 to 1.0 ns
-(runs/r07_clock_tree.rst). Closed in r06 (runs/r06_*.rst): the clock skew of both levels, the strip's balance, the
-tool layer in tools/, the hand-off views, the power-up simulation with the whole domain unknown, the clamp and rail
-check by connectivity, and the engine's schedule stated and modelled.
+Closed in r09: the re-enable fault (design review, finding 15) by ECO 1, with its two review findings (17, 18) fixed
+and tested (tests/unit/eco1); READY's bound after `rst_n` and after a power-up stated exactly and checked by the bench
+from both ends; every `pwr_ack` that does not follow `pwr_req` stated and tested in the power run; every interface
+rule numbered with its check, or its reason for none (doc/checks.rst). Closed in r08: zfeq_core's flops of four
+single-bit arrays in the Givens control are named as the sign-off's RTL reading names them, so its rtl check pairs
+every register and the [[retimed]] entry is gone (runs/r08_register_names.rst); survivors 10 and 19 of the all-modules
+draw are proved equivalent (tests/proofs). Closed in r07 and r06: see runs/index.rst.
 
 Open, each with its row in signoff/pending:
 
-- zfeq, mutants: 23 of 30 of the all-modules draw (85% needed). Survivors 0, 10 and 19 are proved equivalent, which
-  makes 23 of 27 (85.2%); 10's two proofs are joined by argument. 5 and 13 are proved in part, and 8 and 12 have
-  logged evidence but no proof.
-- zfeq, port buffers: the sign-off command reads zfeq_core's pins as logic at the 74 west ports (a 'tool:' row, tried
-  again with signoff 1.6d in r07 and r08); `make check-west-ports` stands in and fails on a missing buffer, a longer
-  wire and a second load.
-- The re-enable fault of the frozen RTL (doc/design_review.rst, finding 15): the bench's reenable run fails and stays
-  out of the sign-off run lists; doc/interface.rst gives the rst_n workaround.
+- zfeq and zfeq_eco1, mutants: 23 of 30 (release 1.1) and 24 of 30 (ECO 1's draw) of the all-modules draw, 85%
+  needed. Survivors 0 and 19 are proved equivalent on both RTLs, and 10 on release 1.1's, which makes 23 of 27 and 24 of
+  28; 5 (6 in the ECO's draw) and 13 are proved in part, 8 and 12 have no proof.
+- zfeq and zfeq_eco1, port buffers: the sign-off command reads zfeq_core's pins as logic at the 74 west ports (a
+  'tool:' row); `make check-west-ports` stands in.
+- zfeq_eco1, frozen and its two goals: the item refuses a start equal to the final layout, which a kept top database
+  gives ('tool:' rows); `make check-eco-top-kept` stands in.
+- The scan check on ECO 1's final netlist (scan-enable-final): its trace meets inverter pairs that release 1.1's
+  timing repair put into the scan-enable tree, which release 1.1's own run of the check, on the placed netlist, does
+  not see; the shift of all ten chains passes.
+- Release 1.1 keeps its re-enable fault (reenable-run, release 1.1's configurations only) and the `rst_n` workaround.
+- `pwr_ack` is looked at only in OFF and WAIT_ON (design review, finding 16): the fix is in the top's strip, which ECO 1
+  leaves as it is, so the chip's switch must hold `pwr_ack` as doc/interface.rst states.
+- The hand-off SPEF at slow and fast is the nominal extraction with scaled units, not the kit's minimum and maximum rule
+  sets, which read 2.2 to 2.8 times the nominal capacitance that the sign-off uses (runs/r09_eco1.rst).
 
 Also open: the global route's overflow went to zero in r08 with the placement that the new flop names gave, not by a
 fix at its cause; the four variants tried on the r07 layout each moved the last track to another memory corner
@@ -81,14 +114,18 @@ Memory test (BIST) is left to the chip (doc/integration.rst).
 
 ## Release
 
-Release 1.1 is commit 89de85f, run r08 (release 1.0 was e687b8f, run r06). What goes to the chip top owner is built by `make views` (build/views: GDS, LEF,
-Liberty at the slow, typical and fast corners, the final netlist and one with supply pins, SPEF per corner, SDC per
-mode and the UPF, for zfeq and zfeq_core); the top's LEF and Liberty are also committed in views/. The integration
-notes are in doc/integration.rst and the port and register specification in doc/interface.rst. The release comes from
-the best routed database that this flow builds, with the open items above; it is not signed off.
+Release 1.2 is commit e65493d, run r09: release 1.1 with ECO 1. Release 1.1 is commit 89de85f, run r08 (release 1.0
+was e687b8f, run r06), and `make` still builds it. What goes to the chip top owner is built by `make eco-views` for
+release 1.2 (build/eco1/views) and `make views` for release 1.1 (build/views): GDS, LEF, Liberty at the slow, typical
+and fast corners, the final netlist and one with supply pins, SPEF per corner, SDC per mode and the UPF, for zfeq and
+zfeq_core. The top's LEF and Liberty are also committed, release 1.1's in views/ and release 1.2's in views/eco1. The
+integration notes are in doc/integration.rst and the port and register specification in doc/interface.rst. The
+release comes from the best routed database that this flow builds, with the open items above; it is not signed off.
+Later commits than e65493d hold records, documents and the ECO cell picture's target.
 
-The RTL has been frozen since commit 0a97d7b. The testbench changed after the freeze (interface checks, the extremes
-and re-enable runs, engine-cycle expectations from the schedule model); the RTL did not.
+The RTL has been frozen since commit 0a97d7b, and rtl/ is release 1.1's; release 1.2's RTL is rtl/ with eco/rtl.patch.
+The testbench changed after the freeze (interface checks, the extremes and re-enable runs, engine-cycle expectations
+from the schedule model, the READY bound and `pwr_ack` cases); release 1.2's bench is tb/ with eco/bench.patch.
 
 ## Building and testing
 
@@ -96,20 +133,26 @@ The test command is `.ci/run` (or `make ci`): lock, design, bench, coverage and 
 tests, the flow of zfeq_core to global placement with its gates, the equivalence proof of that netlist, the early
 sign-off of both levels, the floorplan and scan check, the formal proofs, the engine-cycle expectation, the bench's
 bound checks and the own checks that need no routed layout, each with its bad cases. It ends with a line
-`N passed, N failed`. From a clean checkout with an empty HOME and 15 threads it gave 23 passed, 0 failed in 660 s on
-ff8e0ef, which differs from the release commit 89de85f in the global-route gate, the records and the documents.
+`N passed, N failed`. It also runs ECO 1's configurations (lock, design, bench, coverage, mutants) and unit test.
+From a clean checkout of a13721a with an empty HOME and 15 threads (`.ci/run`) it gave 28 passed, 0 failed in
+1,023 s.
 
-`make signoff` rebuilds every level from a clean checkout to GDS and the hand-off views, runs `signoff run` on
-zfeq_core and then on zfeq, and runs every own check (doc/checks.rst) beside them, among them the routed-layout checks
-that CI leaves out. zfeq_core's sign-off comes first: the top's LVS and levels items rest on its passing run.
+`make signoff THREADS=14` rebuilds release 1.1 from a clean checkout to GDS and the hand-off views, applies ECO 1
+(eco/README.rst) and builds release 1.2's views, runs `signoff run` on zfeq_core, zfeq, zfeq_core_eco1 and zfeq_eco1
+one after the other, and runs every own check (doc/checks.rst) beside them, release 1.1's and then those on the ECO's
+layout (`make eco-checks`), among them the routed-layout checks that CI leaves out. zfeq_core's sign-off comes before
+the top's, whose LVS and levels items rest on it. The ECO stops unless release 1.1's layouts come out exactly as
+recorded (eco/release_def.sha256); fourteen threads is the count they were recorded at.
 
 Other targets: `make gds-core`, `make abstract-core`, `make gds-top`, `make abstract-top`, `make views`,
-`make update-views` (refreshes the committed top views), `make picture-core`, `make picture-top`, `make equiv-core`,
+`make update-views` (refreshes the committed top views), `make eco-rtl`, `eco-synth`, `eco-core`, `eco-top-gds`,
+`eco-views`, `update-eco-views`, `eco-checks`, `picture-eco` (the ECO's targets, eco/README.rst),
+`make picture-core`, `make picture-top`, `make equiv-core`,
 `make equiv-final`, and the own checks `make check-floorplan`, `check-reset-x`, `check-reset-x-gates`,
 `check-scan-shift`, `check-scan-top`, `check-domain-layout`, `check-power-up`, `check-west-ports`,
 `check-flat-timing`, `check-clock-figures`, `check-proofs`, `check-engine-cycles` and `check-bench-probes`, most with a
-`-bad` target. Unit tests: `make -C tests/unit/givens`, `tests/unit/backsub`, `tests/unit/core` and
-`tests/unit/top`. Cases for the bench come from `python3 tests/cases/gen_cases.py`, and the engine's expected cycle
+`-bad` target. Unit tests: `make -C tests/unit/givens`, `tests/unit/backsub`, `tests/unit/core`,
+`tests/unit/top` and `tests/unit/eco1` (ECO 1's ENABLE cases, with `frozen-fails` and `review-fails`). Cases for the bench come from `python3 tests/cases/gen_cases.py`, and the engine's expected cycle
 counts from `python3 tests/cases/gen_engine_cycles.py`.
 
 Required tools: the machine's `signoff` command (sign-off; only SIGNOFF PASS is signed off), the synthesis, place and
@@ -124,11 +167,12 @@ committed.
 |---|---|
 | doc/ | specification, interface, design review, integration notes, own checks |
 | model/ | bit-exact reference model and the engine's schedule model |
-| rtl/ | RTL, one module per file; `rtl/files.f` lists them |
+| rtl/ | RTL, one module per file; `rtl/files.f` lists them; frozen at release 1.1 |
+| eco/ | ECO 1: RTL and bench patches, the layout stage, its checks and estimate |
 | tb/, tests/ | top-level testbench and its bound probes, unit tests, own checks, formal proofs, generated cases with their generators |
 | constraints/, upf/ | SDC by level and mode, power intent |
 | flow/, tools/ | layout stages and settings of both levels; the tool layer |
-| views/ | the top's LEF and Liberty, generated by `make update-views` |
+| views/ | the top's LEF and Liberty, generated by `make update-views`; release 1.2's in views/eco1 (`make update-eco-views`) |
 | signoff/ | sign-off configurations, locked limits, open items |
 | runs/ | run table and records |
 | ci/, .ci/ | CI checks |
