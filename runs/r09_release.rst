@@ -142,8 +142,13 @@ and reset of the ECO's synthesis passed (14,074 registers, 0 differ), with its t
 and comparison bad cases failed as they must; the top's DEF and netlist are release 1.1's (check-eco-top-kept, its bad
 case failing); the power-up simulation passed with the whole domain unknown, seeds 1 to 3 (600, 3,203 and 641 s beside
 the sign-off runs) and with routed delays, every bad case failing; the domain check passed (148 of 148 crossings
-clamped, every cell on its rail). The scan check, flat timing, clock figures, west ports and the proofs on the patched copy were still running when
-this record was written; the next record commit gives them.
+clamped, every cell on its rail). Flat timing passed in every mode and corner (setup +0.599 ns, hold
++0.058 ns at fast), with its six bad cases failing; the clock figures passed (clk skew 0.293 ns at slow over both
+levels); the west ports passed (74 checked, 0 faults); the proofs behind the top's survivors passed on the patched
+copy, each with its bad case failing. The top's scan check failed its trace, the listed miss scan-enable-final: 797
+groups of zfeq_core's scan flops take their scan enable through inverter pairs (``rebuffer*``) of release 1.1's
+timing repair. Its shift of all ten chains passed (5,392 steps), and its bad cases failed as they must. That one miss
+is why ``make signoff`` ended with exit 2, after 10,501 s (2 h 55 min).
 
 CI ran apart from this run: on e65493d with 6 threads beside it, 28 passed, 0 failed (2,563 s); on a13721a, which
 adds only the ECO picture's target and documents, `.ci/run` with an empty HOME and 15 threads, 28 passed, 0 failed

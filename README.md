@@ -26,9 +26,10 @@ both netlists, and its faults, frozen item and ECO-size goals passing. zfeq_eco1
 release 1.1's two rows (mutants, 24 of 30 in the ECO's draw; the port-buffer 'tool:' row) and on the frozen item,
 which cannot compare the top's kept layout with itself, and the two goals that item measures ('tool:' rows in
 signoff/pending; `make check-eco-top-kept` stands in). Release 1.1 gave its r08 verdicts again: zfeq_core PASS (29),
-zfeq OPEN on its two rows. Release 1.1's own checks all pass; on the ECO's layout the netlist proof, the LEF and kept-top checks, the power-up
-simulation (seeds 1 to 3 and routed delays) and the domain check pass, and the scan check is the listed miss below
-(runs/r09_release.rst gives the rest).
+zfeq OPEN on its two rows. Release 1.1's own checks all pass. On the ECO's layout every own check passes (netlist proof, LEF and kept-top
+checks, power-up seeds 1 to 3 and routed delays, domain layout, flat timing with setup +0.599 ns and hold +0.058 ns,
+clock figures, west ports, the proofs on the patched copy) but the scan check's trace, the listed miss below; its
+shift of all ten chains passes. That miss makes `make signoff` end with an error.
 
 ## Release 1.2 beside release 1.1
 
