@@ -336,7 +336,8 @@ update-eco-views: eco-views
 ECO_OWN_CHECKS := check-eco-netlist check-eco-netlist-bad check-eco-registers-bad check-eco-lef-bad check-eco-top-kept \
   check-eco-top-kept-bad check-power-up check-power-up-bad \
   check-domain-layout check-domain-layout-bad check-scan-top check-scan-top-bad check-flat-timing \
-  check-flat-timing-bad check-clock-figures check-clock-figures-bad check-west-ports check-west-ports-bad
+  check-flat-timing-bad check-clock-figures check-clock-figures-bad check-west-ports check-west-ports-bad \
+  measure-scan-enable measure-scan-enable-bad
 ECO_CHECK_INPUTS := CHECKS=$(ECO)/checks POWER_UP_CORE_NETLIST=$(ECO_CORE)/6_final.v \
   POWER_UP_CORE_SPEF=$(ECO_CORE)/6_final.spef DOMAIN_CORE_DEF=$(ECO_CORE)/6_final.def \
   DOMAIN_CORE_LEF=$(ECO_CORE)/zfeq_core.lef \
@@ -570,7 +571,7 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-reset-x check-reset-x-ba
   check-west-ports-bad check-domain-layout check-domain-layout-bad check-scan-top check-scan-top-bad \
   check-scan-top-small check-scan-top-small-bad check-flat-timing check-flat-timing-bad check-clock-figures \
   check-clock-figures-bad check-power-up check-power-up-bad check-proofs check-engine-cycles check-bench-probes \
-  check-bench-bad
+  check-bench-bad measure-scan-enable measure-scan-enable-bad
 SIGNOFF_ARGS ?=
 SIGNOFF_THREADS ?= $(shell echo $$(( $(THREADS) * 2 / 3 > 0 ? $(THREADS) * 2 / 3 : 1 )))
 CHECK_THREADS ?= $(shell echo $$(( $(THREADS) - $(SIGNOFF_THREADS) > 0 ? $(THREADS) - $(SIGNOFF_THREADS) : 1 )))

@@ -29,8 +29,13 @@ release run r08 (runs/r08_release.rst) unless a row names another run.
      - pass
    * - scan shift, all ten chains
      - ``check-scan-top``
-     - placed (or routed) netlists of both levels
-     - pass, 10 chains (5,392 steps), scan_en through buffers alone
+     - final netlists of both levels (the placed ones until r10)
+     - pass on the placed netlists, 10 chains (5,392 steps), scan_en through buffers alone. On the final netlists
+       (r10): shift passes, trace fails on zfeq_core's scan enable tree (scan-enable-final)
+   * - scan enable delay (a measurement)
+     - ``measure-scan-enable``
+     - final netlists and SPEFs of both levels
+     - r10: 10.892 ns at most at slow, 4.478 ns at fast; hold slack -1.310 ns at slow (a tester rule, not a miss)
    * - power-domain layout
      - ``check-domain-layout``
      - routed DEFs of both levels
@@ -71,7 +76,8 @@ release run r08 (runs/r08_release.rst) unless a row names another run.
 Scan shift through the whole top
 ================================
 
-The check reads the placed netlists of both levels with the kit's slow Liberty file. It traces chains 0 to 7 from the
+The check reads the final netlists of both levels with the kit's slow Liberty file (the placed ones until r10, which
+missed what the clock tree and route stages add). It traces chains 0 to 7 from the
 top's scan ports through the clamps into zfeq_core, and chains 8 and 9 in the strip, against the chain reports of both
 levels. Chain 8 must be on ``reg_clk`` and the others on ``clk``. It then shifts all ten chains with random data,
 ``test_mode`` and ``scan_en`` high. Every step pulses ``clk`` and then ``reg_clk``, so a flop on the wrong clock
@@ -85,7 +91,9 @@ The trace also checks two things that the shift cannot see:
   gate is judged by its Liberty function and must give ``data & test_mode``, since the scan outputs' clamps open on
   ``test_mode`` alone. A clamp enable taken from ``scan_en`` shifts correctly and fails only here.
 - The scan enable of every scan flop, at both levels, must come from the ``scan_en`` port through buffers alone. A
-  buffer is a one-input cell whose Liberty function is its input. Inverter pairs are not accepted.
+  buffer is a one-input cell whose Liberty function is its input. Inverter pairs are not accepted. The log also counts,
+  for each level, the buffers and inverters below ``scan_en`` and the most of them on the way to a flop; those counts
+  judge nothing.
 
 The bad target mutates the top netlist:
 
@@ -125,6 +133,24 @@ chains 0 to 7 opening on ``test_mode`` alone, but the trace failed on the scan e
 buffered it with inverter pairs ahead of u_core's ``scan_en`` pin and among the strip flops, so all 14,450 scan flops
 met one. Since r07 the top's placement builds the tree again from buffers, as zfeq_core's does, and the check passes
 (runs/r07_scan_enable.rst).
+
+In r10 the check was moved to the final netlists and fails its trace on zfeq_core in release 1.1 and in ECO 1: the
+clock tree stage's setup repair rebuffered zfeq_core's tree with inverter pairs (1,774 buffers and 889 inverters, at
+most 22 on the way to a flop, against 2,167 buffers and at most 5 after placement). The shift of all ten chains passes
+on both. The miss is listed (signoff/pending, scan-enable-final; Design review, finding 19; runs/r10_scan_enable.rst).
+
+Scan enable delay
+=================
+
+No sign-off mode times ``scan_en``: each holds it by case analysis. ``make measure-scan-enable`` reads both final
+netlists and SPEFs at the slow and fast corners in the scan shift mode with ``scan_en`` free, lets it change at a rising
+edge of ``clk`` or ``reg_clk``, and writes the latest and earliest arrival at any scan enable pin and the worst setup
+and hold slack of the paths from ``scan_en`` (flow/scan_enable_delay.tcl). It judges no figure. It fails when an input
+is missing, a session stops or its report lacks a line; ``make measure-scan-enable-bad`` runs it without zfeq_core's
+SPEF and must see it fail. In r10: 10.892 ns latest at slow and 4.478 ns at fast on release 1.1, 10.839 ns and 4.459 ns
+on ECO 1, earliest 1.018 ns and 0.418 ns, over 15,539 scan enable pins (15,540 in ECO 1, with one more scan
+flop); setup slack 40.627 ns and hold slack -1.310 ns at slow (46.107 ns and -0.607 ns at fast; ECO 1 within 0.06 ns).
+The tester's rule in doc/integration.rst, section Test, follows from these.
 
 Weaknesses:
 
@@ -1003,7 +1029,8 @@ Test mode
        drives the datapath in test mode.
    * - 96
      - scan_en shifts all ten chains
-     - check-scan-top on the placed netlists; the RTL has no chains
+     - check-scan-top on the final netlists; the RTL has no chains. Its trace fails on zfeq_core's scan enable tree
+       (scan-enable-final), its shift passes.
    * - 97
      - test_mode and scan_en are 0 in normal operation
      - a rule on the user. Every run holds both at 0, and the symbol monitor checks scan_out[7:0] at 0.

@@ -4,8 +4,9 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it from the requirements alone. The table
 keeps each fault that held, with the fix now in the specification and the test or run that covers it. Findings 10 to
-14 come from a second review round, 15 and 16 from reading release 1.1's RTL against the specification, and 17 and
-18 from a review of ECO 1's patch, given only the specification, the plan and the patch.
+14 come from a second review round, 15 and 16 from reading release 1.1's RTL against the specification, 17 and 18
+from a review of ECO 1's patch, given only the specification, the plan and the patch, and 19 from reading release
+1.1's final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +147,23 @@ keeps each fault that held, with the fix now in the specification and the test o
        an earlier slot still holds the response memory.
      - ECO 1 unit test (last-same-cycle, with last-before and last-after one cycle either side), which fails on
        release 1.1 and on the patch before the fix
+   * - 19
+     - zfeq_core's scan enable tree in release 1.1's final netlist is not the tree that the placement stage builds.
+       The clock tree stage's setup repair, which runs with ``scan_en`` free and without the tree kept from it (the
+       route stage keeps it), rebuffered the tree: 2,167 buffers of 2 to 8 drive strengths, at most 5 on the way to
+       a scan flop after placement, became 1,774 buffers (nearly all sg13g2_buf_1) and 889 inverters, at most 22 on
+       the way. Every one of the 14,073 scan flops takes ``scan_en`` through inverter pairs, which the top scan
+       check refuses. The polarity holds and all ten chains shift. Release 1.1's own run of the check read the placed
+       netlists and did not see it (found when ECO 1's run of the check read the final netlist, r09).
+     - low
+     - None in releases 1.1 and 1.2: the flow of release 1.1 is frozen, and ECO 1 changes only the cones of its
+       changed registers. For a later revision, the clock tree stage keeps the tree from setup repair as the route
+       stage does, or builds it again after repair. No sign-off mode times ``scan_en`` (each holds it by case
+       analysis), so its delay is measured: 10.9 ns at most from the port to a scan flop at the slow corner, 40.6 ns
+       inside the 50 ns shift period, and the tester rule in doc/integration.rst section Test follows from it.
+     - make check-scan-top now reads the final netlists at both levels and fails its trace on release 1.1 and on
+       ECO 1 (row scan-enable-final of signoff/pending); make measure-scan-enable gives the delay (runs/
+       r10_scan_enable.rst)
 
 The bench runs, the unit tests and the first placement named above have been run (see runs/), and so have the scan
 shift simulation, flat timing, the power-up gate-level simulation and hold after the clock tree (findings 4, 5 and 8),

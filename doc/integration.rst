@@ -193,6 +193,15 @@ Test
 shift runs ``clk`` and ``reg_clk`` at 20 MHz with ``test_mode`` and ``scan_en`` at 1, through the functional clock
 pins (there is no clock mux). A load takes 1,760 shift cycles, set by the longest chain.
 
+No mode of the sign-off times ``scan_en``, since each holds it by case analysis, so its delay was measured on the final
+netlists with ``scan_en`` changing at a rising edge of ``clk`` or ``reg_clk`` (``make measure-scan-enable``, run r10
+on r09's layouts, release 1.1 and 1.2 alike to within 0.06 ns). It reaches the last of 15,540 scan flops 10.9 ns after
+the port at the slow corner (4.5 ns at fast), and the first 1.0 ns after it (0.4 ns), which is 1.31 ns too early for
+hold at the slow corner against a flop clocked by the same edge (0.61 ns at fast). The tester must therefore change
+``scan_en`` at least 1.4 ns after a rising edge of both shift clocks and at least 11 ns before the next one; a change
+at the falling edge of the 20 MHz shift clocks leaves over 13 ns either way. zfeq_core's scan enable tree passes
+inverter pairs that the clock tree stage's repair added (Design review, finding 19); they keep the polarity.
+
 .. list-table:: Scan chains, run r08
    :header-rows: 1
 

@@ -1,13 +1,14 @@
 # SCAN SHIFT THROUGH THE WHOLE TOP
-SCAN_TOP_NETLIST ?= $(TOP)/3_place.v
-SCAN_TOP_CORE_NETLIST ?= $(CORE)/3_place.v
+# The final netlists, which hold every repair: the placed ones miss what the clock tree and routing stages add.
+SCAN_TOP_NETLIST ?= $(TOP)/6_final.v
+SCAN_TOP_CORE_NETLIST ?= $(CORE)/6_final.v
 SCAN_TOP_CHAINS ?= $(TOP)/scan_chains.txt
 SCAN_TOP_CORE_CHAINS ?= $(CORE)/scan_chains.txt
 SCAN_TOP_SEED ?= 1
 SCAN_TOP_SMALL := tests/cases/scan_top
 SCAN_TOP_LIBERTY := $(shell echo 'source flow/kit.tcl; puts $$cell_lib(slow)' | tclsh)
 
-.PHONY: check-scan-top check-scan-top-bad check-scan-top-small check-scan-top-small-bad
+.PHONY: check-scan-top check-scan-top-bad check-scan-top-small check-scan-top-small-bad measure-scan-enable measure-scan-enable-bad
 
 # Chains 0-7 are traced from the top's ports through the clamps into zfeq_core, chains 8 and 9 in the strip, each
 # against its report; then all ten are shifted. Both parts always run. $(1) top netlist, $(2) zfeq_core netlist,
@@ -70,3 +71,35 @@ check-scan-top-bad:
 
 check-scan-top-small-bad:
 	$(call scan_top_bad_cases,$(CHECKS)/scan_top/small_bad,$(SCAN_TOP_SMALL)/zfeq_small.v,$(SCAN_TOP_SMALL)/zfeq_core_small.v,$(SCAN_TOP_SMALL)/scan_chains_top.txt,$(SCAN_TOP_SMALL)/scan_chains_core.txt)
+
+# SCAN ENABLE DELAY
+# No sign-off mode times scan_en, since each holds it by case analysis. This measures, at the slow and fast corners,
+# how long it takes from its port to the scan enable pin of every scan flop of both final netlists (flow/
+# scan_enable_delay.tcl), for the tester's timing in doc/integration.rst. It judges no figure; it fails only when a
+# session stops or its report lacks a line.
+SCAN_ENABLE_CORE_NETLIST ?= $(FLAT_CORE_NETLIST)
+SCAN_ENABLE_CORE_SPEF ?= $(FLAT_CORE_SPEF)
+SCAN_ENABLE_CORNERS := slow fast
+
+measure-scan-enable:
+	@rm -rf $(CHECKS)/scan_enable && mkdir -p $(CHECKS)/scan_enable
+	@for file in $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(SCAN_ENABLE_CORE_NETLIST) $(SCAN_ENABLE_CORE_SPEF); do \
+	  test -f $$file || { echo "FAIL missing input $$file"; exit 1; }; done; \
+	status=0; for corner in $(SCAN_ENABLE_CORNERS); do \
+	  report=$(CHECKS)/scan_enable/$$corner.txt; \
+	  FLOW_THREADS=$(THREADS) FLOW_CORNERS=$$corner FLOW_SDC=constraints/zfeq_scan_shift.sdc \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_CORE_NETLIST=$(SCAN_ENABLE_CORE_NETLIST) FLAT_CORE_SPEF=$(SCAN_ENABLE_CORE_SPEF) SCAN_ENABLE_REPORT=$$report \
+	  timeout $(FLAT_TIME_LIMIT) $(call layout_session,$(CHECKS)/scan_enable/$$corner.log,flow/scan_enable_delay.tcl) \
+	    > /dev/null || { echo "FAIL session $$corner stopped, see $(CHECKS)/scan_enable/$$corner.log"; status=1; }; \
+	  for key in scan_enable_pins latest_ns earliest_ns setup_slack_ns hold_slack_ns; do grep -qE "^$$key -?[0-9]" $$report 2>/dev/null \
+	    || { echo "FAIL $$report lacks $$key"; status=1; }; done; \
+	  grep -E '^(scan_enable_pins|latest_ns|earliest_ns|setup_slack_ns|hold_slack_ns)' $$report 2>/dev/null | sed "s/^/$$corner /"; \
+	done; exit $$status
+
+# The measurement must fail when an input is missing rather than report nothing.
+measure-scan-enable-bad:
+	@if $(MAKE) --no-print-directory measure-scan-enable CHECKS=$(CHECKS)/scan_enable_bad \
+	  SCAN_ENABLE_CORE_SPEF=$(CHECKS)/scan_enable_bad/missing.spef > /dev/null 2>&1; then \
+	  echo "the scan enable measurement passed without the zfeq_core SPEF"; exit 1; fi
+	@echo "the scan enable measurement failed without the zfeq_core SPEF, as it must"

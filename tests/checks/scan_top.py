@@ -426,6 +426,41 @@ def scan_enable_source(design, library, level, net, known):
     return result
 
 
+def scan_enable_tree(module, library, port, hierarchical):
+    """The one-input cells below a level's scan enable port, walked forward through buffers and inverters: (buffers,
+    inverters, most such cells between the port and a scan enable pin). For the log only; it judges nothing."""
+    loads = {}
+    for name, (cell, pins) in module.instances.items():
+        if cell in hierarchical:
+            continue
+        for pin, net in pins.items():
+            if net is not None and pin not in OUTPUT_PINS:
+                loads.setdefault(net, []).append((name, cell, pin))
+    assigned = {}
+    for bit, source in module.aliases.items():
+        assigned.setdefault(source, []).append(bit)
+    buffers, inverters, deepest = set(), set(), 0
+    front, seen = [(port, 0)], set()
+    while front:
+        net, depth = front.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        front += [(bit, depth) for bit in assigned.get(net, [])]
+        for name, cell, pin in loads.get(net, []):
+            if pin == "SCE":
+                deepest = max(deepest, depth)
+                continue
+            logic = logic_of(library, cell)
+            if logic is None or len(logic[0]) != 1 or len(logic[1]) != 1:
+                continue
+            (inverters if INVERTER.match(cell) else buffers).add(name)
+            output = next(iter(logic[1]))
+            if module.instances[name][1].get(output) is not None:
+                front.append((module.instances[name][1][output], depth + 1))
+    return len(buffers), len(inverters), deepest
+
+
 CLOCK_PATH = [(BUFFER, "A", 0), (INVERTER, "A", 1), (CLOCK_GATE, "CLK", 0)]
 
 
@@ -555,6 +590,9 @@ def main():
                           f"from {args.scan_enable} through buffers alone: it meets {reason}")
         print(f"{module.name}: {len(flops) - sum(len(names) for names in blocked.values())} of {len(flops)} scan "
               f"flops take {args.scan_enable} through buffers alone")
+        buffers, inverters, deepest = scan_enable_tree(module, library, args.scan_enable, {args.core})
+        print(f"{module.name}: below {args.scan_enable}, {buffers} buffers and {inverters} inverters, at most {deepest} "
+              f"of them on the way to a scan flop")
 
     for error in errors:
         print(f"FAIL {error}")
