@@ -126,6 +126,16 @@ Runs
      - 0 at both levels, both revisions
      - release 1.1 as r08; ECO 1 95,368 cells, 60.4% (zfeq_core)
      - r09_release.rst
+   * - r10
+     - 66c68a6 (checks on r09's layouts, no new layout)
+     - scan check on the final netlists and scan enable delay, both revisions; ECO 1's setup path traced
+     - as r09; scan_en setup +40.627, hold -1.310 at slow (a tester rule)
+     - as r09
+     - as r09
+     - as r09
+     - as r09
+     - as r09
+     - r10_scan_enable.rst, r10_eco_setup.rst
 
 Slack is setup at the slow corner: with ideal clocks after detailed placement for r01 to r03, and from sign-off's
 extracted timing for r04 to r09. Overflow is the placer's congestion estimate for r01 to r03 and the global route's

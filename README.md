@@ -26,10 +26,13 @@ both netlists, and its faults, frozen item and ECO-size goals passing. zfeq_eco1
 release 1.1's two rows (mutants, 24 of 30 in the ECO's draw; the port-buffer 'tool:' row) and on the frozen item,
 which cannot compare the top's kept layout with itself, and the two goals that item measures ('tool:' rows in
 signoff/pending; `make check-eco-top-kept` stands in). Release 1.1 gave its r08 verdicts again: zfeq_core PASS (29),
-zfeq OPEN on its two rows. Release 1.1's own checks all pass. On the ECO's layout every own check passes (netlist proof, LEF and kept-top
-checks, power-up seeds 1 to 3 and routed delays, domain layout, flat timing with setup +0.599 ns and hold +0.058 ns,
-clock figures, west ports, the proofs on the patched copy) but the scan check's trace, the listed miss below; its
-shift of all ten chains passes. That miss makes `make signoff` end with an error.
+zfeq OPEN on its two rows. On the ECO's layout every own check passes (netlist proof, LEF and kept-top checks,
+power-up seeds 1 to 3 and routed delays, domain layout, flat timing with setup +0.599 ns and hold +0.058 ns, clock
+figures, west ports, the proofs on the patched copy) but the scan check's trace, the listed miss below; its shift of
+all ten chains passes. Release 1.1's own checks passed in r09 with the scan check on the placed netlists; r10 moved
+that check to the final netlists (commit 66c68a6, runs/r10_scan_enable.rst), where release 1.1 fails its trace the same
+way, since the inverter pairs came from release 1.1's clock tree stage (design review, finding 19). That miss makes
+`make signoff` end with an error.
 
 ## Release 1.2 beside release 1.1
 
@@ -70,7 +73,7 @@ runs/r08_release.rst), which r09 repeated, unless a row names another run; relea
 | size | about 31,000 instances | zfeq_core 78,482 cells at synthesis, 95,139 placed; strip 1,424 at synthesis | corrected, see runs/synthesis_cells.rst |
 | outline | about 2:1, long side east-west, 52% starting utilization, scan pins south; locked die areas | zfeq_core 3,058 x 1,531 um (4,681,615 um2, limit 4,690,000) at 52% (60.4% routed); zfeq 3,182 x 1,546 um (4,920,054 um2 by sign-off, limit 4,930,000) | met |
 | layers | signals Metal1 to Metal5, grids Metal5 and TopMetal1, no TopMetal2 | routing and floorplan checks pass | met |
-| scan | full scan, chains within one domain | chains 0-7 in zfeq_core, 8 (reg_clk) and 9 (clk) in the strip; all ten shift in simulation (5,392 steps), scan_en through buffers alone (`make check-scan-top`) | met |
+| scan | full scan, chains within one domain | chains 0-7 in zfeq_core, 8 (reg_clk) and 9 (clk) in the strip; all ten shift in simulation on the final netlists (5,392 steps, r10); zfeq_core's scan_en tree passes inverter pairs from the clock tree stage's repair, which the trace of `make check-scan-top` refuses (r10, finding 19); scan_en reaches every scan flop within 10.9 ns at slow (`make measure-scan-enable`, r10) | chains met; scan_en tree open, listed |
 | clock gating | per unit, test enable from scan_en | 9 unit gates and 1,080 inferred, every test enable on scan_en | met |
 | equivalence | netlists equal to the RTL | equivalence proofs of the placed and routed zfeq_core from reset; sign-off's equiv and rtl at both levels, every register paired by name (zfeq_core: 13,877 of 14,074 next states proved, 197 arithmetic points on random runs) | met |
 | static IR drop | 2% at 1.25 x full-slot power | 0.229% (zfeq_core) + 0.088% (the top's own wires) at the workload's 61.0 mW, 0.40% at 1.25 times it | met |
@@ -99,14 +102,20 @@ Open, each with its row in signoff/pending:
   'tool:' row); `make check-west-ports` stands in.
 - zfeq_eco1, frozen and its two goals: the item refuses a start equal to the final layout, which a kept top database
   gives ('tool:' rows); `make check-eco-top-kept` stands in.
-- The scan check on ECO 1's final netlist (scan-enable-final): its trace meets inverter pairs that release 1.1's
-  timing repair put into the scan-enable tree, which release 1.1's own run of the check, on the placed netlist, does
-  not see; the shift of all ten chains passes.
+- The scan check on the final netlists of both revisions (scan-enable-final): its trace meets 889 inverters in
+  zfeq_core's scan enable tree, put there by release 1.1's clock tree stage, whose setup repair runs without the guard
+  that the route stage has (design review, finding 19; runs/r10_scan_enable.rst). The pairs keep the polarity, the
+  shift of all ten chains passes, and `scan_en` settles within 10.9 ns; doc/integration.rst gives the tester's timing
+  for it. Release 1.1's flow is frozen and ECO 1 copies only its changed cones, so the fix waits for a later
+  revision.
 - Release 1.1 keeps its re-enable fault (reenable-run, release 1.1's configurations only) and the `rst_n` workaround.
 - `pwr_ack` is looked at only in OFF and WAIT_ON (design review, finding 16): the fix is in the top's strip, which ECO 1
   leaves as it is, so the chip's switch must hold `pwr_ack` as doc/interface.rst states.
 - The hand-off SPEF at slow and fast is the nominal extraction with scaled units, not the kit's minimum and maximum rule
   sets, which read 2.2 to 2.8 times the nominal capacitance that the sign-off uses (runs/r09_eco1.rst).
+
+ECO 1 costs 0.088 ns of zfeq_core's setup slack: a register that got the drop's hold multiplexer drives one more
+load (runs/r10_eco_setup.rst); the path meets with +0.515 ns.
 
 Also open: the global route's overflow went to zero in r08 with the placement that the new flop names gave, not by a
 fix at its cause; the four variants tried on the r07 layout each moved the last track to another memory corner
@@ -122,7 +131,8 @@ and fast corners, the final netlist and one with supply pins, SPEF per corner, S
 zfeq_core. The top's LEF and Liberty are also committed, release 1.1's in views/ and release 1.2's in views/eco1. The
 integration notes are in doc/integration.rst and the port and register specification in doc/interface.rst. The
 release comes from the best routed database that this flow builds, with the open items above; it is not signed off.
-Later commits than e65493d hold records, documents and the ECO cell picture's target.
+Later commits than e65493d hold records, documents, the ECO cell picture's target and, from 66c68a6, the scan check's
+move to the final netlists with the scan enable measurement (run r10 on r09's layouts); none changes a layout.
 
 The RTL has been frozen since commit 0a97d7b, and rtl/ is release 1.1's; release 1.2's RTL is rtl/ with eco/rtl.patch.
 The testbench changed after the freeze (interface checks, the extremes and re-enable runs, engine-cycle expectations
@@ -150,7 +160,7 @@ Other targets: `make gds-core`, `make abstract-core`, `make gds-top`, `make abst
 `eco-views`, `update-eco-views`, `eco-checks`, `picture-eco` (the ECO's targets, eco/README.rst),
 `make picture-core`, `make picture-top`, `make equiv-core`,
 `make equiv-final`, and the own checks `make check-floorplan`, `check-reset-x`, `check-reset-x-gates`,
-`check-scan-shift`, `check-scan-top`, `check-domain-layout`, `check-power-up`, `check-west-ports`,
+`check-scan-shift`, `check-scan-top`, `measure-scan-enable` (a measurement), `check-domain-layout`, `check-power-up`, `check-west-ports`,
 `check-flat-timing`, `check-clock-figures`, `check-proofs`, `check-engine-cycles` and `check-bench-probes`, most with a
 `-bad` target. Unit tests: `make -C tests/unit/givens`, `tests/unit/backsub`, `tests/unit/core`,
 `tests/unit/top` and `tests/unit/eco1` (ECO 1's ENABLE cases, with `frozen-fails` and `review-fails`). Cases for the bench come from `python3 tests/cases/gen_cases.py`, and the engine's expected cycle
