@@ -136,8 +136,18 @@ Runs
      - as r09
      - as r09
      - r10_scan_enable.rst, r10_eco_setup.rst
+   * - r11
+     - befd59e (release run from a clean checkout)
+     - as r09, with the scan check on the final netlists and the scan enable delay
+     - as r09 (every recorded figure equal)
+     - 0
+     - as r09
+     - as r09
+     - 0 at both levels, both revisions
+     - as r09 (equal DEFs)
+     - r11_release.rst
 
 Slack is setup at the slow corner: with ideal clocks after detailed placement for r01 to r03, and from sign-off's
-extracted timing for r04 to r09. Overflow is the placer's congestion estimate for r01 to r03 and the global route's
-for r04 to r09. Bench runs that decided something: b01_engine_cycles.rst. Cells per unit and the
+extracted timing for r04 to r11. Overflow is the placer's congestion estimate for r01 to r03 and the global route's
+for r04 to r11. Bench runs that decided something: b01_engine_cycles.rst. Cells per unit and the
 lane count: synthesis_cells.rst.

@@ -1,6 +1,6 @@
-=====================================================
+===============================================
 r10: the scan enable tree in the final netlists
-=====================================================
+===============================================
 
 ECO 1's run of ``make check-scan-top`` in r09 read zfeq_core's final netlist and failed its trace on inverter pairs
 in the scan enable tree, while release 1.1's own run, on the placed netlists, passed. r10 finds where the pairs came

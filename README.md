@@ -14,29 +14,30 @@ SRAMs in the west, centre and east zones with their pin edges toward the central
 doc/images/zfeq_routed.png (`make picture-top`) shows the top, with zfeq_core as its block view and the strip at the
 east edge, and doc/images/zfeq_core_eco1_cells.png (`make picture-eco`) the cells that ECO 1 added.*
 
-**Release 1.2 is declared at commit e65493d: release 1.1 with functional ECO 1. The design is not signed off.**
-ECO 1 corrects release 1.1's re-enable fault (doc/design_review.rst, finding 15): a COMMIT that clears ENABLE in
-mid-slot and one that sets it now drop the cut slot and restart with the new configuration. The frozen RTL and flow are
-unchanged and still build release 1.1; the change is a patch (eco/rtl.patch) that a scripted stage puts into release
-1.1's routed zfeq_core (eco/README.rst), and the top keeps its routed database. The release run r09 ran
-`make signoff` on a clean checkout of e65493d (runs/r09_release.rst): release 1.1 rebuilt with its layouts exactly as
-before (DEF hashes), then ECO 1, then the sign-off of all four configurations and every own check.
-zfeq_core_eco1 ends SIGNOFF PASS (31 passed), with the re-enable cases in its framing run on the patched RTL and
-both netlists, and its faults, frozen item and ECO-size goals passing. zfeq_eco1 ends SIGNOFF OPEN (28 passed) on
-release 1.1's two rows (mutants, 24 of 30 in the ECO's draw; the port-buffer 'tool:' row) and on the frozen item,
-which cannot compare the top's kept layout with itself, and the two goals that item measures ('tool:' rows in
-signoff/pending; `make check-eco-top-kept` stands in). Release 1.1 gave its r08 verdicts again: zfeq_core PASS (29),
-zfeq OPEN on its two rows. On the ECO's layout every own check passes (netlist proof, LEF and kept-top checks,
-power-up seeds 1 to 3 and routed delays, domain layout, flat timing with setup +0.599 ns and hold +0.058 ns, clock
-figures, west ports, the proofs on the patched copy) but the scan check's trace, the listed miss below; its shift of
-all ten chains passes. Release 1.1's own checks passed in r09 with the scan check on the placed netlists; r10 moved
-that check to the final netlists (commit 66c68a6, runs/r10_scan_enable.rst), where release 1.1 fails its trace the same
-way, since the inverter pairs came from release 1.1's clock tree stage (design review, finding 19). That miss makes
-`make signoff` end with an error.
+**Release 1.2 is declared at commit befd59e, run r11: release 1.1 with functional ECO 1. The design is not signed
+off.** ECO 1 corrects release 1.1's re-enable fault (doc/design_review.rst, finding 15): a COMMIT that clears ENABLE
+in mid-slot and one that sets it now drop the cut slot and restart with the new configuration. The frozen RTL and flow
+are unchanged and still build release 1.1; the change is a patch (eco/rtl.patch) that a scripted stage puts into
+release 1.1's routed zfeq_core (eco/README.rst), and the top keeps its routed database. The release run r11 ran
+`make signoff` on a clean checkout of befd59e (runs/r11_release.rst): release 1.1 rebuilt with its layouts exactly as
+recorded (DEF hashes), then ECO 1, then the sign-off of all four configurations and every own check. Its layouts and
+every recorded sign-off figure equal those of r09 on e65493d, where release 1.2 was first declared (runs/
+r09_release.rst); befd59e adds the scan check on the final netlists and the scan enable measurement, records and
+documents. zfeq_core_eco1 ends SIGNOFF PASS (31 passed), with the re-enable cases in its framing run on the patched
+RTL and both netlists, and its faults, frozen item and ECO-size goals passing. zfeq_eco1 ends SIGNOFF OPEN (28
+passed) on release 1.1's two rows (mutants, 24 of 30 in the ECO's draw; the port-buffer 'tool:' row) and on the frozen
+item, which cannot compare the top's kept layout with itself, and the two goals that item measures ('tool:' rows in
+signoff/pending; `make check-eco-top-kept` stands in). Release 1.1 gives its r08 verdicts again: zfeq_core PASS (29),
+zfeq OPEN on its two rows. At both revisions every own check passes (netlist proof, LEF and kept-top checks on the
+ECO, power-up seeds 1 to 3 and routed delays, domain layout, flat timing with setup +0.599 ns and hold +0.061 ns, or
++0.058 ns on the ECO, clock figures, west ports, the proofs) but the scan check's trace on the final netlists, the
+listed miss below: zfeq_core's scan enable tree passes inverter pairs that release 1.1's clock tree stage added
+(design review, finding 19; runs/r10_scan_enable.rst). Its shift of all ten chains passes, and `scan_en` settles
+within 10.9 ns. That miss makes `make signoff` end with an error.
 
 ## Release 1.2 beside release 1.1
 
-Sign-off figures of release run r09 (runs/r09_release.rst). Release 1.1's equal r08's.
+Sign-off figures of release run r11 (runs/r11_release.rst), equal to r09's. Release 1.1's equal r08's.
 
 | Figure | zfeq_core 1.1 | zfeq_core 1.2 (ECO 1) | zfeq 1.1 | zfeq 1.2 (ECO 1) |
 |---|---|---|---|---|
@@ -57,7 +58,7 @@ from `make eco-views`; the LEFs of both levels are release 1.1's (doc/integratio
 ## Targets and results
 
 Figures are release 1.1's, from the release run r08 (`make signoff` on a clean checkout of 89de85f,
-runs/r08_release.rst), which r09 repeated, unless a row names another run; release 1.2's are in the table above. Sign-off times every mode at the slow and fast corners on extracted wires with 5% derates.
+runs/r08_release.rst), which r09 and r11 repeated, unless a row names another run; release 1.2's are in the table above. Sign-off times every mode at the slow and fast corners on extracted wires with 5% derates.
 
 | Target | Specification | Measured (r08) | State |
 |---|---|---|---|
@@ -85,7 +86,9 @@ runs/r08_release.rst), which r09 repeated, unless a row names another run; relea
 
 ## What is closed and what is open
 
-Closed in r09: the re-enable fault (design review, finding 15) by ECO 1, with its two review findings (17, 18) fixed
+Found and traced in r10, confirmed by r11: the cause of the scan check's miss (design review, finding 19, open), the
+scan enable delay and the tester's rule for it (doc/integration.rst, section Test), and the cause of ECO 1's setup
+loss. Closed in r09: the re-enable fault (design review, finding 15) by ECO 1, with its two review findings (17, 18) fixed
 and tested (tests/unit/eco1); READY's bound after `rst_n` and after a power-up stated exactly and checked by the bench
 from both ends; every `pwr_ack` that does not follow `pwr_req` stated and tested in the power run; every interface
 rule numbered with its check, or its reason for none (doc/checks.rst). Closed in r08: zfeq_core's flops of four
@@ -124,15 +127,15 @@ Memory test (BIST) is left to the chip (doc/integration.rst).
 
 ## Release
 
-Release 1.2 is commit e65493d, run r09: release 1.1 with ECO 1. Release 1.1 is commit 89de85f, run r08 (release 1.0
+Release 1.2 is commit befd59e, run r11 (first declared at e65493d, run r09, whose layouts r11 rebuilt byte for byte):
+release 1.1 with ECO 1. Release 1.1 is commit 89de85f, run r08 (release 1.0
 was e687b8f, run r06), and `make` still builds it. What goes to the chip top owner is built by `make eco-views` for
 release 1.2 (build/eco1/views) and `make views` for release 1.1 (build/views): GDS, LEF, Liberty at the slow, typical
 and fast corners, the final netlist and one with supply pins, SPEF per corner, SDC per mode and the UPF, for zfeq and
 zfeq_core. The top's LEF and Liberty are also committed, release 1.1's in views/ and release 1.2's in views/eco1. The
 integration notes are in doc/integration.rst and the port and register specification in doc/interface.rst. The
 release comes from the best routed database that this flow builds, with the open items above; it is not signed off.
-Later commits than e65493d hold records, documents, the ECO cell picture's target and, from 66c68a6, the scan check's
-move to the final netlists with the scan enable measurement (run r10 on r09's layouts); none changes a layout.
+Commits after befd59e hold records and documents only.
 
 The RTL has been frozen since commit 0a97d7b, and rtl/ is release 1.1's; release 1.2's RTL is rtl/ with eco/rtl.patch.
 The testbench changed after the freeze (interface checks, the extremes and re-enable runs, engine-cycle expectations
@@ -145,8 +148,8 @@ tests, the flow of zfeq_core to global placement with its gates, the equivalence
 sign-off of both levels, the floorplan and scan check, the formal proofs, the engine-cycle expectation, the bench's
 bound checks and the own checks that need no routed layout, each with its bad cases. It ends with a line
 `N passed, N failed`. It also runs ECO 1's configurations (lock, design, bench, coverage, mutants) and unit test.
-From a clean checkout of a13721a with an empty HOME and 15 threads (`.ci/run`) it gave 28 passed, 0 failed in
-1,023 s.
+From a clean checkout of befd59e with an empty HOME and 15 threads (`.ci/run`) it gave 28 passed, 0 failed in
+1,004 s.
 
 `make signoff THREADS=14` rebuilds release 1.1 from a clean checkout to GDS and the hand-off views, applies ECO 1
 (eco/README.rst) and builds release 1.2's views, runs `signoff run` on zfeq_core, zfeq, zfeq_core_eco1 and zfeq_eco1
