@@ -55,6 +55,8 @@ flow() {
   step unit-core make -C tests/unit/core
   step unit-top make -C tests/unit/top
   step unit-eco1 make -C tests/unit/eco1 all frozen-fails review-fails
+  step unit-cycles make -C tests/unit/cycles all bad
+  step unit-cycles-eco1 make -C tests/unit/cycles all RTL="$PWD/build/eco1/rtl" VARIANT=eco1
 
   step place-core make place-core "$threads"
   step equiv-core make equiv-core "$threads"

@@ -214,7 +214,8 @@ Registers
      - ENGINE_CYCLES
      - RO
      - 0
-     - [23:0] factorization cycles of the last slot that finished its factorization
+     - [23:0] factorization cycles of the last slot that finished its factorization. The count depends on K and on
+       the cycles in which samples are taken during the run, the next slot's included.
 
 Configuration
 -------------

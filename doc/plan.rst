@@ -484,6 +484,12 @@ In a burst up to K = 4 the row loop and the R-row release set the pace. From K =
 start. At K = 7 and 8 a few right-hand-side reads are refused behind sample writes, which costs 1 and 10 cycles
 against the burst. The budget is 58,000 cycles at K = 8, read back from ENGINE_CYCLES.
 
+The burst column holds only while no sample is taken during the run. When the next slot's chip-rate samples arrive
+during a burst slot's run, a read refused behind one of their writes delays one row element, and the admissions and
+lane issues after it are reordered, so the run can end earlier as well as later. At K = 4 the unit test in
+tests/unit/cycles gave 18,361 to 18,390 cycles over 108 consecutive phases of the next slot (18,362 in 86 of them),
+each equal to the model's count on that run's own sample takes.
+
 The counts come from ``python3 model/engine_schedule.py``. The RTL gave the same count in all 70 engine runs that
 ended in the testbench's runs workload, burst, codes, registers, resets, power, errors, framing, timing and extremes,
 and in the timing and workload runs with K changed in their case files, which cover every entry of the table. The runs

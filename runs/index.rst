@@ -149,5 +149,5 @@ Runs
 
 Slack is setup at the slow corner: with ideal clocks after detailed placement for r01 to r03, and from sign-off's
 extracted timing for r04 to r11. Overflow is the placer's congestion estimate for r01 to r03 and the global route's
-for r04 to r11. Bench runs that decided something: b01_engine_cycles.rst. Cells per unit and the
+for r04 to r11. Bench runs that decided something: b01_engine_cycles.rst, b02_engine_cycles_next_slot.rst. Cells per unit and the
 lane count: synthesis_cells.rst.

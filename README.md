@@ -135,7 +135,8 @@ and fast corners, the final netlist and one with supply pins, SPEF per corner, S
 zfeq_core. The top's LEF and Liberty are also committed, release 1.1's in views/ and release 1.2's in views/eco1. The
 integration notes are in doc/integration.rst and the port and register specification in doc/interface.rst. The
 release comes from the best routed database that this flow builds, with the open items above; it is not signed off.
-Commits after befd59e hold records and documents only.
+Commits after befd59e hold records, documents and a unit test of ENGINE_CYCLES (tests/unit/cycles) with its CI
+steps; none changes the RTL, the flow, the constraints or the sign-off configurations.
 
 The RTL has been frozen since commit 0a97d7b, and rtl/ is release 1.1's; release 1.2's RTL is rtl/ with eco/rtl.patch.
 The testbench changed after the freeze (interface checks, the extremes and re-enable runs, engine-cycle expectations
@@ -166,7 +167,9 @@ Other targets: `make gds-core`, `make abstract-core`, `make gds-top`, `make abst
 `check-scan-shift`, `check-scan-top`, `measure-scan-enable` (a measurement), `check-domain-layout`, `check-power-up`, `check-west-ports`,
 `check-flat-timing`, `check-clock-figures`, `check-proofs`, `check-engine-cycles` and `check-bench-probes`, most with a
 `-bad` target. Unit tests: `make -C tests/unit/givens`, `tests/unit/backsub`, `tests/unit/core`,
-`tests/unit/top` and `tests/unit/eco1` (ECO 1's ENABLE cases, with `frozen-fails` and `review-fails`). Cases for the bench come from `python3 tests/cases/gen_cases.py`, and the engine's expected cycle
+`tests/unit/top`, `tests/unit/eco1` (ECO 1's ENABLE cases, with `frozen-fails` and `review-fails`) and
+`tests/unit/cycles` (ENGINE_CYCLES against the schedule model when the next slot's samples meet a run, with `bad`).
+Cases for the bench come from `python3 tests/cases/gen_cases.py`, and the engine's expected cycle
 counts from `python3 tests/cases/gen_engine_cycles.py`.
 
 Required tools: the machine's `signoff` command (sign-off; only SIGNOFF PASS is signed off), the synthesis, place and
