@@ -33,3 +33,23 @@ nets removed                     290    one for each removed cell
 
 goal cells_added               580    528 in the trials
 goal nets_rerouted           1,290    1,170 in the trials, by the sign-off command's count
+
+# Estimate of the scan enable tree built again in the ECO stage (design review, finding 19), written before the first
+# run of make eco-core that builds it. The tree figures come from release 1.1's final netlist of zfeq_core and from the
+# report of its placement stage; the patch's figures stay as the second estimate gives them.
+
+tree cells removed             2,663    the release's one-input cells below scan_en: 1,774 buffers (1,771 buf_1) and 889
+                                        inverters (885 inv_1), up to 22 on the way to a scan flop; no antenna diode
+                                        on their nets
+tree cells added               2,167    the placement stage's procedure on the same 15,163 scan enable pins (14,074
+                                        scan flops and 1,089 clock gates) at fanout 8: about 1,896 + 237 + 30 + 4,
+                                        as its report gave 2,167 for release 1.1; repair of slew and load may add up
+                                        to 50
+tree nets                      2,664    removed, with about 2,167 new ones; each of the 15,163 scan enable pins moves
+                                        to a new net, and scan_en keeps only the tree's top buffers
+cells moved, resized               0    every cell of the release stays locked
+nets rerouted                  4,500    by the sign-off command's count: ECO 1's 1,170, the tree's new nets and the
+                                        nets that the router moves beside them (a third on top, as in ECO 1's trials)
+scan enable delay                2 ns   at most, slow corner, from the port to a scan flop: five levels of buf_2 to
+                                        buf_8 in place of 22 cells of drive 1, against 10.9 ns in release 1.1
+setup and hold                     0    change: scan_en is held by case analysis in every mode
