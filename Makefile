@@ -334,6 +334,7 @@ update-eco-views: eco-views
 
 # The own checks that read a routed layout, on the top with the ECO's zfeq_core, into build/eco1/checks.
 ECO_OWN_CHECKS := check-eco-netlist check-eco-netlist-bad check-eco-registers-bad check-eco-lef-bad check-eco-top-kept \
+  check-eco-except check-eco-except-bad \
   check-eco-top-kept-bad check-power-up check-power-up-bad \
   check-domain-layout check-domain-layout-bad check-scan-top check-scan-top-bad check-flat-timing \
   check-flat-timing-bad check-clock-figures check-clock-figures-bad check-west-ports check-west-ports-bad \

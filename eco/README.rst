@@ -33,6 +33,9 @@ Targets
      - the top synthesized again from the patched copy, and its Liberty views against the ECO's zfeq_core views
    * - ``make eco-views``, ``make update-eco-views``
      - release 1.2's hand-off views in ``build/eco1/views``; the top's LEF and Liberty copied to ``views/eco1``
+   * - ``make check-eco-except`` (and ``-bad``)
+     - the except list of ``signoff/zfeq_core_eco1.toml``'s [frozen] table holds exactly the cells that the stage
+       removed; ``frozen_except.py`` writes that list from ``reports/eco_cells.txt``
    * - ``make check-eco-top-kept`` (and ``-bad``)
      - the top's DEF and netlist are release 1.1's, since the sign-off's frozen item cannot compare a layout with itself
    * - ``make check-proofs-eco1``

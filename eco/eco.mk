@@ -167,6 +167,26 @@ $(ECO_CORE)/reports/eco_counts.txt: $(call hashed,$(ECO_CORE)/6_final.gds $(ECO_
 	  && mv $@.tmp $@ || { rm -f $@.tmp; exit 1; }
 	@cat $@
 
+# The except list of zfeq_core_eco1's [frozen] table must hold exactly the cells that the stage removed
+# (eco/frozen_except.py, which also writes it). The bad case drops one removed cell from a copy of the report.
+ECO_EXCEPT = $(PYTHON) eco/frozen_except.py --check --toml signoff/zfeq_core_eco1.toml --cells
+
+.PHONY: check-eco-except check-eco-except-bad
+check-eco-except:
+	@test -f $(ECO_CORE)/reports/eco_cells.txt || { echo "FAIL missing input $(ECO_CORE)/reports/eco_cells.txt"; exit 1; }
+	@$(ECO_EXCEPT) $(ECO_CORE)/reports/eco_cells.txt
+
+check-eco-except-bad:
+	@test -f $(ECO_CORE)/reports/eco_cells.txt || { echo "FAIL missing input $(ECO_CORE)/reports/eco_cells.txt"; exit 1; }
+	@rm -rf $(ECO_CHECKS)/eco_except_bad && mkdir -p $(ECO_CHECKS)/eco_except_bad
+	@awk '/^removed logic/ && !dropped { dropped = 1; next } 1' $(ECO_CORE)/reports/eco_cells.txt \
+	  > $(ECO_CHECKS)/eco_except_bad/eco_cells.txt
+	@if $(ECO_EXCEPT) $(ECO_CHECKS)/eco_except_bad/eco_cells.txt > $(ECO_CHECKS)/eco_except_bad/run.log 2>&1; then \
+	  echo "the except list check passed a report without one removed cell"; exit 1; fi
+	@grep -q '^FAIL .* is listed but not removed' $(ECO_CHECKS)/eco_except_bad/run.log \
+	  || { echo "the except list check failed, but not on the dropped cell"; exit 1; }
+	@echo "the except list check failed a report without one removed cell, as it must"
+
 # TOP GDS
 # The top keeps its database of release 1.1, known by the hash of its DEF; only zfeq_core's layout inside it is new.
 # ECO_TOP_BASE names another copy of that database for trials.

@@ -13,7 +13,8 @@ gds = "$build/6_final.gds"
 
 # FROZEN
 # The removed cells are the gates of the old cones that lost every load, the lines "removed logic" of
-# build/eco1/zfeq_core/reports/eco_cells.txt that make eco-core writes.
+# build/eco1/zfeq_core/reports/eco_cells.txt that make eco-core writes. The list is generated from that report by
+# eco/frozen_except.py, and make check-eco-except holds it to the report.
 [frozen]
 start = "build/zfeq_core/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
