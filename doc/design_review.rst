@@ -156,14 +156,18 @@ from a review of ECO 1's patch, given only the specification, the plan and the p
        check refuses. The polarity holds and all ten chains shift. Release 1.1's own run of the check read the placed
        netlists and did not see it (found when ECO 1's run of the check read the final netlist, r09).
      - low
-     - None in releases 1.1 and 1.2: the flow of release 1.1 is frozen, and ECO 1 changes only the cones of its
-       changed registers. For a later revision, the clock tree stage keeps the tree from setup repair as the route
-       stage does, or builds it again after repair. No sign-off mode times ``scan_en`` (each holds it by case
+     - None in releases 1.1 and 1.2: the flow of release 1.1 is frozen, and ECO 1 must keep zfeq_core's LEF. A trial
+       of ECO 1's stage that built the tree again on the routed database with the placement stage's procedure (run
+       r12) made the trace pass (2,167 buffers, four on the way to each scan flop), but changed the antenna figures
+       of the ``scan_en`` pin in zfeq_core's LEF, whose net then reaches buffers across the block in place of two
+       inverters beside the pin, and left 251 new shapes within reach of the top's router. No tree of buffers alone
+       can leave that pin as release 1.1's LEF gives it. For a later revision, the clock tree stage keeps the tree
+       from setup repair as the route stage does, or builds it again after repair. No sign-off mode times ``scan_en`` (each holds it by case
        analysis), so its delay is measured: 10.9 ns at most from the port to a scan flop at the slow corner, 40.6 ns
        inside the 50 ns shift period, and the tester rule in doc/integration.rst section Test follows from it.
      - make check-scan-top now reads the final netlists at both levels and fails its trace on release 1.1 and on
        ECO 1 (row scan-enable-final of signoff/pending); make measure-scan-enable gives the delay (runs/
-       r10_scan_enable.rst)
+       r10_scan_enable.rst); the trial of the ECO stage with the tree built again (runs/r12_eco_scan_enable.rst)
 
 The bench runs, the unit tests and the first placement named above have been run (see runs/), and so have the scan
 shift simulation, flat timing, the power-up gate-level simulation and hold after the clock tree (findings 4, 5 and 8),

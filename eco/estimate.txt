@@ -53,3 +53,8 @@ nets rerouted                  4,500    by the sign-off command's count: ECO 1's
 scan enable delay                2 ns   at most, slow corner, from the port to a scan flop: five levels of buf_2 to
                                         buf_8 in place of 22 cells of drive 1, against 10.9 ns in release 1.1
 setup and hold                     0    change: scan_en is held by case analysis in every mode
+
+# Outcome of the third estimate (run r12, runs/r12_eco_scan_enable.rst): 2,167 tree buffers added and 2,663 removed as
+# estimated, 2,694 cells added in all, 6,454 nets rerouted by the sign-off command's count, latest scan enable arrival
+# 6.2 ns at slow. The tree was not carried into the release: it changes the antenna figures of zfeq_core's scan_en
+# pin in the LEF, which ECO 1 keeps, so the stage and the goals above stay as they were.

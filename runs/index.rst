@@ -146,8 +146,18 @@ Runs
      - 0 at both levels, both revisions
      - as r09 (equal DEFs)
      - r11_release.rst
+   * - r12 (ECO trial, dropped)
+     - working tree of bd76fa6 with r11's build, eco/core.tcl changed in the trial only
+     - ECO 1 with zfeq_core's scan enable tree built again, to GDS and views; sign-off items in part; LEF check failed
+     - +0.502 (zfeq_core, ECO), sign-off in part
+     - 0
+     - +0.128 (fast corner)
+     - 0 in both rounds of the ECO's incremental global route
+     - 0 router markers
+     - 2,694 cells added, 2,962 removed (zfeq_core)
+     - r12_eco_scan_enable.rst
 
 Slack is setup at the slow corner: with ideal clocks after detailed placement for r01 to r03, and from sign-off's
-extracted timing for r04 to r11. Overflow is the placer's congestion estimate for r01 to r03 and the global route's
-for r04 to r11. Bench runs that decided something: b01_engine_cycles.rst, b02_engine_cycles_next_slot.rst. Cells per unit and the
+extracted timing for r04 to r12. Overflow is the placer's congestion estimate for r01 to r03 and the global route's
+for r04 to r12. Bench runs that decided something: b01_engine_cycles.rst, b02_engine_cycles_next_slot.rst. Cells per unit and the
 lane count: synthesis_cells.rst.

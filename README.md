@@ -86,9 +86,10 @@ runs/r08_release.rst), which r09 and r11 repeated, unless a row names another ru
 
 ## What is closed and what is open
 
-Found and traced in r10, confirmed by r11: the cause of the scan check's miss (design review, finding 19, open), the
-scan enable delay and the tester's rule for it (doc/integration.rst, section Test), and the cause of ECO 1's setup
-loss. Closed in r09: the re-enable fault (design review, finding 15) by ECO 1, with its two review findings (17, 18) fixed
+Tried in r12 and dropped: the scan enable tree built again in ECO 1's stage (it fixes the scan check's trace, but
+changes zfeq_core's LEF at the `scan_en` pin). Found and traced in r10, confirmed by r11: the cause of the scan check's
+miss (design review, finding 19, open), the scan enable delay and the tester's rule for it (doc/integration.rst,
+section Test), and the cause of ECO 1's setup loss. Closed in r09: the re-enable fault (design review, finding 15) by ECO 1, with its two review findings (17, 18) fixed
 and tested (tests/unit/eco1); READY's bound after `rst_n` and after a power-up stated exactly and checked by the bench
 from both ends; every `pwr_ack` that does not follow `pwr_req` stated and tested in the power run; every interface
 rule numbered with its check, or its reason for none (doc/checks.rst). Closed in r08: zfeq_core's flops of four
@@ -109,8 +110,10 @@ Open, each with its row in signoff/pending:
   zfeq_core's scan enable tree, put there by release 1.1's clock tree stage, whose setup repair runs without the guard
   that the route stage has (design review, finding 19; runs/r10_scan_enable.rst). The pairs keep the polarity, the
   shift of all ten chains passes, and `scan_en` settles within 10.9 ns; doc/integration.rst gives the tester's timing
-  for it. Release 1.1's flow is frozen and ECO 1 copies only its changed cones, so the fix waits for a later
-  revision.
+  for it. Release 1.1's flow is frozen. A trial of ECO 1's stage that built the tree again on the routed database
+  (run r12, runs/r12_eco_scan_enable.rst) made the trace pass, but changed the `scan_en` pin's antenna figures in
+  zfeq_core's LEF, which ECO 1 must keep for the kept top, and no tree of buffers alone can keep them; so release
+  1.2 keeps the tree, and the fix waits for a revision that may change that LEF.
 - Release 1.1 keeps its re-enable fault (reenable-run, release 1.1's configurations only) and the `rst_n` workaround.
 - `pwr_ack` is looked at only in OFF and WAIT_ON (design review, finding 16): the fix is in the top's strip, which ECO 1
   leaves as it is, so the chip's switch must hold `pwr_ack` as doc/interface.rst states.
@@ -135,8 +138,10 @@ and fast corners, the final netlist and one with supply pins, SPEF per corner, S
 zfeq_core. The top's LEF and Liberty are also committed, release 1.1's in views/ and release 1.2's in views/eco1. The
 integration notes are in doc/integration.rst and the port and register specification in doc/interface.rst. The
 release comes from the best routed database that this flow builds, with the open items above; it is not signed off.
-Commits after befd59e hold records, documents and a unit test of ENGINE_CYCLES (tests/unit/cycles) with its CI
-steps; none changes the RTL, the flow, the constraints or the sign-off configurations.
+Commits after befd59e hold records (among them the dropped ECO trial r12), documents, a unit test of ENGINE_CYCLES
+(tests/unit/cycles) with its CI steps, and the generator and check of the [frozen] except list of zfeq_core_eco1
+(eco/frozen_except.py, `make check-eco-except`, which the release run has not yet run; it passes on r11's report and
+its bad case fails). None changes the RTL, the flow, the ECO stage, the constraints or a sign-off item.
 
 The RTL has been frozen since commit 0a97d7b, and rtl/ is release 1.1's; release 1.2's RTL is rtl/ with eco/rtl.patch.
 The testbench changed after the freeze (interface checks, the extremes and re-enable runs, engine-cycle expectations
