@@ -156,8 +156,18 @@ Runs
      - 0 router markers
      - 2,694 cells added, 2,962 removed (zfeq_core)
      - r12_eco_scan_enable.rst
+   * - r13
+     - 5d8afd5 (release run from a clean checkout)
+     - as r11, with the except list's check among the ECO's own checks
+     - as r11 (every recorded figure equal)
+     - 0
+     - as r11
+     - as r11
+     - 0 at both levels, both revisions
+     - as r11 (equal DEFs)
+     - r13_release.rst
 
 Slack is setup at the slow corner: with ideal clocks after detailed placement for r01 to r03, and from sign-off's
-extracted timing for r04 to r12. Overflow is the placer's congestion estimate for r01 to r03 and the global route's
-for r04 to r12. Bench runs that decided something: b01_engine_cycles.rst, b02_engine_cycles_next_slot.rst. Cells per unit and the
+extracted timing for r04 to r13. Overflow is the placer's congestion estimate for r01 to r03 and the global route's
+for r04 to r13. Bench runs that decided something: b01_engine_cycles.rst, b02_engine_cycles_next_slot.rst. Cells per unit and the
 lane count: synthesis_cells.rst.

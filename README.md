@@ -130,7 +130,8 @@ Memory test (BIST) is left to the chip (doc/integration.rst).
 
 ## Release
 
-Release 1.2 is commit befd59e, run r11 (first declared at e65493d, run r09, whose layouts r11 rebuilt byte for byte):
+Release 1.2 is commit befd59e, run r11 (first declared at e65493d, run r09, whose layouts r11 rebuilt byte for byte;
+the release run r13 on 5d8afd5 rebuilt them again, with every recorded figure equal, runs/r13_release.rst):
 release 1.1 with ECO 1. Release 1.1 is commit 89de85f, run r08 (release 1.0
 was e687b8f, run r06), and `make` still builds it. What goes to the chip top owner is built by `make eco-views` for
 release 1.2 (build/eco1/views) and `make views` for release 1.1 (build/views): GDS, LEF, Liberty at the slow, typical
@@ -140,8 +141,8 @@ integration notes are in doc/integration.rst and the port and register specifica
 release comes from the best routed database that this flow builds, with the open items above; it is not signed off.
 Commits after befd59e hold records (among them the dropped ECO trial r12), documents, a unit test of ENGINE_CYCLES
 (tests/unit/cycles) with its CI steps, and the generator and check of the [frozen] except list of zfeq_core_eco1
-(eco/frozen_except.py, `make check-eco-except`, which the release run has not yet run; it passes on r11's report and
-its bad case fails). None changes the RTL, the flow, the ECO stage, the constraints or a sign-off item.
+(eco/frozen_except.py, `make check-eco-except`, which passes in the release run r13 on 5d8afd5, its bad case
+failing). None changes the RTL, the flow, the ECO stage, the constraints or a sign-off item.
 
 The RTL has been frozen since commit 0a97d7b, and rtl/ is release 1.1's; release 1.2's RTL is rtl/ with eco/rtl.patch.
 The testbench changed after the freeze (interface checks, the extremes and re-enable runs, engine-cycle expectations
@@ -154,7 +155,7 @@ tests, the flow of zfeq_core to global placement with its gates, the equivalence
 sign-off of both levels, the floorplan and scan check, the formal proofs, the engine-cycle expectation, the bench's
 bound checks and the own checks that need no routed layout, each with its bad cases. It ends with a line
 `N passed, N failed`. It also runs ECO 1's configurations (lock, design, bench, coverage, mutants) and unit test.
-From a clean checkout of b603ed1 with an empty HOME and 15 threads (`.ci/run`) it gave 30 passed, 0 failed in
+From a clean checkout of 5d8afd5 with an empty HOME and 15 threads (`.ci/run`) it gave 30 passed, 0 failed in
 1,072 s (befd59e, before the ENGINE_CYCLES unit test: 28 passed, 0 failed, 1,004 s).
 
 `make signoff THREADS=14` rebuilds release 1.1 from a clean checkout to GDS and the hand-off views, applies ECO 1
