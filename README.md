@@ -87,15 +87,16 @@ runs/r08_release.rst), which r09 and r11 repeated, unless a row names another ru
 ## What is closed and what is open
 
 Tried in r12 and dropped: the scan enable tree built again in ECO 1's stage (it fixes the scan check's trace, but
-changes zfeq_core's LEF at the `scan_en` pin). Found and traced in r10, confirmed by r11: the cause of the scan check's
-miss (design review, finding 19, open), the scan enable delay and the tester's rule for it (doc/integration.rst,
-section Test), and the cause of ECO 1's setup loss. Closed in r09: the re-enable fault (design review, finding 15) by ECO 1, with its two review findings (17, 18) fixed
-and tested (tests/unit/eco1); READY's bound after `rst_n` and after a power-up stated exactly and checked by the bench
-from both ends; every `pwr_ack` that does not follow `pwr_req` stated and tested in the power run; every interface
-rule numbered with its check, or its reason for none (doc/checks.rst). Closed in r08: zfeq_core's flops of four
-single-bit arrays in the Givens control are named as the sign-off's RTL reading names them, so its rtl check pairs
-every register and the [[retimed]] entry is gone (runs/r08_register_names.rst); survivors 10 and 19 of the all-modules
-draw are proved equivalent (tests/proofs). Closed in r07 and r06: see runs/index.rst.
+changes zfeq_core's LEF at the `scan_en` pin). Found and traced in r10, confirmed by r11: the cause of the scan
+check's miss (design review, finding 19, open), the scan enable delay and the tester's rule for it
+(doc/integration.rst, section Test), and the cause of ECO 1's setup loss. Closed in r09: the re-enable fault (design
+review, finding 15) by ECO 1, with its two review findings (17, 18) fixed and tested (tests/unit/eco1); READY's bound
+after `rst_n` and after a power-up stated exactly and checked by the bench from both ends; every `pwr_ack` that does
+not follow `pwr_req` stated and tested in the power run; every interface rule numbered with its check, or its reason
+for none (doc/checks.rst). Closed in r08: zfeq_core's flops of four single-bit arrays in the Givens control are named
+as the sign-off's RTL reading names them, so its rtl check pairs every register and the [[retimed]] entry is gone
+(runs/r08_register_names.rst); survivors 10 and 19 of the all-modules draw are proved equivalent (tests/proofs).
+Closed in r07 and r06: see runs/index.rst.
 
 Open, each with its row in signoff/pending:
 
