@@ -156,8 +156,8 @@ tests, the flow of zfeq_core to global placement with its gates, the equivalence
 sign-off of both levels, the floorplan and scan check, the formal proofs, the engine-cycle expectation, the bench's
 bound checks and the own checks that need no routed layout, each with its bad cases. It ends with a line
 `N passed, N failed`. It also runs ECO 1's configurations (lock, design, bench, coverage, mutants) and unit test.
-From a clean checkout of 5d8afd5 with an empty HOME and 15 threads (`.ci/run`) it gave 30 passed, 0 failed in
-1,072 s (befd59e, before the ENGINE_CYCLES unit test: 28 passed, 0 failed, 1,004 s).
+From a clean checkout of 6997df6 with an empty HOME and 15 threads (`.ci/run`) it gave 30 passed, 0 failed in
+1,069 s (befd59e, before the ENGINE_CYCLES unit test: 28 passed, 0 failed, 1,004 s).
 
 `make signoff THREADS=14` rebuilds release 1.1 from a clean checkout to GDS and the hand-off views, applies ECO 1
 (eco/README.rst) and builds release 1.2's views, runs `signoff run` on zfeq_core, zfeq, zfeq_core_eco1 and zfeq_eco1
