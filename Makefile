@@ -387,6 +387,10 @@ $(ECO_CORE)/pictures/6_final.png: $(call hashed,$(ECO_CORE)/6_final.gds flow/zfe
 	@mkdir -p $(@D)
 	$(call picture,$(ECO_CORE)/6_final.def,$@,flow/zfeq_core/picture.tcl)
 
+# FUNCTIONAL ECO 2
+# Release 1.3: ECO 2 on ECO 1's zfeq_core and on release 1.1's top, in the make files of eco/eco2.
+include $(sort $(wildcard eco/eco2/*.mk))
+
 # CONTINUOUS INTEGRATION
 # The bench, the flow of zfeq_core to global placement and the checks that need no routed layout. THREADS is the
 # total that the run may take.

@@ -82,10 +82,14 @@ edge after ON when ENABLE is committed (:doc:`interface`, section Power). The sw
   from power-on, with ``test_mode`` at 0, until ``reg_clk`` runs.
 - The controller has no time-out. A switch that never raises ``pwr_ack`` leaves POWER.STATE at 1, and one that never
   drops it blocks the next power-up, so software must time both.
-- ``pwr_ack`` is looked at only in OFF and WAIT_ON. A high level at one ``reg_clk`` edge in WAIT_ON runs the whole
-  sequence to ON, and a fall in SETTLE, RELEASE or ON is ignored, so the switch must hold ``pwr_ack`` high from its
-  rise until ``pwr_req`` falls (design review, finding 16; :doc:`interface`, section Power, gives every case). A supply
-  failure must be handled by software, which powers the block down.
+- Releases 1.1 and 1.2 look at ``pwr_ack`` only in OFF and WAIT_ON. A high level at one ``reg_clk`` edge in WAIT_ON
+  runs the whole sequence to ON, and a fall in SETTLE, RELEASE or ON is ignored, so with them the switch must hold
+  ``pwr_ack`` high from its rise until ``pwr_req`` falls (design review, finding 16; :doc:`interface`, section Power,
+  gives every case), and a supply failure must be handled by software, which powers the block down.
+- Release 1.3 treats ``pwr_ack`` seen at 0 in SETTLE, RELEASE or ON as a supply loss. It closes the clamps, asserts
+  the domain reset, clears POWER.REQUEST and sets STATUS.SUPPLY_LOST (:doc:`interface`, section Supply loss). The
+  switch must keep VDD_EQ in its operating range for four ``reg_clk`` periods and six ``clk`` periods after
+  ``pwr_ack`` falls (204 ns at 25 MHz), the time the strip needs to see the fall and shut the domain off.
 - ``test_mode`` forces ``pwr_req`` to 1 and opens the clamps at once, so a tester must wait for ``pwr_ack`` and the
   rail to settle before it relies on chain data.
 

@@ -9,8 +9,9 @@ pins on the south edge under it. The datapath (zfeq_core) is on the switched sup
 passes a clamp in the strip that holds it at 0 while the domain is off or being reset.
 
 This document gives what can be seen at the ports. Where the specification (:doc:`plan`) leaves a case open, the
-behaviour stated here is the RTL's, read from its source: release 1.1's frozen RTL, and release 1.2's with ECO 1
-where the two differ (section Clearing and setting ENABLE). "The n-th edge after" counts rising edges and does
+behaviour stated here is the RTL's, read from its source: release 1.1's frozen RTL, release 1.2's with ECO 1 where
+the two differ (section Clearing and setting ENABLE), and release 1.3's with ECO 2 on top of ECO 1 where it differs
+from both (section Power). "The n-th edge after" counts rising edges and does
 not include the edge named. A count that passes a synchronizer can be one edge longer when the change meets the
 setup window of the synchronizer's first flop.
 
@@ -202,9 +203,10 @@ Registers
      - [0] REQUEST, [6:4] STATE
    * - 0x14
      - STATUS
-     - W1C [3:0], RO [10:8]
+     - W1C [4:0], RO [10:8]
      - 0
-     - [0] LATE, [1] OVERRUN, [2] EST_EARLY, [3] EST_LATE, [8] BUSY, [9] READY, [10] CORE_ON
+     - [0] LATE, [1] OVERRUN, [2] EST_EARLY, [3] EST_LATE, [4] SUPPLY_LOST (release 1.3; 0 before), [8] BUSY,
+       [9] READY, [10] CORE_ON
    * - 0x18
      - SLOT_COUNT
      - RO
@@ -323,7 +325,9 @@ the one that sets it. The reset clears every slot in flight, received ones inclu
 Status
 ------
 
-STATUS[3:0] are sticky event flags, each set by one or more events and cleared by writing 1. BUSY is 1 from a slot's
+STATUS[3:0] are sticky event flags, each set by one or more events and cleared by writing 1. STATUS[4] (SUPPLY_LOST,
+release 1.3) is a sticky flag of the same kind, set when the power controller ends a power-up or the ON state because
+``pwr_ack`` was seen at 0 (section Power). BUSY is 1 from a slot's
 first sample or estimate until its symbols have left or it was dropped (as LATE, or in release 1.2 at a restart),
 and while any unit of the datapath is busy.
 CORE_ON is 1 in power state ON once the register side has seen the datapath leave reset. READY is 1 when CORE_ON is 1
@@ -367,19 +371,19 @@ Power
      - 1
      - closed
      - asserted
-     - after 64 ``reg_clk`` cycles, to RELEASE
+     - after 64 ``reg_clk`` cycles, to RELEASE. Release 1.3: ``pwr_ack`` seen at 0, to CLOSE
    * - 3
      - RELEASE
      - 1
      - closed
      - released
-     - after 16 ``reg_clk`` cycles, to ON
+     - after 16 ``reg_clk`` cycles, to ON. Release 1.3: ``pwr_ack`` seen at 0, to CLOSE
    * - 4
      - ON
      - 1
      - open
      - released
-     - REQUEST = 0, to CLOSE
+     - REQUEST = 0, to CLOSE. Release 1.3: also ``pwr_ack`` seen at 0
    * - 5
      - CLOSE
      - 1
@@ -394,9 +398,10 @@ Power
      - after 1 cycle, to OFF
 
 The controller runs on ``reg_clk`` and takes ``pwr_ack`` through a two-flop synchronizer, so "seen" means at the
-third ``reg_clk`` edge after the change. REQUEST = 0 in WAIT_ON, SETTLE or RELEASE goes to CLOSE. ``pwr_ack`` is
-looked at only in OFF and WAIT_ON, and a change of ``pwr_ack`` in any later state is ignored (see below for a switch
-that does not follow ``pwr_req``). STATE code 7 never occurs. In test mode the clamps are open and ``pwr_req`` is 1
+third ``reg_clk`` edge after the change. REQUEST = 0 in WAIT_ON, SETTLE or RELEASE goes to CLOSE. Releases 1.1 and
+1.2 look at ``pwr_ack`` only in OFF and WAIT_ON and ignore a change of it in any later state. Release 1.3 also looks
+at it in SETTLE, RELEASE and ON, where ``pwr_ack`` seen at 0 is a supply loss (section Supply loss). STATE code 7
+never occurs. In test mode the clamps are open and ``pwr_req`` is 1
 whatever the state.
 
 The clamp-open and domain-release requests leave the controller from flops and reach the strip's ``clk`` stage
@@ -443,45 +448,114 @@ still returns 0, and one taken at the next returns 1. The count runs as follows:
 Since the acknowledge never comes near a ``reg_clk`` edge, no synchronizer can lengthen this count. It takes a
 ``reg_clk`` period of more than four ``clk`` periods (28.9 ns), which the 25 MHz limit gives.
 
-The controller has no time-out and looks at ``pwr_ack`` only in OFF and WAIT_ON, so a switch that does not follow
-``pwr_req`` has these outcomes. No STATUS flag reports any of them.
+A switch that does not follow ``pwr_req`` has the outcomes below. Neither revision has a time-out, so a late or
+missing acknowledge leaves the domain off and safe, and software sees it in POWER.STATE. In releases 1.1 and 1.2 no
+STATUS flag reports any of these cases.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 39 39
 
    * - ``pwr_ack``
-     - Outcome
+     - Releases 1.1 and 1.2
+     - Release 1.3
    * - rises late
      - WAIT_ON holds for as long as it takes, with ``pwr_req`` 1, the clamps closed, the domain reset asserted and
        CORE_ON 0. SETTLE starts at the third edge after the rise, and the sequence goes on as usual.
+     - as releases 1.1 and 1.2
    * - never rises
      - WAIT_ON holds until REQUEST = 0 is written. CLOSE, DROP and OFF then follow as from ON.
+     - as releases 1.1 and 1.2
    * - still 1 in OFF (the switch has not opened after DROP, or closed while the state was OFF)
      - OFF holds with ``pwr_req`` 0 whatever REQUEST. With REQUEST = 1, WAIT_ON follows at the third edge after
        ``pwr_ack`` falls.
+     - as releases 1.1 and 1.2
    * - rises before ``pwr_req``, fewer than two edges ahead of the edge that enters WAIT_ON
      - taken as the acknowledge. ``pwr_req`` rises with ``pwr_ack`` already 1, and SETTLE starts at the third edge
        after the rise, one or two edges after WAIT_ON. For a REQUEST = 1 taken at edge W in OFF, WAIT_ON is entered
        at W+1, so a rise after edge W-1 counts.
-   * - pulses high in WAIT_ON
-     - a pulse that is high at a rising ``reg_clk`` edge is taken as the acknowledge. SETTLE starts at the third edge
-       after its rise, and RELEASE and ON follow on time with ``pwr_ack`` back at 0. A pulse between two edges is not
-       seen, and one that meets a setup window may or may not be.
-   * - falls in SETTLE or RELEASE
+     - as releases 1.1 and 1.2. The sequence then goes on only while ``pwr_ack`` stays at 1.
+   * - pulses high in WAIT_ON, high at a rising ``reg_clk`` edge
+     - taken as the acknowledge. SETTLE starts at the third edge after its rise, and RELEASE and ON follow on time
+       with ``pwr_ack`` back at 0.
+     - SETTLE starts at the third edge after the rise, and the fall seen in SETTLE is a supply loss. The domain reset
+       stays asserted and the clamps closed throughout.
+   * - pulses high in WAIT_ON between two edges
+     - not seen, and WAIT_ON holds. A pulse that meets a setup window may or may not be seen.
+     - as releases 1.1 and 1.2, and a pulse that is seen has the outcome of the row above
+   * - falls in SETTLE
      - ignored. RELEASE and ON follow on time, so the domain reset is released and the clamps open with ``pwr_ack``
        at 0, and CORE_ON and READY are set as after any power-up.
+     - supply loss. The domain reset stays asserted and the clamps closed.
+   * - falls in RELEASE
+     - ignored, as a fall in SETTLE
+     - supply loss. The domain reset, released in RELEASE, asserts again, and the clamps stay closed.
    * - falls in ON
      - ignored. ON holds with the clamps open and the domain reset released, and CORE_ON and READY stay 1.
+     - supply loss. The clamps close and the domain reset asserts.
    * - falls in CLOSE or DROP
      - ignored, and the power-down ends on time. A REQUEST = 1 written in CLOSE or DROP then finds ``pwr_ack`` seen
        at 0 and enters WAIT_ON at the edge after OFF (W+11 for a REQUEST = 0 taken at W).
-   * - rises or falls again from SETTLE to DROP
-     - ignored
+     - as releases 1.1 and 1.2. The clamps have closed and the domain reset is asserted by the time the fall is
+       seen, so it is not a supply loss and sets no flag.
+   * - rises or falls again after a fall
+     - ignored from SETTLE to DROP
+     - ignored from CLOSE to DROP. OFF then waits for REQUEST = 1 and ``pwr_ack`` seen at 0.
 
-In four of these cases the clamps open, or the domain reset is released, without a supply that has acknowledged
-``pwr_req``: a pulse in WAIT_ON and a fall in SETTLE (domain reset released in RELEASE and clamps opened in ON), a
-fall in RELEASE (clamps opened in ON) and a fall in ON (clamps kept open). Release 1.1 has no protection against
-them.
+In four of these cases releases 1.1 and 1.2 open the clamps, or release the domain reset, without a supply that has
+acknowledged ``pwr_req``: a pulse in WAIT_ON and a fall in SETTLE (domain reset released in RELEASE and clamps
+opened in ON), a fall in RELEASE (clamps opened in ON) and a fall in ON (clamps kept open). They have no protection
+against them (design review, finding 16), so the switch must hold ``pwr_ack`` at 1 from its rise until ``pwr_req``
+falls.
+
+Supply loss
+-----------
+
+Release 1.3 releases the domain reset only when ``pwr_ack`` has been seen at 1 at each of the 65 ``reg_clk`` edges
+up to and including the edge that enters RELEASE, and opens the clamps only when it has been seen at 1 at each of the
+81 edges up to and including the edge that enters ON. ``pwr_ack`` seen at 0 in SETTLE, RELEASE or ON is a supply
+loss. It takes precedence over REQUEST and over the end of a count. Counted from edge L, the edge at which the fall is
+seen (the third ``reg_clk`` edge after it, or the fourth when it meets a setup window):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - When
+   * - CLOSE entered, CORE_ON and READY read 0 from here, no acknowledge of either handshake taken
+     - ``reg_clk`` edge L
+   * - clamps closed
+     - third ``clk`` edge after L
+   * - ``sym_valid`` and ``sym_data`` 0
+     - the ``clk`` edge after the clamps close
+   * - domain reset asserted, SLOT_COUNT, ENGINE_CYCLES and BUSY cleared
+     - two ``clk`` edges after the clamps close (already asserted for a loss in SETTLE)
+   * - SUPPLY_LOST set, REQUEST cleared
+     - ``reg_clk`` edge L+1
+   * - DROP entered, ``pwr_req`` falls
+     - ``reg_clk`` edge L+8
+   * - OFF entered
+     - ``reg_clk`` edge L+9
+
+The domain therefore sees its reset at most four ``reg_clk`` periods and six ``clk`` periods after ``pwr_ack`` falls
+(204 ns with ``reg_clk`` at 25 MHz). The switch must keep VDD_EQ in its operating range for that long after
+``pwr_ack`` falls, as it must for 50 ns after ``pwr_req`` falls. OFF then holds, since REQUEST reads 0, until
+REQUEST = 1 is written. The next power-up runs as any other. A POWER write taken at edge L+1 does not change REQUEST,
+and a STATUS read taken at L+1 still returns SUPPLY_LOST at 0.
+
+A loss meets the datapath as a power-down does:
+
+- The register port stays in service and acknowledges every request. Registers keep their values, except REQUEST.
+- A configuration transfer in flight at L is abandoned: its acknowledge is no longer taken, and PENDING keeps its
+  value. A transfer whose acknowledge was taken before L cleared PENDING as usual. Either way the datapath loses the
+  configuration in its reset, and the register side sends the committed configuration again after the next power-up,
+  without setting PENDING.
+- A snapshot in flight at L is not captured. Snapshots captured before L are valid, since the supply was still up.
+  SLOT_COUNT, ENGINE_CYCLES and BUSY read 0 once the domain reset asserts, and the flags keep their values. An event
+  in the last snapshot interval before L may be lost.
+- A slot in flight is lost. Its symbols up to the clamps' closing leave as usual, and no word follows, so the
+  receiver sees the slot cut short. Samples and estimates are ignored from the domain reset on. After the next
+  power-up the datapath takes the committed configuration and frames from chip 0.
 
 Meeting points
 ==============
@@ -543,7 +617,10 @@ order of writes to CTRL, CODE_SEL and SCRAMBLE ahead of a COMMIT, and a COMMIT b
    * - samples at chip rate while the next slot's estimates arrive
      - independent; order free
    * - ``pwr_ack`` falls while the domain is on
-     - ignored; the controller stays in its state
+     - releases 1.1 and 1.2: ignored; the controller stays in its state. Release 1.3: a supply loss (section Supply
+       loss)
+   * - POWER write taken at the edge after a supply loss is seen (release 1.3)
+     - REQUEST stays cleared; a later write sets it
 
 Resets
 ======

@@ -652,6 +652,11 @@ RELEASE and the clamps open on the third ``clk`` edge after the ``reg_clk`` edge
 ``sym_valid`` and ``sym_data`` are 0 from the fourth ``clk`` edge after the ``reg_clk`` edge that enters CLOSE. A
 ``clk`` edge that coincides with that ``reg_clk`` edge can fall on either side of it, which moves these edges by one.
 
+From release 1.3 the controller also watches ``pwr_ack`` in SETTLE, RELEASE and ON. Seen at 0 there, it is a supply
+loss: the controller enters CLOSE at once, so the clamps and the domain reset follow as in a power-down, clears
+POWER.REQUEST so that the domain stays off, and sets the sticky STATUS flag SUPPLY_LOST. The domain reset is
+therefore released only after 65 ``reg_clk`` edges with ``pwr_ack`` seen at 1, and the clamps open only after 81.
+
 Test
 ====
 
