@@ -26,3 +26,36 @@ lef                              pin    only the scan_en pin's antenna figures c
 
 goal cells_added               2,420    a tenth over the estimate
 goal nets_rerouted             5,830    a tenth over the estimate
+
+# Estimate of ECO 2 in the top, written before the first run of its stage. The cone figures come from eco/cones.py on
+# the top's netlists of synthesis (release 1.1 and ECO 2's patched RTL, 377 and 379 registers); the layout figures are
+# judged from them and from ECO 1's trials in zfeq_core.
+
+registers changed                 13    u_power_ctrl.state_q[2:0], count_q[5:0], open_q and release_q (the next state
+                                        now goes to CLOSE on a lost supply), u_regs.request_q and u_regs.rdata_q[4],
+                                        the last found only by proof; none outside eco/eco2/top_registers.txt
+registers added                    2    u_power_ctrl.lost_q and u_regs.sticky_q[4], sg13g2_sdfrbpq_1 in chain 8
+cells added                      105    97 copied from the cones (14 nand2_1, 13 nor2b_1, 12 a21oi_1, 12 inv_1, 11
+                                        nor2_1, 7 nor3_1 and 28 others), the 2 flops, and up to 6 buffers from hold
+                                        and load repair on the new nets
+cells removed                     36    32 cells of the old cones that lose every load in release 1.1's synthesized
+                                        netlist, and a few repair buffers of the layout on the same nets
+cells resized                      0    no cell of the release is open to repair
+cells moved                        0    every cell of the release is locked
+spare cells used                   0    the strip has none, so every new cell is placed in free sites and every layer
+                                        may change
+fill cells                       250    fill in the strip's gaps that the new cells take or the removed ones leave,
+                                        removed or placed anew; fill that keeps its place but not its width counts as
+                                        resized
+nets rerouted                    250    by the sign-off command's count: about 70 nets of the release whose pins change
+                                        (29 leaf nets with new loads, 13 old data nets, some 20 nets that lose a removed
+                                        load, the clock, reset, scan enable and scan input nets of the new flops, and
+                                        the net on zfeq_core's scan_en pin), about 115 new nets, and a third on top for
+                                        neighbours that the router moves, as in ECO 1
+nets near the grown OBS            0    on the trial views of ECO 2's zfeq_core: no wire of the top lies within 1 um of
+                                        the added obstructions, which stay at least 8 um inside the block's edges
+setup and hold                     0    change beyond 20 ps outside the changed cones: reg_clk runs at 25 MHz and the
+                                        strip's worst register paths keep ample slack
+
+goal top cells_added             116    a tenth over the estimate
+goal top nets_rerouted           275    a tenth over the estimate
