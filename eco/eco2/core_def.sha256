@@ -1,0 +1,1 @@
+567d5a0e9b4843e29ef2dd209684188660c5b69199a2fbd9866d301d95272176
