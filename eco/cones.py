@@ -62,6 +62,8 @@ def read_liberty(paths):
                     cell.kind = "latch"
                 elif stripped.startswith("clock_gating_integrated_cell"):
                     cell.kind = "gate"
+                elif re.match(r"is_macro_cell\s*:\s*true\s*;", stripped):
+                    cell.kind = "macro"
             if pin is not None and depth == pin_depth + 1:
                 match = re.match(r"direction\s*:\s*\"?(\w+)\"?\s*;", stripped)
                 if match:
@@ -545,6 +547,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--abc", default="yosys-abc")
     parser.add_argument("--seed", default="eco")
+    parser.add_argument("--clock", action="append", help="clock port that a changed register may take; clk if none")
     parser.add_argument("--report", required=True)
     parser.add_argument("--patch", help="cells and connections for the layout")
     parser.add_argument("--estimate", help="cone sizes, written as the estimate of the change")
@@ -708,7 +711,7 @@ def main():
         new_gates, new_root = new.clock_path(instance)
         old_instance = old.registers.get(base)
         old_gates = old.clock_path(old_instance)[0] if old_instance else None
-        if new_root != "clk":
+        if new_root not in (args.clock or ["clk"]):
             fail(f"{base} is clocked from {new_root}")
 
         # The clock. Gates that the RTL instantiates keep their names and must stay the same; a gate that synthesis
