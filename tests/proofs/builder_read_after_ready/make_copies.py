@@ -23,6 +23,34 @@ BAD_START = """
 """
 
 
+# ECO 1's builder takes a drop input, which the slot control drives in zfeq_core. Here it is a free input and the slot
+# control's drop_responses is left open, so the rule is proved for any drop pattern, the core's among them. The claim
+# holds as before because READY seen is cleared by the core reset alone, never by a drop.
+DROP_PORT = "  input  logic        drop,"
+TOP_LAST_INPUT = "  input  logic        row_ready\n"
+SLOT_DROP_PORT = "  output logic        drop_responses,"
+RESTART_PIN = "    .restart            (restart),\n"
+BUILDER_INSTANCE = "  zfeq_response_builder u_response_builder (\n"
+
+
+def proof_top():
+    with open(os.path.join(HERE, "proof_top.sv.in")) as handle:
+        top = handle.read()
+    if DROP_PORT in copies.read_rtl(BUILDER):
+        if SLOT_DROP_PORT not in copies.read_rtl(SLOT):
+            raise SystemExit(f"{SLOT}: no drop_responses output beside the builder's drop input")
+        top = copies.replace_once(top, TOP_LAST_INPUT, "  input  logic        row_ready,\n  input  logic        drop\n",
+                                  "proof_top")
+        if top.count(BUILDER_INSTANCE) != 1:
+            raise SystemExit(f"proof_top: expected one '{BUILDER_INSTANCE.strip()}'")
+        units, builder = top.split(BUILDER_INSTANCE)
+        units = copies.replace_once(units, RESTART_PIN, RESTART_PIN + "    .drop_responses     (),\n", "proof_top")
+        builder = copies.replace_once(builder, RESTART_PIN, RESTART_PIN + "    .drop               (drop),\n",
+                                      "proof_top")
+        top = units + BUILDER_INSTANCE + builder
+    return top
+
+
 def generator(bad):
     text = copies.read_rtl(GENERATOR)
     text = copies.add_ports(text, "  output logic        row_slot_last",
@@ -67,6 +95,7 @@ def main():
     if not args.bad:
         properties += "\n" + section("read_invariants.svh")
     copies.write(args.out, "read_properties.svh", properties)
+    copies.write(args.out, "proof_top.sv", proof_top())
 
 
 if __name__ == "__main__":

@@ -4,7 +4,8 @@ import os
 import re
 import sys
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "lib"))
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(os.path.dirname(HERE), "lib"))
 import copies  # noqa: E402
 
 BUILDER = "rtl/core/zfeq_response_builder.sv"
@@ -62,6 +63,14 @@ PROOF = """  // PROOF
 endmodule
 """
 
+# ECO 1's builder takes a drop input from the slot control. It is one free input shared by both builders, as the
+# one slot control drives it in zfeq_core, so every drop pattern the core can make is covered. A drop only returns
+# FILL or READY to IDLE and clears the build, and proof_loaded clears in reset alone, so the claim is unchanged.
+DROP_PORT = "  input  logic        drop,"
+TOP_RESTART = "  input  logic        restart,\n"
+RESTART_PIN = "    .restart            (restart),\n"
+DROP_PIN = "    .drop               (drop),\n"
+
 MACRO = """  always_ff @(posedge gated_clk)
     if (memory_enable_q && !memory_write_enable_q)
       memory_dout <= proof_memory_word;
@@ -83,6 +92,15 @@ def builder(name, gate):
     return body + PROOF
 
 
+def proof_top():
+    with open(os.path.join(HERE, "proof_top.sv.in")) as handle:
+        top = handle.read()
+    if DROP_PORT in copies.read_rtl(BUILDER):
+        top = copies.replace_once(top, TOP_RESTART, TOP_RESTART + DROP_PORT + "\n", "proof_top")
+        top = copies.replace_all(top, RESTART_PIN, RESTART_PIN + DROP_PIN, 2, "proof_top")
+    return top
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out")
@@ -95,6 +113,7 @@ def main():
     copies.write(args.out, "zfeq_response_builder_proof.sv", builder("zfeq_response_builder", GATE))
     copies.write(args.out, "zfeq_response_builder_mutant.sv",
                  builder("zfeq_response_builder_mutant", BAD_GATE if args.bad else MUTANT_GATE))
+    copies.write(args.out, "proof_top.sv", proof_top())
 
 
 if __name__ == "__main__":

@@ -100,10 +100,10 @@ module proof_top (
     );
   end
 
-  // The switch is assumed to follow pwr_req: pwr_ack rises only while pwr_req is 1 and falls only while it is 0.
-  // That is not a rule of the specification, which lets pwr_ack fall while the domain is on. Without it the
-  // controller can see pwr_ack low in CLOSE, pass OFF at once and power up again with the switch never open, so the
-  // domain need not be unpowered between the two resets. This is the proof's one unproved input assumption.
+  // The switch is assumed to close only on request: pwr_ack rises only while pwr_req is 1. It may fall at any time,
+  // as it does on a supply loss. Without the rule pwr_ack can fall in CLOSE and rise again with pwr_req falling, and
+  // the controller then passes OFF at once and powers up again with the switch never reported open, so the domain
+  // need not be unpowered between the two resets. This is the proof's one unproved input assumption.
   logic pwr_ack_q;
 
   proof_step_register u_pwr_ack (
@@ -113,8 +113,6 @@ module proof_top (
   );
 
   always @* begin
-    if (started && pwr_ack_q && !pwr_ack)
-      assume (!pwr_req);
     if (started && !pwr_ack_q && pwr_ack)
       assume (pwr_req);
     assume (!test_mode);
@@ -126,7 +124,9 @@ module proof_top (
 
   // DIVERGENCE FLAG
   // Set while the two domain resets differ and kept until the domain is unpowered, because a core that left its
-  // reset at another time may hold other state until then.
+  // reset at another time may hold other state until then. Unpowered means the switch reports itself open (pwr_ack
+  // and pwr_req both 0). VDD_EQ is not modelled, and a switch that opens for less than its hold-up time need not
+  // take the domain's state away.
   logic diverged_q;
   logic diverged;
   logic unpowered;

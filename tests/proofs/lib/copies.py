@@ -21,6 +21,12 @@ def replace_once(text, old, new, where="RTL"):
     return text.replace(old, new)
 
 
+def replace_all(text, old, new, count, where="RTL"):
+    if text.count(old) != count:
+        raise SystemExit(f"{where}: expected {count} of '{old.strip()}', found {text.count(old)}")
+    return text.replace(old, new)
+
+
 def strip_checks(text, marker, where="RTL"):
     """Cut everything from the section marker to the last endmodule, so properties can be appended."""
     body, tail = text.rsplit("endmodule", 1)
