@@ -405,6 +405,7 @@ KIT_MODELS := tests/sim/kit_models.f
 RESET_X_SEEDS ?= 1 2 3
 SCAN_SHIFT_SEED ?= 1
 SCAN_SHIFT_NETLIST ?= $(CORE)/3_place.v
+SCAN_SHIFT_CHAINS ?= $(CORE)/scan_chains.txt
 SIM_CHECK = THREADS=$(THREADS) tools/sim_check.sh
 
 # A patched copy goes to standard output: patch will not write through the build link, and a hunk that does not
@@ -478,7 +479,7 @@ scan_shift = mkdir -p $(3) && { $(PYTHON) tests/checks/scan_chains.py --netlist 
 
 check-scan-shift: $(CORE)/3_place.odb
 	@rm -rf $(CHECKS)/scan_shift
-	@$(call scan_shift,$(SCAN_SHIFT_NETLIST),$(CORE)/scan_chains.txt,$(CHECKS)/scan_shift)
+	@$(call scan_shift,$(SCAN_SHIFT_NETLIST),$(SCAN_SHIFT_CHAINS),$(CHECKS)/scan_shift)
 
 # $(1) mutation (tests/cases/scan_shift/make_bad_netlist.py), $(2) log:pattern pairs that must be found, with '.'
 # for a space. A swap keeps every length, so only the trace against the report sees it, and the shift passes.
@@ -565,12 +566,15 @@ check-engine-cycles:
 	$(PYTHON) tests/cases/gen_engine_cycles.py --check
 
 # SIGN-OFF
-# Release 1.1: every level from its RTL to GDS and its views. ECO 1 on it, with release 1.2's views. Then the sign-off
-# command on zfeq_core and the top of release 1.1 and of ECO 1, one after the other, and every own check beside them
-# (release 1.1's, then those that read the ECO's layout), since the checks read only the layouts. The release layouts
-# must be built with THREADS=14, the count of release 1.1's run, or the ECO stops at its start check. The sign-off
-# command takes SIGNOFF_THREADS and the checks the rest. Each part runs even when one before it fails, and the target
-# fails if any did; the checks' output is in build/checks/own_checks.log and build/eco1/checks/own_checks.log.
+# Release 1.1: every level from its RTL to GDS and its views. ECO 1 on it, with release 1.2's views, and ECO 2 on ECO 1's
+# zfeq_core and release 1.1's top, with release 1.3's views. Then the sign-off command on zfeq_core and the top of each
+# release, the three releases side by side and each release's two levels one after the other, and every own check
+# beside them (release 1.1's, then those that read the layouts of ECO 1 and of ECO 2), since the checks read only the
+# layouts. The release layouts must be built with THREADS=14, the count of release 1.1's run, or the ECOs stop at
+# their start checks. The sign-off command takes SIGNOFF_THREADS, a third for each release, and the checks the rest.
+# Each part runs even when one before it fails, and the target fails if any did. The sign-off's output is in
+# build/signoff/RELEASE.log, printed at the end, and the checks' in own_checks.log of build/checks, build/eco1/checks
+# and build/eco2/checks.
 OWN_CHECKS := check-floorplan check-floorplan-bad check-reset-x check-reset-x-bad check-reset-x-gates \
   check-reset-x-gates-bad check-scan-shift check-scan-shift-bad equiv-core equiv-final check-west-ports \
   check-west-ports-bad check-domain-layout check-domain-layout-bad check-scan-top check-scan-top-bad \
@@ -579,22 +583,34 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-reset-x check-reset-x-ba
   check-bench-bad measure-scan-enable measure-scan-enable-bad
 SIGNOFF_ARGS ?=
 SIGNOFF_THREADS ?= $(shell echo $$(( $(THREADS) * 2 / 3 > 0 ? $(THREADS) * 2 / 3 : 1 )))
+SIGNOFF_RELEASE_THREADS ?= $(shell echo $$(( $(SIGNOFF_THREADS) / 3 > 0 ? $(SIGNOFF_THREADS) / 3 : 1 )))
 CHECK_THREADS ?= $(shell echo $$(( $(THREADS) - $(SIGNOFF_THREADS) > 0 ? $(THREADS) - $(SIGNOFF_THREADS) : 1 )))
+SIGNOFF_LOGS := build/signoff
+
+# $(1) zfeq_core's configuration, $(2) the top's, $(3) log; one shell command that runs in the background.
+signoff_release = { status=0; for config in $(1) $(2); do \
+  signoff run signoff/$$config.toml -j $(SIGNOFF_RELEASE_THREADS) $(SIGNOFF_ARGS) || status=1; done; \
+  exit $$status; } > $(3) 2>&1 &
 
 .PHONY: signoff own-checks
 signoff: gds-core abstract-core gds-top abstract-top picture-core picture-top views eco-rtl eco-core eco-top-gds \
-  eco-synth-top eco-abstract-top eco-views picture-eco $(ECO_TOP)/6_final.def
-	@mkdir -p $(CHECKS) $(ECO)/checks
+  eco-synth-top eco-abstract-top eco-views picture-eco $(ECO_TOP)/6_final.def eco2-rtl eco2-synth-top eco2-core \
+  eco2-top eco2-views picture-eco2
+	@mkdir -p $(CHECKS) $(ECO)/checks $(ECO2_CHECK_OUT) $(SIGNOFF_LOGS)
 	@status=0; \
 	{ $(MAKE) -k own-checks THREADS=$(CHECK_THREADS) > $(CHECKS)/own_checks.log 2>&1; release=$$?; \
-	  $(MAKE) -k eco-checks THREADS=$(CHECK_THREADS) > $(ECO)/checks/own_checks.log 2>&1 && exit $$release; } & \
+	  $(MAKE) -k eco-checks THREADS=$(CHECK_THREADS) > $(ECO)/checks/own_checks.log 2>&1; eco=$$?; \
+	  $(MAKE) -k eco2-checks THREADS=$(CHECK_THREADS) > $(ECO2_CHECK_OUT)/own_checks.log 2>&1 \
+	  && test $$release = 0 && test $$eco = 0; } & \
 	checks=$$!; \
-	signoff run signoff/zfeq_core.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/zfeq.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/zfeq_core_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/zfeq_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	wait $$checks || { status=1; echo "own checks: FAIL, see $(CHECKS)/own_checks.log and $(ECO)/checks/own_checks.log"; }; \
-	grep -E '^make.*Error|FAIL' $(CHECKS)/own_checks.log $(ECO)/checks/own_checks.log | head -40; \
+	$(call signoff_release,zfeq_core,zfeq,$(SIGNOFF_LOGS)/release_1.1.log) first=$$!; \
+	$(call signoff_release,zfeq_core_eco1,zfeq_eco1,$(SIGNOFF_LOGS)/release_1.2.log) second=$$!; \
+	$(call signoff_release,zfeq_core_eco2,zfeq_eco2,$(SIGNOFF_LOGS)/release_1.3.log) third=$$!; \
+	for job in $$first $$second $$third; do wait $$job || status=1; done; \
+	cat $(SIGNOFF_LOGS)/release_1.1.log $(SIGNOFF_LOGS)/release_1.2.log $(SIGNOFF_LOGS)/release_1.3.log; \
+	wait $$checks || { status=1; echo "own checks: FAIL, see own_checks.log in $(CHECKS), $(ECO)/checks and $(ECO2_CHECK_OUT)"; }; \
+	grep -E '^make.*Error|FAIL' $(CHECKS)/own_checks.log $(ECO)/checks/own_checks.log $(ECO2_CHECK_OUT)/own_checks.log \
+	  | head -60; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)

@@ -24,9 +24,12 @@ if {$::env(VIEWS_MODE) eq ""} {
   # The kit's min, nom and max rule sets read 2.2 to 2.8 times the capacitance of the flow's rules on zfeq_core of
   # r08, so only their spread is taken: from nom, max and min read 12% more and less capacitance and 10% more and
   # less resistance. The slow and fast SPEFs are the typical one with its units 12% larger and smaller. Sign-off
-  # scales the capacitance alone by the same factors.
+  # scales the capacitance alone by the same factors, as release 1.3's views do (VIEWS_SCALE_RESISTANCE 0);
+  # releases 1.1 and 1.2 were handed off with the resistance scaled too.
   set spef_scale(slow) 1.12
   set spef_scale(fast) 0.88
+  set scaled {C R}
+  if {[info exists ::env(VIEWS_SCALE_RESISTANCE)] && $::env(VIEWS_SCALE_RESISTANCE) eq "0"} { set scaled {C} }
 
   # Only the unit lines of the header change.
   foreach corner {slow fast} {
@@ -35,7 +38,7 @@ if {$::env(VIEWS_MODE) eq ""} {
     set units 0
     while {[gets $source line] >= 0} {
       if {[regexp {^\*([CR])_UNIT 1 (\S+)$} $line -> quantity unit]} {
-        set line "*${quantity}_UNIT $spef_scale($corner) $unit"
+        if {$quantity in $scaled} { set line "*${quantity}_UNIT $spef_scale($corner) $unit" }
         incr units
       }
       puts $copy $line

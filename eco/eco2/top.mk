@@ -90,3 +90,28 @@ $(ECO2_TOP)/reports/eco_counts.txt: $(call hashed,$(ECO2_TOP)/6_final.gds $(ECO2
 	  --fill 'sg13g2_fill_*' --estimate eco/eco2/estimate.txt --details $(ECO2_TOP)/reports/eco_cells.txt > $@.tmp \
 	  && mv $@.tmp $@ || { rm -f $@.tmp; exit 1; }
 	@cat $@
+
+# The except list of the [frozen] table of the top's ECO 2 sign-off configuration must hold exactly the cells that the
+# stage removed. eco2-top-except writes it there, check-eco2-top-except compares, and the bad case drops one removed
+# cell from a copy of the report.
+ECO2_TOP_SIGNOFF ?= signoff/zfeq_eco2.toml
+ECO2_TOP_EXCEPT = $(PYTHON) eco/frozen_except.py --toml $(ECO2_TOP_SIGNOFF) --table frozen --cells
+ECO2_TOP_CELLS := $(ECO2_TOP)/reports/eco_cells.txt
+
+.PHONY: eco2-top-except check-eco2-top-except check-eco2-top-except-bad
+eco2-top-except: $(ECO2_TOP)/reports/eco_counts.txt
+	$(ECO2_TOP_EXCEPT) $(ECO2_TOP_CELLS)
+
+check-eco2-top-except:
+	@test -f $(ECO2_TOP_CELLS) || { echo "FAIL missing input $(ECO2_TOP_CELLS)"; exit 1; }
+	@$(ECO2_TOP_EXCEPT) $(ECO2_TOP_CELLS) --check
+
+check-eco2-top-except-bad:
+	@test -f $(ECO2_TOP_CELLS) || { echo "FAIL missing input $(ECO2_TOP_CELLS)"; exit 1; }
+	@rm -rf $(ECO2_TOP)/checks/except_bad && mkdir -p $(ECO2_TOP)/checks/except_bad
+	@awk '/^removed logic/ && !dropped { dropped = 1; next } 1' $(ECO2_TOP_CELLS) > $(ECO2_TOP)/checks/except_bad/eco_cells.txt
+	@if $(ECO2_TOP_EXCEPT) $(ECO2_TOP)/checks/except_bad/eco_cells.txt --check > $(ECO2_TOP)/checks/except_bad/run.log 2>&1; \
+	  then echo "the except list check passed a report without one removed cell"; exit 1; fi
+	@grep -q '^FAIL .* is listed but not removed' $(ECO2_TOP)/checks/except_bad/run.log \
+	  || { echo "the except list check failed, but not on the dropped cell"; exit 1; }
+	@echo "the except list check failed a report without one removed cell, as it must"
