@@ -5,8 +5,10 @@ Design review
 The plan was reviewed before design work by working concrete cases through it from the requirements alone. The table
 keeps each fault that held, with the fix now in the specification and the test or run that covers it. Findings 10 to
 14 come from a second review round, 15 and 16 from reading release 1.1's RTL against the specification, 17 and 18
-from a review of ECO 1's patch, given only the specification, the plan and the patch, and 19 from reading release
-1.1's final netlists.
+from a review of ECO 1's patch, given only the specification, the plan and the patch, 19 from reading release
+1.1's final netlists, and 20 to 23 from a review of ECO 2's patch, given only the requirements, the specification, the
+plan and the patch, which worked the ``pwr_ack`` cases through the power controller, the domain stage and the register
+port in simulations of its own.
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +170,38 @@ from a review of ECO 1's patch, given only the specification, the plan and the p
      - make check-scan-top now reads the final netlists at both levels and fails its trace on release 1.1 and on
        ECO 1 (row scan-enable-final of signoff/pending); make measure-scan-enable gives the delay (runs/
        r10_scan_enable.rst); the trial of the ECO stage with the tree built again (runs/r12_eco_scan_enable.rst)
+   * - 20
+     - The Supply loss section as first written said that no acknowledge of either handshake is taken at edge L, the
+       edge at which the controller sees ``pwr_ack`` at 0, and that a transfer or snapshot in flight at L is not
+       taken. The register side still reads CORE_ON as 1 before that edge, so a configuration acknowledge seen at L
+       clears PENDING and a snapshot seen at L is captured (shown by a simulation of the strip with a datapath stub,
+       COMMIT three edges before L).
+     - low
+     - Specification corrected: the last acknowledge and snapshot are those taken at L, while VDD_EQ is still up by the
+       switch rule of the same section. The RTL is unchanged.
+     - power run of ECO 2's bench (a loss during a configuration transfer and during a snapshot)
+   * - 21
+     - The Meeting points row for a POWER write said that POWER.REQUEST always reads the last value written, while the
+       Supply loss section clears REQUEST at L+1 over a write taken up to that edge (shown with REQUEST = 1 written at
+       L-1, L and L+1).
+     - low
+     - Specification corrected: the row names the clear at L+1 as its exception.
+     - power run of ECO 2's bench (a POWER write at L+1)
+   * - 22
+     - The Supply loss table gave the domain reset two ``clk`` edges after the clamps close for every loss. For a loss in
+       RELEASE, whose clamps never opened, the domain stage asserts it at the third ``clk`` edge after L (shown in
+       every phase of the two clocks).
+     - low
+     - Specification corrected: the third ``clk`` edge after L for a loss in RELEASE, two edges after the clamps close
+       for a loss in ON.
+     - power run of ECO 2's bench (a fall in RELEASE)
+   * - 23
+     - The Power section said that a REQUEST = 1 written in CLOSE or DROP enters WAIT_ON at W+11 after a fall of
+       ``pwr_ack`` in CLOSE or DROP. A fall in DROP is seen at the third edge after it, so WAIT_ON can come at W+12
+       (shown with the fall 23 ns after W+9). The statement was wrong in every release.
+     - low
+     - Specification corrected: W+11, or the edge at which ``pwr_ack`` is seen at 0 when that is later.
+     - power run of ECO 2's bench (a fall in DROP)
 
 The bench runs, the unit tests and the first placement named above have been run (see runs/), and so have the scan
 shift simulation, flat timing, the power-up gate-level simulation and hold after the clock tree (findings 4, 5 and 8),

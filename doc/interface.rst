@@ -494,10 +494,12 @@ STATUS flag reports any of these cases.
      - ignored. ON holds with the clamps open and the domain reset released, and CORE_ON and READY stay 1.
      - supply loss. The clamps close and the domain reset asserts.
    * - falls in CLOSE or DROP
-     - ignored, and the power-down ends on time. A REQUEST = 1 written in CLOSE or DROP then finds ``pwr_ack`` seen
-       at 0 and enters WAIT_ON at the edge after OFF (W+11 for a REQUEST = 0 taken at W).
+     - ignored, and the power-down ends on time. A REQUEST = 1 written in CLOSE or DROP then enters WAIT_ON at the
+       edge after OFF (W+11 for a REQUEST = 0 taken at W) when ``pwr_ack`` is seen at 0 by then, and otherwise at
+       the edge at which it is seen at 0 (the third after a fall in DROP).
      - as releases 1.1 and 1.2. The clamps have closed and the domain reset is asserted by the time the fall is
-       seen, so it is not a supply loss and sets no flag.
+       seen, so it is not a supply loss and sets no flag. A fall seen at or before edge W+1, the edge that enters
+       CLOSE, is seen in ON and is a supply loss.
    * - rises or falls again after a fall
      - ignored from SETTLE to DROP
      - ignored from CLOSE to DROP. OFF then waits for REQUEST = 1 and ``pwr_ack`` seen at 0.
@@ -522,14 +524,15 @@ seen (the third ``reg_clk`` edge after it, or the fourth when it meets a setup w
 
    * - Event
      - When
-   * - CLOSE entered, CORE_ON and READY read 0 from here, no acknowledge of either handshake taken
+   * - CLOSE entered, CORE_ON and READY read 0 from here, the last acknowledge of either handshake taken
      - ``reg_clk`` edge L
    * - clamps closed
      - third ``clk`` edge after L
    * - ``sym_valid`` and ``sym_data`` 0
      - the ``clk`` edge after the clamps close
    * - domain reset asserted, SLOT_COUNT, ENGINE_CYCLES and BUSY cleared
-     - two ``clk`` edges after the clamps close (already asserted for a loss in SETTLE)
+     - two ``clk`` edges after the clamps close for a loss in ON, the third ``clk`` edge after L for a loss in
+       RELEASE, whose clamps never opened, and already asserted for a loss in SETTLE
    * - SUPPLY_LOST set, REQUEST cleared
      - ``reg_clk`` edge L+1
    * - DROP entered, ``pwr_req`` falls
@@ -541,16 +544,19 @@ The domain therefore sees its reset at most four ``reg_clk`` periods and six ``c
 (204 ns with ``reg_clk`` at 25 MHz). The switch must keep VDD_EQ in its operating range for that long after
 ``pwr_ack`` falls, as it must for 50 ns after ``pwr_req`` falls. OFF then holds, since REQUEST reads 0, until
 REQUEST = 1 is written. The next power-up runs as any other. A POWER write taken at edge L+1 does not change REQUEST,
-and a STATUS read taken at L+1 still returns SUPPLY_LOST at 0.
+so a REQUEST = 1 written at L-1, L or L+1 reads 0 from L+1 on and must be written again, and a STATUS read taken at
+L+1 still returns SUPPLY_LOST at 0.
 
 A loss meets the datapath as a power-down does:
 
 - The register port stays in service and acknowledges every request. Registers keep their values, except REQUEST.
-- A configuration transfer in flight at L is abandoned: its acknowledge is no longer taken, and PENDING keeps its
-  value. A transfer whose acknowledge was taken before L cleared PENDING as usual. Either way the datapath loses the
+- A configuration transfer whose acknowledge has not been taken by edge L is abandoned: its acknowledge is no longer
+  taken after L, and PENDING keeps its value. A transfer whose acknowledge was taken at L or before cleared PENDING as
+  usual. Either way the datapath loses the
   configuration in its reset, and the register side sends the committed configuration again after the next power-up,
   without setting PENDING.
-- A snapshot in flight at L is not captured. Snapshots captured before L are valid, since the supply was still up.
+- A snapshot that has not been captured by edge L is not captured. Snapshots captured at L or before are valid, since
+  the supply was still up.
   SLOT_COUNT, ENGINE_CYCLES and BUSY read 0 once the domain reset asserts, and the flags keep their values. An event
   in the last snapshot interval before L may be lost.
 - A slot in flight is lost. Its symbols up to the clamps' closing leave as usual, and no word follows, so the
@@ -595,7 +601,8 @@ order of writes to CTRL, CODE_SEL and SCRAMBLE ahead of a COMMIT, and a COMMIT b
    * - REQUEST = 1 written in OFF while ``pwr_ack`` is still 1
      - WAIT_ON follows once ``pwr_ack`` is seen at 0
    * - POWER write that does not change REQUEST, or writes STATE
-     - no effect; POWER.REQUEST always reads the last value written
+     - no effect; POWER.REQUEST reads the last value written, except that in release 1.3 a supply loss clears it at
+       edge L+1, over the writes taken up to and including that edge (section Supply loss)
    * - POWER write while ``rst_n`` is asserted
      - the controller runs its sequence; the clamps stay closed and the domain reset asserted until ``rst_n`` has been
        released, then they follow the state
