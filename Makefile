@@ -367,10 +367,10 @@ check-eco-top-kept-bad: $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v
 	  echo "the kept-top check passed a moved component"; exit 1; fi
 	@echo "the kept-top check failed the moved component, as it must"
 
-# The proofs behind the survivors of the top's mutants, on the patched copy. The response builder's two proofs are
-# left out: their harness predates the builder's drop input, and the sign-off sets their survivor aside on the ECO.
-ECO_PROOFS := stubs_free fin_guard backsub_idle_decode domain_reset_window row_order diag_queue_rows diag_queue_tokens \
-  diag_queue_lanes fin_read_address
+# The proofs behind the survivors of the top's mutants, on the patched copy. The response builder's two proofs take
+# the builder's drop input as a free input.
+ECO_PROOFS := stubs_free fin_guard backsub_idle_decode builder_reset_clock builder_read_after_ready domain_reset_window \
+  row_order diag_queue_rows diag_queue_tokens diag_queue_lanes fin_read_address
 
 .PHONY: check-proofs-eco1
 check-proofs-eco1: eco-rtl

@@ -32,12 +32,15 @@ step() {
 
 # SPECIFICATION AND BENCH
 # Coverage is part of every run from the RTL freeze on.
-# Each level runs release 1.1's configuration and then ECO 1's, on the patched copies that make eco-rtl writes.
+# Each level runs release 1.1's configuration, then ECO 1's and ECO 2's, on the patched copies that make eco-rtl and
+# make eco2-rtl write.
 bench_top() {
   step signoff-top-bench signoff run signoff/zfeq.toml --only lock,design,bench,coverage,mutants -j "$BENCH_JOBS" \
     --out build/ci/signoff_top
   step signoff-top-eco1-bench signoff run signoff/zfeq_eco1.toml --only lock,design,bench,coverage,mutants \
     -j "$BENCH_JOBS" --out build/ci/signoff_top_eco1
+  step signoff-top-eco2-bench signoff run signoff/zfeq_eco2.toml --only lock,design,bench,coverage,mutants \
+    -j "$BENCH_JOBS" --out build/ci/signoff_top_eco2
 }
 
 bench_core() {
@@ -45,6 +48,8 @@ bench_core() {
     --out build/ci/signoff_core
   step signoff-core-eco1-bench signoff run signoff/zfeq_core_eco1.toml --only lock,design,bench,coverage,mutants \
     -j "$BENCH_JOBS" --out build/ci/signoff_core_eco1
+  step signoff-core-eco2-bench signoff run signoff/zfeq_core_eco2.toml --only lock,design,bench,coverage,mutants \
+    -j "$BENCH_JOBS" --out build/ci/signoff_core_eco2
 }
 
 # FLOW TO GLOBAL PLACEMENT AND THE CHECKS THAT NEED NO ROUTED LAYOUT
@@ -74,6 +79,7 @@ flow() {
   step scan-shift-bad make check-scan-shift-bad "$threads"
   step scan-top-small make check-scan-top-small check-scan-top-small-bad "$threads"
   step proofs make check-proofs "$threads"
+  step proofs-eco2 make check-proofs-eco2 "$threads"
   step engine-cycles make check-engine-cycles "$threads"
   step bench-probes make check-bench-probes "$threads"
   step bench-bad make check-bench-bad "$threads"
@@ -81,6 +87,7 @@ flow() {
 
 echo "threads: $BENCH_JOBS for each bench run, $FLOW_THREADS for the flow"
 step eco-rtl make eco-rtl
+step eco2-rtl make eco2-rtl
 bench_top > "$LOG/group_top_bench.txt" &
 top_bench=$!
 bench_core > "$LOG/group_core_bench.txt" &
