@@ -44,6 +44,10 @@ release run r08 (runs/r08_release.rst) unless a row names another run.
      - ``check-power-up``
      - routed netlists of both levels
      - pass, seeds 1 to 3 and two routed corners
+   * - power-up simulation, supply loss (release 1.3)
+     - ``check-power-up-loss``, ``check-power-up-loss-bad``
+     - ECO 2's synthesized top with ECO 1's final zfeq_core
+     - not in r08 (section Power-up simulation, Supply-loss case)
    * - west ports
      - ``check-west-ports``
      - routed DEFs of both levels
@@ -469,6 +473,72 @@ Weaknesses
   other jobs is not traced.
 - The routed runs cover one bit-exact slot and a power-down during a slot's samples, not the whole sequence.
 
+Supply-loss case
+----------------
+
+Release 1.3 takes ``pwr_ack`` seen at 0 in SETTLE, RELEASE or ON as a supply loss, and the switch must keep VDD_EQ up
+for four ``reg_clk`` and six ``clk`` periods after ``pwr_ack`` falls (Interface, Supply loss). With
+``POWER_UP_SUPPLY_LOSS=1`` the bench runs a second case (``+supply_loss``) that checks this at gate level. The
+variable is empty by default, and the case's processes stand at the end of the bench, so that the power-up case draws
+the same random values as before. ``check-power-up-loss`` sets it and runs the seeds of ``POWER_UP_LOSS_SEEDS`` (1 to 3)
+into a folder of its own.
+
+1. Both port resets, power-up and one code committed, as in steps 1 to 3 above, but without the first slot.
+2. A slot is started, and at a random cycle between its first chip and 400 cycles before its symbols would leave,
+   STATUS is read and the bench drops ``pwr_ack`` with ``pwr_req`` still high, in the first half of a ``reg_clk``
+   cycle. The domain is held unknown from four ``reg_clk`` and six ``clk`` periods after the fall, and no earlier.
+3. POWER must read OFF with REQUEST 0 within 40 reads, ``pwr_req`` must have fallen more than 10 and at most 12
+   ``reg_clk`` periods after ``pwr_ack`` (L+8, with L the third or fourth edge after the fall), and STATUS must read
+   SUPPLY_LOST alone. None of the slot's symbols may leave.
+4. With the domain off, the code of ``tests/cases/power_1.hex`` is committed. After 100 ``reg_clk`` cycles POWER must
+   still read OFF with REQUEST 0, and ``pwr_req`` must not have risen. SUPPLY_LOST is cleared by writing 1.
+5. REQUEST is written again. The commit goes over by itself, the flags read 0, and that slot must be bit-exact.
+6. Power-down, and 100 ``reg_clk`` cycles off.
+
+The checks of the section Checks above apply throughout, so no top output and no strip flop may go unknown once the
+domain is held unknown, and every clamp must hold 0. ``check-power-up-loss-bad`` runs the same case on release 1.2's
+top netlist, which ignores ``pwr_ack`` in ON, and must fail on ``sym_valid`` going unknown.
+
+The runs below were made by hand, without delays, on ECO 2's synthesized top (the strip of release 1.3, 379 flops)
+with ECO 1's final zfeq_core, and once on ECO 2's final netlists of both levels. They are not part of a release run.
+Seed 1 ran beside five other simulations.
+
+.. list-table:: Supply-loss case, ECO 2's bench change
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Loss in the slot
+     - Time
+   * - seed 1
+     - pass: STATUS 0x10 after the loss, ``pwr_req`` fell 431.080 ns after ``pwr_ack``, second slot 22 of 22
+     - cycle 37,820
+     - 1,599 s
+   * - seed 2
+     - pass: ``pwr_req`` fell 427.000 ns after ``pwr_ack``, second slot 22 of 22
+     - cycle 38,567
+     - 607 s
+   * - seed 3
+     - pass: ``pwr_req`` fell 426.440 ns after ``pwr_ack``, second slot 22 of 22
+     - cycle 44,059
+     - 736 s
+   * - seed 1, ECO 2's final netlists (``check-power-up-loss``)
+     - pass, as seed 1
+     - cycle 37,820
+     - 676 s
+   * - seed 1, release 1.2's top (``check-power-up-loss-bad``)
+     - fail, as it must: ``sym_valid``, ``sym_data`` and ``scan_out[9]`` unknown at the first clk edge after the
+       domain is held unknown (279,318 ns), then the 49 flops of the symbol port, 296 failures in all
+     - cycle 37,820
+     - 334 s
+
+The power-up case on release 1.2's netlists with the changed bench (seed 1, no delays) gave the same log as the
+release run of ECO 1's checks, line for line, in 1,297 s.
+
+Not covered: the routed runs do not take the supply-loss case, the loss comes only in ON during a slot's samples,
+estimates or factorization, and a supply that drops before the switch's four ``reg_clk`` and six ``clk`` periods is
+not simulated.
+
 Formal proofs
 =============
 
@@ -608,7 +678,10 @@ Interface rules and their checks
 We number the rules of the interface description (Interface, sections Registers to Test mode), one for each table
 row and one for each rule sentence outside the tables, and name the testbench run and check that covers each, or why
 none does. A run is named by its test: power stands for both power runs (seed 1 at 40 ns and seed 3 at 100 ns), and
-resets for both resets runs. These checks run in every run and are named below by these words:
+resets for both resets runs. Release 1.3's outcomes are checked by ECO 2's power runs: the same two runs of the bench
+with ECO 1's and ECO 2's bench changes (eco/bench.patch, then eco/eco2/bench.patch) on the copy that ``make eco2-rtl``
+patches, whose port model follows release 1.3. Where a row gives release 1.3's outcome apart, power names the power
+runs of release 1.1's and 1.2's benches. These checks run in every run and are named below by these words:
 
 - The port model follows the register port and the power controller from their inputs, edge by edge, and compares
   every acknowledge, every read value (the fields that follow the datapath masked) and the level of ``pwr_req``.
@@ -633,6 +706,11 @@ earlier (``+expect_shift``). Each run must fail, and each labelled check (READY 
 latest edge, and the eleven pwr_ack cases) must fail in one of them. It also runs the workload run with
 ``+check_meetings``, whose estimates arrive in the midamble, and the errors run with ``+clear_before_power_cycle``,
 which clears OVERRUN before the power cycle that must keep it, and each of these must fail on its check.
+
+ECO 2's bench has no bad target yet. Its two power runs were run by hand on release 1.3's RTL with ``+expect_shift``
+of 1 and of -1. All four failed, every labelled pwr_ack case failed in at least one of them, and each of the six
+supply-loss labels in three or four. Section Supply loss faults gives the faults of release 1.3's RTL that its power
+runs must find.
 
 Registers
 ---------
@@ -756,6 +834,10 @@ Status
    * - 27
      - a datapath reset clears SLOT_COUNT, ENGINE_CYCLES and BUSY and keeps the flags
      - errors: rst_n and a power cycle, each with OVERRUN set; resets, power: SLOT_COUNT restarts
+   * - 98
+     - SUPPLY_LOST (release 1.3): sticky, set when a power-up or ON ends on pwr_ack seen at 0, cleared by writing 1
+     - ECO 2's power: set after each of the thirteen losses of a run and cleared by writing 1 (rules 106, 112, 117);
+       not set by a fall in CLOSE or DROP (rule 60); port model: the flag on every STATUS read
 
 Power
 -----
@@ -791,13 +873,15 @@ Power
      - power: DROP read at its edge, pwr_req each cycle (port model)
    * - 35
      - pwr_ack through a two-flop synchronizer, seen at the third edge
-     - power: SETTLE and WAIT_ON read at the third edge after a rise or a fall or at the edge after, in turn
+     - power: SETTLE and WAIT_ON read at the third edge after a rise or a fall or at the edge after, in turn; ECO 2's
+       power: every supply loss timed from the fall (rule 101)
    * - 36
      - REQUEST 0 in WAIT_ON, SETTLE or RELEASE goes to CLOSE
      - power: REQUEST withdrawn in each; pwr_ack never rises: from WAIT_ON at its edges
    * - 37
-     - pwr_ack is looked at only in OFF and WAIT_ON
-     - power: rules 53 to 61
+     - pwr_ack is looked at only in OFF and WAIT_ON (releases 1.1 and 1.2); release 1.3 also looks at it in SETTLE,
+       RELEASE and ON
+     - power: rules 53 to 61; ECO 2's power: rules 57 to 61 and 99 to 116
    * - 38
      - STATE code 7 never occurs
      - every run: each POWER read
@@ -859,24 +943,126 @@ Power
      - pwr_ack rises before pwr_req, fewer than two edges ahead of WAIT_ON
      - power: rise just before or just after the edge that takes REQUEST 1, SETTLE at the third edge after it
    * - 57
-     - pwr_ack pulses in WAIT_ON
-     - power: a pulse between two edges leaves WAIT_ON, one over an edge starts SETTLE and ON follows with pwr_ack 0. A
-       pulse that meets a setup window is not checked.
+     - pwr_ack pulses in WAIT_ON; release 1.3: the fall, seen in SETTLE, is a supply loss
+     - power: a pulse between two edges leaves WAIT_ON, one over an edge starts SETTLE and ON follows with pwr_ack 0.
+       ECO 2's power: the pulse between two edges likewise, and the one over an edge is read in WAIT_ON at the second
+       edge after its rise and ends as a supply loss from SETTLE, with CORE_ON 0 after it. A pulse that meets a
+       setup window is not checked.
    * - 58
-     - pwr_ack falls in SETTLE or RELEASE
-     - power: RELEASE, ON and READY at their edges with pwr_ack 0
+     - pwr_ack falls in SETTLE or RELEASE; release 1.3: a supply loss
+     - power: RELEASE, ON and READY at their edges with pwr_ack 0. ECO 2's power: one loss in SETTLE and one in
+       RELEASE, each seen at a random edge or, on the other side, at the edge that ends the state's count, where the
+       loss must come first.
    * - 59
-     - pwr_ack falls in ON
-     - power: ON, CORE_ON and READY held for 60 cycles
+     - pwr_ack falls in ON; release 1.3: a supply loss
+     - power: ON, CORE_ON and READY held for 60 cycles. ECO 2's power: a loss while a slot's symbols leave (rule 116)
+       and seven in the snapshot sweep (rule 115).
    * - 60
-     - pwr_ack falls in CLOSE or DROP
-     - power: power-down at its edges; with REQUEST 1 written in CLOSE, WAIT_ON at W+11
+     - pwr_ack falls in CLOSE or DROP; a REQUEST 1 written there enters WAIT_ON at W+11, or at the edge at which the
+       fall is seen when that is later; release 1.3: no supply loss and no flag
+     - power: power-down at its edges; with REQUEST 1 written in CLOSE and a fall in CLOSE, WAIT_ON at W+11. ECO 2's
+       power: the same, a fall in DROP with REQUEST 1 written in CLOSE, WAIT_ON at W+12, and SUPPLY_LOST 0 after both.
+       A fall seen at W+1 itself, which release 1.3 takes as a loss in ON, is not run.
    * - 61
-     - pwr_ack rises or falls again from SETTLE to DROP
-     - power: pwr_ack dropping and coming back in SETTLE, RELEASE and ON during a power-up
+     - pwr_ack rises or falls again from SETTLE to DROP; release 1.3: from CLOSE to DROP
+     - power: pwr_ack dropping and coming back in SETTLE, RELEASE and ON during a power-up. ECO 2's power: the switch
+       reports open for 200 ns in SETTLE, a supply loss, and closes again within CLOSE; OFF holds with REQUEST 0 once
+       it has opened, until REQUEST 1 is written.
    * - 62
-     - the four cases that open the clamps or release the domain reset without an acknowledged supply
-     - power: rules 57 to 59
+     - the four cases that open the clamps or release the domain reset without an acknowledged supply; release 1.3
+       has none
+     - power: rules 57 to 59. ECO 2's power: rules 57 to 59 in their release 1.3 form; the domain reset and the clamps
+       themselves in the probe (rules 99, 103, 105).
+
+Supply loss
+-----------
+
+Release 1.3 only. L is the ``reg_clk`` edge at which the fall of ``pwr_ack`` is seen. Every loss of ECO 2's power
+runs times its accesses in one of seven ways, and each run takes all seven: POWER at L and L+2, POWER at L+1, STATUS at
+L+1, STATUS at L+2, a POWER write of REQUEST 1 at L+1, a STATUS write of 1 to SUPPLY_LOST at L+1, and a POWER write
+of REQUEST 0 at L-1. Each then reads POWER at L+8 and L+10 or at L+9 and L+11. The port model checks every access on
+top of that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - No.
+     - Rule
+     - Checked by
+   * - 99
+     - the domain reset is released only after 65 edges, and the clamps open only after 81, with pwr_ack seen at 1
+     - ECO 2's power: losses in SETTLE and RELEASE, among them at the edges that enter RELEASE and ON, with CORE_ON 0
+       after each; the probe with ECO 2's bench (power runs): the domain reset asserted with the clamps never opened.
+       The release and clamps themselves are inside the design.
+   * - 100
+     - pwr_ack seen at 0 in SETTLE, RELEASE or ON is a supply loss, ahead of REQUEST and of the end of a count
+     - ECO 2's power: the seven timings, among them REQUEST 0 taken at L-1 with SUPPLY_LOST still set; the count's
+       last edge in SETTLE and in RELEASE (rule 58)
+   * - 101
+     - L is the third edge after the fall, the fourth in a setup window
+     - ECO 2's power: every timed access counts from the fall. The setup window is not simulated.
+   * - 102
+     - CLOSE at L, CORE_ON and READY 0 from L, the last acknowledge of either handshake taken at L
+     - ECO 2's power: POWER at L (old state) and at L+1 (CLOSE), STATUS at L+1 (CORE_ON and READY 0); the
+       configuration transfer (rule 114)
+   * - 103
+     - clamps closed at the third clk edge after L
+     - probe with ECO 2's bench: the power-down order at every loss (18 domain resets in each power run); ECO 2's power:
+       the number of words of the cut slot (rule 116)
+   * - 104
+     - sym_valid and sym_data 0 at the clk edge after the clamps close
+     - ECO 2's power: outputs 0 from that edge in the loss in ON, which the symbol monitor checks
+   * - 105
+     - domain reset two clk edges after the clamps close for a loss in ON, at the third clk edge after L for a loss in
+       RELEASE; SLOT_COUNT, ENGINE_CYCLES and BUSY cleared
+     - probe with ECO 2's bench; ECO 2's power: counters and BUSY read 0 after every loss, BUSY 1 before each loss of
+       the snapshot sweep
+   * - 106
+     - SUPPLY_LOST set and REQUEST cleared at L+1
+     - ECO 2's power: POWER at L+1 (REQUEST 1) and L+2 (REQUEST 0), STATUS at L+1 (flag 0) and L+2 (flag 1)
+   * - 107
+     - DROP at L+8, pwr_req falls
+     - ECO 2's power: POWER at L+8 (CLOSE) or L+9 (DROP); port model: pwr_req every cycle
+   * - 108
+     - OFF at L+9
+     - ECO 2's power: POWER at L+10 or L+11 (OFF)
+   * - 109
+     - the switch keeps VDD_EQ up four reg_clk and six clk periods after pwr_ack falls
+     - a rule on the switch. The gate-level supply-loss case (section Power-up simulation, Supply-loss case) holds the
+       domain unknown from then on, and no output or strip flop may go unknown.
+   * - 110
+     - OFF holds until REQUEST 1 is written; the next power-up runs as any other
+     - ECO 2's power: OFF with REQUEST 0 and pwr_req 0 for 30 cycles with pwr_ack 0 after every loss; the power-ups
+       that follow are timed as rules 50 and 51
+   * - 111
+     - a POWER write taken at L+1 does not change REQUEST, so a REQUEST 1 written at L-1, L or L+1 reads 0 from L+1 on
+     - ECO 2's power: REQUEST 1 written at L+1, POWER at L+3 reads REQUEST 0. Writes at L-1 and L find REQUEST at 1
+       already and are not run.
+   * - 112
+     - a STATUS read taken at L+1 returns SUPPLY_LOST 0
+     - ECO 2's power: STATUS at L+1
+   * - 113
+     - the register port serves every request; registers keep their values except REQUEST
+     - ECO 2's power: CTRL, CODE_SEL and SCRAMBLE read after every loss (port model); every access acknowledged
+   * - 114
+     - a configuration transfer whose acknowledge has not been taken by L is abandoned and PENDING kept; one
+       acknowledged at L or before cleared PENDING; the committed configuration goes over again after the next
+       power-up without PENDING
+     - ECO 2's power: a COMMIT taken at L-2, PENDING 1 with the domain off and 0 after the next power-up; the loss in
+       ON with PENDING 0, which reads 0 at ON+3 while the configuration goes again, and the next slot exact. An
+       acknowledge taken at L itself is not run.
+   * - 115
+     - a snapshot not captured by L is not captured; counters and BUSY read 0 after the domain reset; flags kept; an
+       event in the last interval may be lost
+     - ECO 2's power: seven losses in ON at successive edges from ON, one in each phase of a 7-cycle snapshot period,
+       with a slot in progress; EST_EARLY kept across the loss in ON. The snapshot itself is not seen at the ports.
+   * - 116
+     - a slot in flight is lost: its symbols up to the clamps' closing leave, none after; inputs ignored from the
+       domain reset; framing from chip 0 after the next power-up
+     - ECO 2's power: the clamps close a few words into a K = 1 slot's window; the words before are exact, their
+       number is the one that the clamp edge gives, and none follow; the slot after the next power-up is exact.
+       Inputs during the loss: gate-level case only.
 
 Meeting points
 --------------
@@ -926,8 +1112,9 @@ Meeting points
      - REQUEST 1 in OFF while pwr_ack is still 1
      - power: power-up right after reg_rst_n, rule 55
    * - 74
-     - POWER write that does not change REQUEST, or writes STATE
-     - power: three writes in ON, READY kept; registers; port model
+     - POWER write that does not change REQUEST, or writes STATE; release 1.3: a supply loss clears REQUEST at L+1
+       over the writes taken up to that edge
+     - power: three writes in ON, READY kept; registers; port model. Release 1.3: rule 111.
    * - 75
      - POWER write while rst_n is asserted
      - power: a power cycle with rst_n held, STATUS 0 in ON until the release; probe
@@ -960,8 +1147,11 @@ Meeting points
      - codes: each slot's estimates arrive while its samples do, at least one sample taken at the edge of an estimate
        word, every slot exact. Estimates before a chip-rate slot's first sample are not run.
    * - 84
-     - pwr_ack falls while the domain is on
-     - power: rules 58 and 59
+     - pwr_ack falls while the domain is on; release 1.3: a supply loss
+     - power: rules 58 and 59; ECO 2's power: rules 99 to 116
+   * - 117
+     - POWER write taken at the edge after a supply loss is seen (release 1.3)
+     - as rule 111
 
 Resets
 ------
@@ -1052,3 +1242,61 @@ The rules left unchecked, wholly or in part:
 - 81 is an allowance with nothing to compare.
 - 83: estimates that start before a chip-rate slot's first sample are not run (codes sends them after it).
 - 95: the resets from the ports in test mode are not checked.
+- 99, 103 and 105: the domain reset and the clamps are inside the design. ECO 2's bench sees them through CORE_ON,
+  the counters and the symbol outputs; the probe sees them in a run by hand, not in ``check-bench-probes``, which
+  runs release 1.1's bench.
+- 101: the setup window is not simulated, so L is always the third edge.
+- 109 binds the switch. Only the gate-level case, which takes it as given, stands for it.
+- 115: a snapshot in flight is not visible at the ports, and the seven offsets cover every phase only if the period
+  is 7 cycles throughout. The lost event is an allowance with nothing to compare.
+- 116: ECO 2's power runs send no sample or estimate during a loss; the gate-level case does.
+- 98 to 117 have no make target of ECO 2's bench: its runs, shifted runs and fault runs were made by hand.
+
+Supply loss faults
+==================
+
+Each patch below, in tests/cases/eco2, changes release 1.3's RTL (the copy that ``make eco2-rtl`` patches) in one way
+that the specification rules out. Applied to a scratch copy, each must make both of ECO 2's power runs fail. The first
+fault is release 1.2's controller, which ignores ``pwr_ack`` from SETTLE on. ECO 2's bench also fails both power runs on
+release 1.2's RTL itself (POWER reads SETTLE where CLOSE is due, and the run then waits for a switch that never opens
+until its watchdog ends it), and passes its other ten runs there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Patch
+     - Change
+     - First failure in the power runs (seed 1 at 40 ns, seed 3 at 100 ns)
+   * - loss_ignored
+     - ``pwr_ack`` not watched after WAIT_ON, as in release 1.2
+     - both: POWER reads SETTLE with REQUEST 1 where CLOSE with REQUEST 0 is due, in the power-up with ``pwr_ack``
+       dropping
+   * - loss_in_on_only
+     - a fall seen only in ON
+     - both: as loss_ignored
+   * - count_end_first
+     - the end of the SETTLE or RELEASE count wins over a loss seen at the same edge
+     - seed 1: CORE_ON 1 after the loss at the edge that enters ON, and the labelled loss in RELEASE; seed 3:
+       ``pwr_req`` in DROP, after the loss at the edge that enters RELEASE, and the labelled loss in SETTLE
+   * - request_first
+     - no loss while REQUEST reads 0
+     - both: SUPPLY_LOST 0 after the REQUEST 0 write at L-1, in the snapshot sweep
+   * - request_kept
+     - REQUEST not cleared by a loss
+     - both: POWER reads REQUEST 1 after the loss in the power-up with ``pwr_ack`` dropping
+   * - write_over_clear
+     - a POWER write at L+1 wins over the clear
+     - both: POWER reads REQUEST 1 after the write at L+1, in the snapshot sweep
+   * - flag_never_set
+     - SUPPLY_LOST never set
+     - both: STATUS reads 0 after the first loss
+   * - flag_clear_wins
+     - a write of 1 to SUPPLY_LOST at L+1 wins over its setting
+     - both: STATUS reads 0 after that write, in the snapshot sweep
+   * - flag_late
+     - SUPPLY_LOST set at L+2
+     - both: STATUS read at L+2 returns 0
+
+No target runs these yet. Each was applied with ``patch -p1 --fuzz=0`` to a copy of the patched RTL and run with both
+power runs' plusargs in the four-state simulator.

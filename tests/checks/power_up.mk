@@ -24,10 +24,16 @@ power_up_netlist = mkdir -p $(1) && $(PYTHON) tests/checks/power_up_netlist.py -
   $(addprefix --liberty ,$(POWER_UP_LIBERTY)) --models $(KIT_MODELS) \
   $(foreach pattern,$(POWER_UP_WAIVE),--waive '$(pattern)') $(4) --out $(1)/power_up_netlist.svh
 
+# Release 1.3's supply-loss case (POWER_UP_SUPPLY_LOSS=1, as check-power-up-loss sets it) drops pwr_ack in mid-slot
+# instead of the power-down there, and holds the domain unknown only from the time the switch may let VDD_EQ go. It
+# skips the first slot.
+POWER_UP_SUPPLY_LOSS ?=
+POWER_UP_CASE_ARGS = $(if $(POWER_UP_SUPPLY_LOSS),+supply_loss)
+
 # $(1) output folder with the include file, $(2) seed, $(3) top netlist, $(4) core netlist, $(5) the two case files,
 # $(6) further bench arguments; one shell command.
 power_up_sim = $(POWER_UP_SIM) $(1)/seed_$(2).log power_up_tb $(2) --netlist -f $(KIT_MODELS) +incdir+$(1) $(3) $(4) \
-  tests/checks/power_up_tb.sv +case=$(word 1,$(5)) +second_case=$(word 2,$(5)) $(6)
+  tests/checks/power_up_tb.sv +case=$(word 1,$(5)) +second_case=$(word 2,$(5)) $(POWER_UP_CASE_ARGS) $(6)
 
 # ROUTED DELAYS
 # One seed at each corner with the routed delays of both levels, which the router's timer writes from the netlists
@@ -98,3 +104,22 @@ check-power-up-bad:
 	$(call power_up_bad,reset_sync_not_held,$(POWER_UP_TOP_NETLIST),$(POWER_UP_CASES),^FAIL.*domain.state.known.with.VDD_EQ.off.*such.as.u_reset_sync,--leave-out 'u_reset_sync.*')
 	$(call power_up_bad,reorder_memory_not_held,$(POWER_UP_TOP_NETLIST),$(POWER_UP_CASES),^FAIL.*domain.state.known.with.VDD_EQ.off.*such.as.u_output_scheduler.u_reorder.u_macro,--leave-out '*u_reorder.u_macro')
 	$(call power_up_bad,samples_held,$(POWER_UP_TOP_NETLIST),$(POWER_UP_CASES),^FAIL.*STATUS.flags,,+hold_samples)
+
+# SUPPLY LOSS
+# The supply-loss case on the same netlists, into a folder of its own. Release 1.2's top ignores pwr_ack from SETTLE
+# on, so the case must fail on it: its clamps are still open when the domain goes unknown.
+POWER_UP_LOSS_SEEDS ?= 1 2 3
+POWER_UP_LOSS_BAD_TOP ?= $(TOP)/6_final.v
+
+.PHONY: check-power-up-loss check-power-up-loss-bad
+check-power-up-loss check-power-up-loss-bad: POWER_UP_SUPPLY_LOSS = 1
+
+check-power-up-loss:
+	@rm -rf $(POWER_UP)/loss
+	@$(call power_up_netlist,$(POWER_UP)/loss,$(POWER_UP_TOP_NETLIST),$(POWER_UP_CORE_NETLIST))
+	@printf '%s\n' $(POWER_UP_LOSS_SEEDS) | xargs -P $(THREADS) -I SEED sh -c \
+	  '$(call power_up_sim,$(POWER_UP)/loss,SEED,$(POWER_UP_TOP_NETLIST),$(POWER_UP_CORE_NETLIST),$(POWER_UP_CASES))'
+
+check-power-up-loss-bad:
+	@rm -rf $(POWER_UP)/bad/supply_loss_release_1_2
+	$(call power_up_bad,supply_loss_release_1_2,$(POWER_UP_LOSS_BAD_TOP),$(POWER_UP_CASES),^FAIL.supply.loss.in.a.slot:.output.sym_valid.is.x)

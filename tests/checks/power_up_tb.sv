@@ -17,6 +17,7 @@ module power_up_tb;
   localparam int  OFF_WATCH     = 100;       // reg_clk cycles watched after each power-down
   localparam int  CLOSE_MARGIN  = 400;       // clk cycles between the latest power-down request and the symbols
   localparam real TIME_LIMIT    = 1_600_000.0;
+  localparam real LOSS_HOLD     = 4.0 * REG_PERIOD + 6.0 * (CLK_HIGH + CLK_LOW);  // VDD_EQ kept after pwr_ack falls
 
   // CASE FILE LAYOUT
   localparam int CASE_WORDS    = 'h480;
@@ -33,6 +34,7 @@ module power_up_tb;
   localparam logic [7:0] STATUS     = 8'h14;
   localparam logic [7:0] SLOT_COUNT = 8'h18;
 
+  localparam int SUPPLY_LOST   = 4;
   localparam int READY         = 9;
   localparam int CORE_ON       = 10;
   localparam int STATE_SETTLE  = 2;
@@ -94,6 +96,7 @@ module power_up_tb;
   int    errors = 0;
   string step = "start";
   bit    hold_samples;
+  bit    supply_loss;
   event  first_failure;
 
   function automatic void fail(string message);
@@ -193,12 +196,19 @@ module power_up_tb;
   end
 
   always @(negedge pwr_req or negedge pwr_ack) begin
-    if (domain_on) begin
+    if (domain_on && !(supply_loss && pwr_req === 1'b1)) begin
       $display("NOTE supply: VDD_EQ off, zfeq_core held unknown (%0.3f ns)", $realtime);
       power_downs++;
       supply_off();
     end
   end
+
+  // SUPPLY LOSS
+  // The processes of the supply-loss case stand at the end of the module. Placed here they would change the seeds
+  // of the processes after them, and so the random draws of the power-up case.
+  realtime loss_time;
+  realtime pwr_req_fall_time;
+  bit      request_due;                  // from the loss until REQUEST is written again
 
   // DOMAIN MONITOR
   // With the supply off, every state of zfeq_core must read X 1 ps after each edge of either clock, from time zero.
@@ -428,6 +438,29 @@ module power_up_tb;
       fail("the domain is still on after the power-down");
   endtask
 
+  // pwr_ack falls in the first half of a reg_clk cycle, clear of both edges. The controller sees it at the third
+  // rising edge (L), clears REQUEST and sets SUPPLY_LOST at L+1, and drops pwr_req at L+8.
+  task automatic lose_supply();
+    logic [31:0] value;
+    realtime     delay;
+    #(real'($urandom_range(950, 550)) / 1000.0 * REG_PERIOD);
+    loss_time = $realtime;
+    request_due = 1'b1;
+    pwr_ack = 1'b0;
+    $display("NOTE bench: pwr_ack falls with pwr_req high (%0.3f ns)", loss_time);
+    poll(POWER, 32'h71, 32'h0, 40, "POWER.STATE OFF and REQUEST 0 after the supply loss");
+    if (domain_on)
+      fail("the domain is still on after the supply loss");
+    delay = pwr_req_fall_time - loss_time;
+    if (pwr_req !== 1'b0 || delay <= 10.0 * REG_PERIOD || delay > 12.0 * REG_PERIOD)
+      fail($sformatf("pwr_req is %b and fell %0.3f ns after pwr_ack, expected 10 to 12 reg_clk periods", pwr_req,
+                     delay));
+    reg_read(STATUS, value);
+    $display("NOTE bench: STATUS reads %h after the supply loss, pwr_req fell %0.3f ns after pwr_ack", value, delay);
+    if (value[10:8] !== 3'b000 || value[4:0] !== 5'(1 << SUPPLY_LOST))
+      fail($sformatf("STATUS reads %h after the supply loss, expected SUPPLY_LOST alone", value));
+  endtask
+
   task automatic configure(int index);
     reg_write(CTRL, 32'h1 | 32'((K_CODES - 1) << 4));
     reg_write(CODE_SEL, case_words[index][1][31:0]);
@@ -500,6 +533,7 @@ module power_up_tb;
 
   initial begin
     routed = $test$plusargs("routed");
+    supply_loss = $test$plusargs("supply_loss");
     if (!$value$plusargs("case=%s", case_paths[0]))
       case_paths[0] = "tests/cases/power_0.hex";
     if (!$value$plusargs("second_case=%s", case_paths[1]))
@@ -556,16 +590,17 @@ module power_up_tb;
 
     // A routed run leaves out the first slot, and cuts the next one during its samples or estimates, to stay inside
     // the simulator's time limit.
-    skip_first_slot = $test$plusargs("skip_first_slot");
+    skip_first_slot = $test$plusargs("skip_first_slot") || supply_loss;
     hold_samples = $test$plusargs("hold_samples");
     step = "first slot";
     if (!skip_first_slot)
       run_slot(0);
 
     // A power-down is requested at a random cycle of a further slot, early enough that the clamps close before any
-    // of its symbols could come out, so none may.
-    step = "power-down in a slot";
-    close_cycle = $urandom_range(skip_first_slot ? DATA_CHIPS + 96 : DATA_CHIPS + LATENCY - CLOSE_MARGIN, 1);
+    // of its symbols could come out, so none may. The supply-loss case drops pwr_ack there instead.
+    step = supply_loss ? "supply loss in a slot" : "power-down in a slot";
+    close_cycle = $urandom_range(skip_first_slot && !supply_loss ? DATA_CHIPS + 96 :
+                                 DATA_CHIPS + LATENCY - CLOSE_MARGIN, 1);
     close_estimate_delay = $urandom_range(65, 1);
     slot_expected = 1'b0;
     fork
@@ -574,11 +609,17 @@ module power_up_tb;
         @(negedge clk);
         repeat (close_cycle) @(negedge clk);
         reg_read(STATUS, value);
-        $display("NOTE bench: power-down requested %0d cycles after the first chip of a slot whose estimates follow %0d cycles after its last chip, STATUS %h (%0.3f ns)",
-                 close_cycle, close_estimate_delay, value, $realtime);
+        $display("NOTE bench: %s %0d cycles after the first chip of a slot whose estimates follow %0d cycles after its last chip, STATUS %h (%0.3f ns)",
+                 supply_loss ? "supply loss" : "power-down requested", close_cycle, close_estimate_delay, value,
+                 $realtime);
         if (value[3:0] !== 4'h0)
           fail($sformatf("STATUS flags before the power-down read %h", value[3:0]));
-        power_down();
+        if (supply_loss && value[SUPPLY_LOST] !== 1'b0)
+          fail("STATUS.SUPPLY_LOST reads 1 before the supply loss");
+        if (supply_loss)
+          lose_supply();
+        else
+          power_down();
       end
     join
 
@@ -587,6 +628,12 @@ module power_up_tb;
     configure(1);
     poll(COMMIT, 32'h1, 32'h1, 1, "COMMIT.PENDING with the domain off");
     repeat (OFF_WATCH) @(posedge reg_clk);
+    if (supply_loss) begin
+      poll(POWER, 32'h71, 32'h0, 1, "POWER after the supply loss, before REQUEST is written again");
+      reg_write(STATUS, 32'(1 << SUPPLY_LOST));
+      poll(STATUS, 32'h1F, 32'h0, 1, "STATUS.SUPPLY_LOST after writing 1");
+      request_due = 1'b0;
+    end
 
     step = "second power-up";
     power_up();
@@ -596,6 +643,8 @@ module power_up_tb;
     $display("NOTE bench: STATUS reads %h after the second power-up", value);
     if (value[3:0] !== 4'h0)
       fail($sformatf("STATUS flags after the second power-up read %h", value[3:0]));
+    if (supply_loss && value[SUPPLY_LOST] !== 1'b0)
+      fail("STATUS.SUPPLY_LOST reads 1 after the second power-up");
     reg_write(STATUS, 32'hF);
 
     step = "second slot";
@@ -620,10 +669,30 @@ module power_up_tb;
                symbols_good[1], SYMBOLS * K_CODES);
       $finish;
     end
-    $display("power_up_tb PASS: %0d slots of %0d soft symbols bit-exact from edge %0d and %0d after the last chip, power-down %0d cycles into a slot, clocks at %0.3f and %0.3f ns%s",
+    $display("power_up_tb PASS: %0d slots of %0d soft symbols bit-exact from edge %0d and %0d after the last chip, %s %0d cycles into a slot, clocks at %0.3f and %0.3f ns%s",
              skip_first_slot ? 1 : 2, SYMBOLS * K_CODES, first_symbol_offset[0], first_symbol_offset[1],
-             close_cycle, clk_start, reg_start, routed ? ", routed delays" : "");
+             supply_loss ? "supply loss" : "power-down", close_cycle, clk_start, reg_start,
+             routed ? ", routed delays" : "");
     $finish;
   end
+
+  // The switch reports open with pwr_req still high. It must keep VDD_EQ up for four reg_clk and six clk periods
+  // after pwr_ack falls, so the domain is held unknown only from then on.
+  always @(negedge pwr_ack)
+    if (supply_loss && pwr_req === 1'b1 && domain_on) begin
+      #(LOSS_HOLD);
+      if (domain_on) begin
+        $display("NOTE supply: VDD_EQ lost, zfeq_core held unknown (%0.3f ns)", $realtime);
+        power_downs++;
+        supply_off();
+      end
+    end
+
+  always @(negedge pwr_req)
+    pwr_req_fall_time = $realtime;
+
+  always @(posedge pwr_req)
+    if (request_due)
+      fail("pwr_req rose after the supply loss before REQUEST was written again");
 
 endmodule
