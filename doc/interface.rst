@@ -614,7 +614,10 @@ order of writes to CTRL, CODE_SEL and SCRAMBLE ahead of a COMMIT, and a COMMIT b
    * - read of any register at the edge at which it changes
      - returns the value before that edge
    * - read of STATUS, SLOT_COUNT or ENGINE_CYCLES in the ``reg_clk`` cycle in which a datapath reset asserts
-     - undefined: the reset clears the fields asynchronously, so the read may return any mix of old bits and 0
+     - SLOT_COUNT, ENGINE_CYCLES and BUSY are undefined: the reset clears them asynchronously, so the read may return
+       any mix of old bits and 0. So are CORE_ON and READY when the reset comes from ``rst_n``. After a power-down or
+       a supply loss they read 0 from the edge that enters CLOSE, and the flags are not touched by any datapath
+       reset.
    * - write of 1 to a STATUS flag at the edge at which an event sets it
      - the flag stays set
    * - event in the last snapshot interval before a power-down or a datapath reset

@@ -34,6 +34,22 @@ max = 116
 figure = "nets_rerouted"
 max = 275
 
+# FAULTS
+# ECO 2's: release 1.2's power controller, which ignores pwr_ack after WAIT_ON, a supply loss that leaves REQUEST set,
+# and one that never sets SUPPLY_LOST. The bench must fail on each; make check-eco2-bench-faults plants every fault of
+# tests/cases/eco2 and release 1.2's RTL in turn.
+[[fault]]
+patch = "tests/cases/eco2/loss_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco2/request_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco2/flag_never_set.patch"
+fails = "bench"
+
 # MACROS
 # The kit's own SRAM views: the flow platform's copies of the 1-port views state the output
 # capacitance limit as 6.4e-14 pF, a unit slip for 0.064 pF.

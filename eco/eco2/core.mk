@@ -169,6 +169,23 @@ check-eco2-netlist: $(ECO2_CORE)/6_final.gds $(ECO_CORE)/synth.v
 	$(PYTHON) eco/cones.py --old $(ECO_CORE)/synth.v --new $(ECO2_CORE)/6_final.v $(addprefix --liberty ,$(ECO_LIBS)) \
 	  $(ECO_FUNC_HOLD) --work $(ECO2_CHECKS)/netlist --report $(ECO2_CHECKS)/netlist/report.txt
 
+# The bad case: one buffer of the new tree's last level turned into an inverter, which gives eight scan flops their
+# scan input in the function's mode.
+.PHONY: check-eco2-netlist-bad
+check-eco2-netlist-bad: $(ECO2_CORE)/6_final.gds $(ECO_CORE)/synth.v
+	@rm -rf $(ECO2_CHECKS)/netlist_bad && mkdir -p $(ECO2_CHECKS)/netlist_bad
+	awk '/^ *sg13g2_buf_2 eco2_scan_enable_0_0 \(/ { sub(/sg13g2_buf_2/, "sg13g2_inv_2"); flip = 1 } \
+	  flip && /\.X\(/ { sub(/\.X\(/, ".Y("); flip = 0 } 1' $(ECO2_CORE)/6_final.v > $(ECO2_CHECKS)/netlist_bad/6_final.v
+	@grep -q 'sg13g2_inv_2 eco2_scan_enable_0_0 ' $(ECO2_CHECKS)/netlist_bad/6_final.v \
+	  || { echo "the bad netlist has no inverted tree buffer"; exit 1; }
+	@if $(PYTHON) eco/cones.py --old $(ECO_CORE)/synth.v --new $(ECO2_CHECKS)/netlist_bad/6_final.v \
+	  $(addprefix --liberty ,$(ECO_LIBS)) $(ECO_FUNC_HOLD) --work $(ECO2_CHECKS)/netlist_bad \
+	  --report $(ECO2_CHECKS)/netlist_bad/report.txt > $(ECO2_CHECKS)/netlist_bad/run.log 2>&1; then \
+	  echo "the netlist check passed an inverted scan enable buffer"; exit 1; fi
+	@grep -q 'registers outside the list changed' $(ECO2_CHECKS)/netlist_bad/run.log \
+	  || { echo "the netlist check failed the inverted scan enable buffer, but not on changed registers"; exit 1; }
+	@echo "the netlist check failed the inverted scan enable buffer, as it must"
+
 # OWN CHECKS ON THE LAYOUT
 # The scan check and the scan enable measurement on ECO 2's zfeq_core inside release 1.1's top.
 ECO2_CORE_CHECK_INPUTS := CHECKS=$(ECO2_CHECKS) SCAN_TOP_CORE_NETLIST=$(ECO2_CORE)/6_final.v \
