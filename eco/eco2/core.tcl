@@ -10,6 +10,7 @@ set top_layer [lindex [split $signal_layers -] end]
 
 # ECO SETTINGS
 set prefix eco2_                                ;# names of the cells and nets that the change adds
+set scan_enable_port_buffer sg13g2_buf_8        ;# at the scan_en pin, ahead of the tree
 set antenna_rounds 3                            ;# detailed routes that may follow an antenna repair
 
 # START LAYOUT
@@ -113,6 +114,26 @@ puts "eco2: ECO 1's scan enable tree, [llength $tree_removed] cells ([expr {[lle
 # The placement stage's procedure groups the pins by region into a tree of buffers. It names them after the placement
 # stage's tree, so they take the ECO's prefix here.
 build_scan_enable_tree $scan_enable_net $scan_enable_fanout $scan_enable_buffers
+
+# PORT BUFFER
+# The procedure leaves the port driving the tree's top buffers across the block, some 0.45 pF on the pin, which the
+# top's one-drive buffer on scan_en cannot drive within the slew limit. A buffer at the pin takes that load, as every
+# other port that switches has its own, and the pin sees the input of one cell.
+set port_box [[$block findBTerm $scan_enable_port] getBBox]
+set core_box [$block getCoreArea]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_enable_port_buffer] scan_enable_port_buffer]
+set buffered [odb::dbNet_create $block scan_enable_port_buffered]
+foreach iterm [$scan_enable_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  $iterm disconnect
+  $iterm connect $buffered
+}
+[$buffer findITerm A] connect $scan_enable_net
+[$buffer findITerm X] connect $buffered
+set x [expr {max([$core_box xMin], min([$core_box xMax] - [[$buffer getMaster] getWidth], [$port_box xMin]))}]
+set y [expr {max([$core_box yMin], min([$core_box yMax], [$port_box yMin]))}]
+$buffer setLocation $x $y
+$buffer setPlacementStatus PLACED
 
 set tree_added {}
 set tree_levels 0
