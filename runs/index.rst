@@ -166,8 +166,30 @@ Runs
      - 0 at both levels, both revisions
      - as r11 (equal DEFs)
      - r13_release.rst
+   * - r14 (ECO 2 stage)
+     - working trees of 57e9b2a to ca38f31 with r13's build
+     - ECO 2 in zfeq_core: the scan enable tree built again on ECO 1's routed database, with a buffer at the pin in the
+       last run; sign-off items in part on a trial configuration
+     - +0.505 (zfeq_core, first version), sign-off in part
+     - 0
+     - +0.129 (fast corner)
+     - 0 in both rounds of the ECO's incremental global route
+     - 0 router markers
+     - 2,168 cells added, 2,663 removed (zfeq_core)
+     - r14_eco2_core.rst
+   * - r15 (ECO 2 stage)
+     - working trees of 57e9b2a to ca38f31 with r13's build
+     - ECO 2 in the top: the strip's changed cones in release 1.1's routed top, on trial and then ECO 2's zfeq_core
+       views; sign-off items in part
+     - sign-off in part
+     - 0
+     - sign-off in part
+     - 0 in both rounds of the ECO's incremental global route
+     - 0 router markers
+     - 106 cells added, 34 removed (top)
+     - r15_eco2_top.rst
 
 Slack is setup at the slow corner: with ideal clocks after detailed placement for r01 to r03, and from sign-off's
-extracted timing for r04 to r13. Overflow is the placer's congestion estimate for r01 to r03 and the global route's
-for r04 to r13. Bench runs that decided something: b01_engine_cycles.rst, b02_engine_cycles_next_slot.rst. Cells per unit and the
+extracted timing for r04 to r15. Overflow is the placer's congestion estimate for r01 to r03 and the global route's
+for r04 to r15. Bench runs that decided something: b01_engine_cycles.rst, b02_engine_cycles_next_slot.rst. Cells per unit and the
 lane count: synthesis_cells.rst.
