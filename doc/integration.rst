@@ -332,11 +332,15 @@ per corner. All of them stand in ``build/zfeq/`` and are not committed.
 Release 1.2 (ECO 1) comes from ``make eco-views`` into build/eco1/views. Its top keeps release 1.1's database, so its
 LEF, netlist, DEF, SPEF and SDC are release 1.1's; its GDS holds the ECO's zfeq_core, and its Liberty views are
 written again against the ECO's zfeq_core views (committed in views/eco1). zfeq_core's LEF is release 1.1's too.
+Release 1.3 (ECO 2) comes from ``make eco2-views`` into build/eco2/views. Both levels were changed, so every view is
+written from ECO 2's layouts: zfeq_core's LEF is the one written from its layout, whose ``scan_en`` pin has new antenna
+figures (eco/eco2/README.rst), and the top's LEF and Liberty views are committed in views/eco2.
+
 The typical SPEF is extracted with the flow's nominal rules, the kit's IHP_rcx_patterns set, which sign-off also
-uses. The slow and fast SPEFs are the same extraction with the capacitance and resistance units set to 1.12 and 0.88,
-the spread of the kit's maximum and minimum rule sets about their own nominal set. Sign-off scales the capacitance
-alone by these factors at its slow and fast corners. We do not hand off the kit's minimum, nominal and maximum sets as
-they stand, because on zfeq_core's layout of run r08 they read 2.2 to 2.8 times the capacitance of the nominal rules.
+uses. The slow and fast SPEFs of release 1.3 are the same extraction with the capacitance unit set to 1.12 and 0.88,
+exactly as sign-off makes its slow and fast parasitics. Releases 1.1 and 1.2 were handed off with the resistance unit
+scaled by the same factors as well. The factors are the spread of the kit's maximum and minimum rule sets about their
+own nominal set.
 
 The own checks are described in :doc:`checks`. The mode files take the port budgets from the sign-off command's SDC
 helper, so a chip flow that reads them needs that helper or the budgets above.
@@ -346,7 +350,12 @@ Open for the chip
 
 - Memory test and BIST, as above.
 - The UPF is handed off as written and was not read by any check, nor were the top's Liberty views.
-- A supply failure and a switch that never answers are left to software.
+- A switch that never answers is left to software, as is a supply failure in releases 1.1 and 1.2. Release 1.3
+  closes the domain by itself on a supply loss and reports it in STATUS.SUPPLY_LOST.
+- The chip's own extraction: the kit's minimum, nominal and maximum OpenRCX rule sets read 2.2 to 2.8 times the
+  capacitance of the rules that the flow and sign-off use (IHP_rcx_patterns) on zfeq_core's layout of run r08. The
+  hand-off SPEFs keep the sign-off's rules, so a chip flow that extracts with the kit's sets will see slower wires than
+  this block was closed with.
 - Release 1.1: a COMMIT with ENABLE 0 in mid-slot followed by ENABLE 1 restarts the slot with its old configuration
   (design review, finding 15). Software should pulse ``rst_n`` after clearing ENABLE in mid-slot. Release 1.2 (ECO 1)
   drops the cut slot at the restart and takes the new configuration; after a COMMIT that clears ENABLE the front end
