@@ -568,13 +568,14 @@ check-engine-cycles:
 # SIGN-OFF
 # Release 1.1: every level from its RTL to GDS and its views. ECO 1 on it, with release 1.2's views, and ECO 2 on ECO 1's
 # zfeq_core and release 1.1's top, with release 1.3's views. Then the sign-off command on zfeq_core and the top of each
-# release, the three releases side by side and each release's two levels one after the other, and every own check
-# beside them (release 1.1's, then those that read the layouts of ECO 1 and of ECO 2), since the checks read only the
-# layouts. The release layouts must be built with THREADS=14, the count of release 1.1's run, or the ECOs stop at
-# their start checks. The sign-off command takes SIGNOFF_THREADS, a third for each release, and the checks the rest.
-# Each part runs even when one before it fails, and the target fails if any did. The sign-off's output is in
-# build/signoff/RELEASE.log, printed at the end, and the checks' in own_checks.log of build/checks, build/eco1/checks
-# and build/eco2/checks.
+# release in two lines side by side, releases 1.1 and 1.2 in one and release 1.3 in the other, each level after the
+# one before, and every own check beside them (release 1.1's, then those that read the layouts of ECO 1 and of ECO 2),
+# since the checks read only the layouts. A sign-off run of zfeq_core holds up to 13 GB, so no more than two run at
+# once: with three, one was killed for want of memory (run r16). The release layouts must be built with THREADS=14,
+# the count of release 1.1's run, or the ECOs stop at their start checks. The sign-off command takes SIGNOFF_THREADS,
+# half for each line, and the checks the rest. Each part runs even when one before it fails, and the target fails if
+# any did. The sign-off's output is in build/signoff/releases_1.1_1.2.log and release_1.3.log, printed at the end, and
+# the checks' in own_checks.log of build/checks, build/eco1/checks and build/eco2/checks.
 OWN_CHECKS := check-floorplan check-floorplan-bad check-reset-x check-reset-x-bad check-reset-x-gates \
   check-reset-x-gates-bad check-scan-shift check-scan-shift-bad equiv-core equiv-final check-west-ports \
   check-west-ports-bad check-domain-layout check-domain-layout-bad check-scan-top check-scan-top-bad \
@@ -583,14 +584,14 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-reset-x check-reset-x-ba
   check-bench-bad measure-scan-enable measure-scan-enable-bad
 SIGNOFF_ARGS ?=
 SIGNOFF_THREADS ?= $(shell echo $$(( $(THREADS) * 2 / 3 > 0 ? $(THREADS) * 2 / 3 : 1 )))
-SIGNOFF_RELEASE_THREADS ?= $(shell echo $$(( $(SIGNOFF_THREADS) / 3 > 0 ? $(SIGNOFF_THREADS) / 3 : 1 )))
+SIGNOFF_RELEASE_THREADS ?= $(shell echo $$(( $(SIGNOFF_THREADS) / 2 > 0 ? $(SIGNOFF_THREADS) / 2 : 1 )))
 CHECK_THREADS ?= $(shell echo $$(( $(THREADS) - $(SIGNOFF_THREADS) > 0 ? $(THREADS) - $(SIGNOFF_THREADS) : 1 )))
 SIGNOFF_LOGS := build/signoff
 
-# $(1) zfeq_core's configuration, $(2) the top's, $(3) log; one shell command that runs in the background.
-signoff_release = { status=0; for config in $(1) $(2); do \
+# $(1) the configurations in their order, $(2) log; one shell command that runs in the background.
+signoff_release = { status=0; for config in $(1); do \
   signoff run signoff/$$config.toml -j $(SIGNOFF_RELEASE_THREADS) $(SIGNOFF_ARGS) || status=1; done; \
-  exit $$status; } > $(3) 2>&1 &
+  exit $$status; } > $(2) 2>&1 &
 
 .PHONY: signoff own-checks
 signoff: gds-core abstract-core gds-top abstract-top picture-core picture-top views eco-rtl eco-core eco-top-gds \
@@ -603,11 +604,10 @@ signoff: gds-core abstract-core gds-top abstract-top picture-core picture-top vi
 	  $(MAKE) -k eco2-checks THREADS=$(CHECK_THREADS) > $(ECO2_CHECK_OUT)/own_checks.log 2>&1 \
 	  && test $$release = 0 && test $$eco = 0; } & \
 	checks=$$!; \
-	$(call signoff_release,zfeq_core,zfeq,$(SIGNOFF_LOGS)/release_1.1.log) first=$$!; \
-	$(call signoff_release,zfeq_core_eco1,zfeq_eco1,$(SIGNOFF_LOGS)/release_1.2.log) second=$$!; \
-	$(call signoff_release,zfeq_core_eco2,zfeq_eco2,$(SIGNOFF_LOGS)/release_1.3.log) third=$$!; \
-	for job in $$first $$second $$third; do wait $$job || status=1; done; \
-	cat $(SIGNOFF_LOGS)/release_1.1.log $(SIGNOFF_LOGS)/release_1.2.log $(SIGNOFF_LOGS)/release_1.3.log; \
+	$(call signoff_release,zfeq_core zfeq zfeq_core_eco1 zfeq_eco1,$(SIGNOFF_LOGS)/releases_1.1_1.2.log) first=$$!; \
+	$(call signoff_release,zfeq_core_eco2 zfeq_eco2,$(SIGNOFF_LOGS)/release_1.3.log) second=$$!; \
+	for job in $$first $$second; do wait $$job || status=1; done; \
+	cat $(SIGNOFF_LOGS)/releases_1.1_1.2.log $(SIGNOFF_LOGS)/release_1.3.log; \
 	wait $$checks || { status=1; echo "own checks: FAIL, see own_checks.log in $(CHECKS), $(ECO)/checks and $(ECO2_CHECK_OUT)"; }; \
 	grep -E '^make.*Error|FAIL' $(CHECKS)/own_checks.log $(ECO)/checks/own_checks.log $(ECO2_CHECK_OUT)/own_checks.log \
 	  | head -60; \
