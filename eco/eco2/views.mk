@@ -42,7 +42,7 @@ $(ECO2_TOP)/pictures/6_final.png: $(call hashed,$(ECO2_TOP)/6_final.gds flow/zfe
 	$(call picture,$(ECO2_TOP)/6_final.def,$@,flow/zfeq/picture.tcl)
 
 $(ECO2_TOP)/pictures/eco_cells.png: export PICTURE_BLOCK_LEF = $(ECO2_TOP_BLOCK)/zfeq_core.lef
-$(ECO2_TOP)/pictures/eco_cells.png: export PICTURE_AROUND_UM = 40
+$(ECO2_TOP)/pictures/eco_cells.png: export PICTURE_WINDOW_UM = 120
 $(ECO2_TOP)/pictures/eco_cells.png: $(call hashed,$(ECO2_TOP)/6_final.gds eco/eco2/picture.tcl flow/kit.tcl) \
   | $(ECO2_BLOCK_FILES)
 	@mkdir -p $(@D)
