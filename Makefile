@@ -571,9 +571,9 @@ check-engine-cycles:
 # release in two lines side by side, releases 1.1 and 1.2 in one and release 1.3 in the other, each level after the
 # one before, and every own check beside them (release 1.1's, then those that read the layouts of ECO 1 and of ECO 2),
 # since the checks read only the layouts. A sign-off run of zfeq_core holds up to 13 GB, so no more than two run at
-# once: with three, one was killed for want of memory (run r16). The release layouts must be built with THREADS=14,
-# the count of release 1.1's run, or the ECOs stop at their start checks. The sign-off command takes SIGNOFF_THREADS,
-# half for each line, and the checks the rest. Each part runs even when one before it fails, and the target fails if
+# once: three of them, with a CI run beside them, were each killed for want of memory (run r16). The release layouts
+# must be built with THREADS=14, the count of release 1.1's run, or the ECOs stop at their start checks. The sign-off
+# command takes SIGNOFF_THREADS, half for each line, and the checks the rest. Each part runs even when one before it fails, and the target fails if
 # any did. The sign-off's output is in build/signoff/releases_1.1_1.2.log and release_1.3.log, printed at the end, and
 # the checks' in own_checks.log of build/checks, build/eco1/checks and build/eco2/checks.
 OWN_CHECKS := check-floorplan check-floorplan-bad check-reset-x check-reset-x-bad check-reset-x-gates \
