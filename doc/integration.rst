@@ -197,14 +197,31 @@ Test
 shift runs ``clk`` and ``reg_clk`` at 20 MHz with ``test_mode`` and ``scan_en`` at 1, through the functional clock
 pins (there is no clock mux). A load takes 1,760 shift cycles, set by the longest chain.
 
-No mode of the sign-off times ``scan_en``, since each holds it by case analysis, so its delay was measured on the final
-netlists with ``scan_en`` changing at a rising edge of ``clk`` or ``reg_clk`` (``make measure-scan-enable``, run r10
-on r09's layouts, release 1.1 and 1.2 alike to within 0.06 ns). It reaches the last of 15,540 scan flops 10.9 ns after
-the port at the slow corner (4.5 ns at fast), and the first 1.0 ns after it (0.4 ns), which is 1.31 ns too early for
-hold at the slow corner against a flop clocked by the same edge (0.61 ns at fast). The tester must therefore change
-``scan_en`` at least 1.4 ns after a rising edge of both shift clocks and at least 11 ns before the next one; a change
-at the falling edge of the 20 MHz shift clocks leaves over 13 ns either way. zfeq_core's scan enable tree passes
-inverter pairs that the clock tree stage's repair added (Design review, finding 19); they keep the polarity.
+No mode of the sign-off times ``scan_en``, since each holds it by case analysis, so its delay is measured on the final
+netlists with ``scan_en`` changing at a rising edge of ``clk`` or ``reg_clk`` (``make measure-scan-enable``).
+
+.. list-table:: ``scan_en`` from the port to the scan flops and clock gates
+   :header-rows: 1
+
+   * - Release (run)
+     - Last arrival, slow / fast
+     - First arrival, slow / fast
+     - Hold slack against the same edge, slow / fast
+   * - 1.3 (r16's layouts)
+     - 4.32 / 1.92 ns
+     - 1.02 / 0.42 ns
+     - -1.32 / -0.61 ns
+   * - 1.1 and 1.2 (r10)
+     - 10.9 / 4.5 ns
+     - 1.0 / 0.4 ns
+     - -1.31 / -0.61 ns
+
+The first arrivals and the hold figures are the strip's flops, which ECO 2 left as they were. The tester must
+therefore change ``scan_en`` at least 1.4 ns after a rising edge of both shift clocks, and at least 5 ns before the
+next one with release 1.3 (11 ns with releases 1.1 and 1.2). A change at the falling edge of the 20 MHz shift clocks
+leaves over 13 ns either way. Release 1.3's zfeq_core tree is the placement stage's, with a buffer at the pin and at
+most five buffers on the way to a flop. In releases 1.1 and 1.2 it passes inverter pairs that the clock tree stage's
+repair added (Design review, finding 19), which keep the polarity.
 
 .. list-table:: Scan chains, run r08
    :header-rows: 1
