@@ -121,10 +121,18 @@ port in simulations of its own.
        CORE_ON and READY then read 1 and no flag is set (found by reading the frozen RTL for the Power section's new
        table of ``pwr_ack`` outcomes).
      - medium
-     - None in releases 1.1 and 1.2: the fix is in the power controller, which sits in the top's strip, and the
-       top keeps its database through ECO 1. The interface specification states each outcome, so the chip's supply
-       switch must hold ``pwr_ack`` high from its rise until ``pwr_req`` falls.
-     - power run, both seeds (eleven ``pwr_ack`` cases, each outcome as stated), with make check-bench-bad
+     - ECO 2 (release 1.3). ``pwr_ack`` seen at 0 in SETTLE, RELEASE or ON is a supply loss: the controller enters
+       CLOSE, so the clamps close and the domain reset asserts as in a power-down, clears POWER.REQUEST and sets the
+       sticky flag STATUS.SUPPLY_LOST. The domain reset is released only after 65 ``reg_clk`` edges with ``pwr_ack``
+       seen at 1, and the clamps open only after 81 (interface specification, section Supply loss). The switch must
+       keep VDD_EQ up for four ``reg_clk`` and six ``clk`` periods after ``pwr_ack`` falls. Releases 1.1 and 1.2 keep
+       the fault, and there the switch must hold ``pwr_ack`` high from its rise until ``pwr_req`` falls.
+     - closed in release 1.3 by release run r16: the power run of ECO 2's bench, both seeds, in zfeq_core_eco2's and
+       zfeq_eco2's bench and gatesim items on the patched RTL and both netlists, with nine faults that each fail both
+       power runs and release 1.2's RTL failing them (make check-eco2-bench-faults, three of the faults in the sign-off's
+       faults item); the power-up simulation with a supply loss in mid-slot on ECO 2's final netlists (make
+       check-power-up-loss), which fails on release 1.2's top. Releases 1.1 and 1.2: power run, both seeds (eleven
+       ``pwr_ack`` cases), with make check-bench-bad
    * - 17
      - ECO 1's patch as first reviewed: a chip-rate slot whose estimates were in before data chip 448, but whose
        responses were still being built, let ENABLE fall on a COMMIT that cleared it after that chip. The build then
@@ -167,9 +175,12 @@ port in simulations of its own.
        from setup repair as the route stage does, or builds it again after repair. No sign-off mode times ``scan_en`` (each holds it by case
        analysis), so its delay is measured: 10.9 ns at most from the port to a scan flop at the slow corner, 40.6 ns
        inside the 50 ns shift period, and the tester rule in doc/integration.rst section Test follows from it.
-     - make check-scan-top now reads the final netlists at both levels and fails its trace on release 1.1 and on
-       ECO 1 (row scan-enable-final of signoff/pending); make measure-scan-enable gives the delay (runs/
-       r10_scan_enable.rst); the trial of the ECO stage with the tree built again (runs/r12_eco_scan_enable.rst)
+     - closed in release 1.3 by release run r16: ECO 2's stage builds the tree again on ECO 1's routed database,
+       kept from every repair, with a buffer at the ``scan_en`` pin, and hands off the LEF written from that layout
+       (runs/r14_eco2_core.rst). make check-scan-top passes on ECO 2's final netlists, 14,074 of 14,074 zfeq_core scan
+       flops through buffers alone, and fails its trace on releases 1.1 and 1.2 (row scan-enable-final of
+       signoff/pending); make measure-scan-enable gives the delay (runs/r10_scan_enable.rst for 1.1 and 1.2, r16 for
+       1.3)
    * - 20
      - The Supply loss section as first written said that no acknowledge of either handshake is taken at edge L, the
        edge at which the controller sees ``pwr_ack`` at 0, and that a transfer or snapshot in flight at L is not
@@ -179,7 +190,9 @@ port in simulations of its own.
      - low
      - Specification corrected: the last acknowledge and snapshot are those taken at L, while VDD_EQ is still up by the
        switch rule of the same section. The RTL is unchanged.
-     - power run of ECO 2's bench (a loss during a configuration transfer and during a snapshot)
+     - power run of ECO 2's bench (a loss two edges after a COMMIT, and seven losses across a snapshot period). An
+       acknowledge taken exactly at L was shown by the review's own simulation; the bench does not time it, since the
+       specification gives no edge for a COMMIT's acknowledge
    * - 21
      - The Meeting points row for a POWER write said that POWER.REQUEST always reads the last value written, while the
        Supply loss section clears REQUEST at L+1 over a write taken up to that edge (shown with REQUEST = 1 written at
