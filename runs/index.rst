@@ -188,8 +188,19 @@ Runs
      - 0 router markers
      - 106 cells added, 34 removed (top)
      - r15_eco2_top.rst
+   * - r16
+     - ca38f31 (release run from a clean checkout; release 1.3's sign-off alone after it)
+     - releases 1.1, 1.2 and 1.3 to GDS and views; the run's sign-off killed for memory; zfeq_core_eco2 PASS, zfeq_eco2
+       OPEN (mutants, port buffers); ECO 2's own checks
+     - +0.505 (zfeq_core_eco2), +0.964 (zfeq_eco2)
+     - 0
+     - +0.129 / +0.107 (fast corner)
+     - 0 in both ECO 2 stages
+     - 0 at both levels, release 1.3
+     - 2,168 cells added, 2,663 removed (zfeq_core); 106 added, 34 removed (top)
+     - r16_release.rst
 
 Slack is setup at the slow corner: with ideal clocks after detailed placement for r01 to r03, and from sign-off's
-extracted timing for r04 to r15. Overflow is the placer's congestion estimate for r01 to r03 and the global route's
-for r04 to r15. Bench runs that decided something: b01_engine_cycles.rst, b02_engine_cycles_next_slot.rst. Cells per unit and the
+extracted timing for r04 to r16. Overflow is the placer's congestion estimate for r01 to r03 and the global route's
+for r04 to r16. Bench runs that decided something: b01_engine_cycles.rst, b02_engine_cycles_next_slot.rst. Cells per unit and the
 lane count: synthesis_cells.rst.

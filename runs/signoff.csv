@@ -44,6 +44,21 @@ zfeq_core_eco1,setup_slack_ns,0.514635
 zfeq_core_eco1,synth_cells,78430
 zfeq_core_eco1,timed_endpoints,66247
 zfeq_core_eco1,wire_length_um,5.22212e+06
+zfeq_core_eco2,bench_givens_cycles,50128
+zfeq_core_eco2,bench_latency_cycles,46656
+zfeq_core_eco2,cell_area_um2,1.72518e+06
+zfeq_core_eco2,core_area_um2,4.64387e+06
+zfeq_core_eco2,die_area_um2,4.68161e+06
+zfeq_core_eco2,excepted_endpoints,5628
+zfeq_core_eco2,exceptions,16
+zfeq_core_eco2,hold_slack_ns,0.129285
+zfeq_core_eco2,max_delays_ns,4.5
+zfeq_core_eco2,period_ns,7.233
+zfeq_core_eco2,power_mw,60.0361
+zfeq_core_eco2,setup_slack_ns,0.505398
+zfeq_core_eco2,synth_cells,78430
+zfeq_core_eco2,timed_endpoints,66247
+zfeq_core_eco2,wire_length_um,5.29602e+06
 zfeq_eco1,bench_givens_cycles,50128
 zfeq_eco1,bench_latency_cycles,46656
 zfeq_eco1,cell_area_um2,39586.6
@@ -59,3 +74,18 @@ zfeq_eco1,setup_slack_ns,0.963666
 zfeq_eco1,synth_cells,1424
 zfeq_eco1,timed_endpoints,4378
 zfeq_eco1,wire_length_um,183841
+zfeq_eco2,bench_givens_cycles,50128
+zfeq_eco2,bench_latency_cycles,46656
+zfeq_eco2,cell_area_um2,40308.7
+zfeq_eco2,core_area_um2,153580
+zfeq_eco2,die_area_um2,4.92005e+06
+zfeq_eco2,excepted_endpoints,2987
+zfeq_eco2,exceptions,50
+zfeq_eco2,hold_slack_ns,0.106511
+zfeq_eco2,max_delays_ns,7
+zfeq_eco2,period_ns,7.233
+zfeq_eco2,power_mw,61.1323
+zfeq_eco2,setup_slack_ns,0.963958
+zfeq_eco2,synth_cells,1434
+zfeq_eco2,timed_endpoints,4396
+zfeq_eco2,wire_length_um,196451
