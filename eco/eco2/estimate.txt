@@ -59,3 +59,11 @@ setup and hold                     0    change beyond 20 ps outside the changed 
 
 goal top cells_added             116    a tenth over the estimate
 goal top nets_rerouted           275    a tenth over the estimate
+
+# Outcome (release run r16, runs/r16_release.rst, with the stages' records r14 and r15). zfeq_core: 2,168 cells added,
+# the estimate's tree and the buffer at the scan_en pin that the top's slew limit called for, 2,663 removed, none moved
+# or resized, 5,303 nets rerouted by the sign-off's count; fill missed the estimate (10,420 added, 9,932 removed, 2,357
+# resized against 3,000 in all); scan_en reaches the last scan flop in 4.3 ns at slow; with the buffer at the pin, its
+# LEF figures are one buf_8's gate (0.7254 um2) on 4.3 um2 of Metal3, not the tree's. Top: 106 cells added (7 of them
+# repair buffers), 34 removed, none moved or resized, 230 nets rerouted by the sign-off's count; fill missed as well
+# (326 added, 345 removed, 52 resized against 250). Every goal passed.
