@@ -567,19 +567,16 @@ check-engine-cycles:
 
 # SIGN-OFF
 # Release 1.1: every level from its RTL to GDS and its views. ECO 1 on it, with release 1.2's views, and ECO 2 on ECO 1's
-# zfeq_core and release 1.1's top, with release 1.3's views. Then the sign-off command on zfeq_core and the top of each
-# release in two lines side by side, releases 1.1 and 1.2 in one and release 1.3 in the other, each level after the
-# one before, and every own check beside them (release 1.1's, then those that read the layouts of ECO 1 and of ECO 2),
-# since the checks read only the layouts. A sign-off run of zfeq_core holds up to 13 GB, so no more than two run at
-# once: three of them, with a CI run beside them, were each killed for want of memory (run r16). A top's run reads the
-# sign-off of its zfeq_core, so it starts only after that run has ended. The lines are balanced by length: zfeq_core,
-# zfeq_core_eco1 and zfeq_eco1 in the first; zfeq_core_eco2, zfeq_eco2 and then, once zfeq_core's run has ended
-# (wait:zfeq_core, which gives up after six hours), zfeq in the second. The release layouts
-# must be built with THREADS=14, the count of release 1.1's run, or the ECOs stop at their start checks. The sign-off
-# command takes SIGNOFF_THREADS, half for each line, and the checks the rest. Each part runs even when one before it
-# fails, and the target fails if any did. The sign-off's output is in build/signoff/signoff_line_1.log and
-# signoff_line_2.log, printed at the end, and the checks' in own_checks.log of build/checks, build/eco1/checks and
-# build/eco2/checks.
+# zfeq_core and release 1.1's top, with release 1.3's views. Then the sign-off command on each configuration, one after
+# the other, release 1.3 first and each top after its zfeq_core, whose sign-off the top's LVS item reads; and every own
+# check beside them (release 1.1's, then those that read the layouts of ECO 1 and of ECO 2), since the checks read only
+# the layouts. One configuration at a time for want of memory: the main process of a zfeq_core sign-off run holds
+# 13 GB and each of its DRC decks up to 5.6 GB, so two zfeq_core runs side by side with the checks beside them filled
+# the machine's 47 GB, and the kernel killed both (run r17), as it had killed three (run r16). SIGNOFF_THREADS (6) bounds
+# the decks that run at once, and the checks take CHECK_THREADS (5). The release layouts must be built with THREADS=14,
+# the count of release 1.1's run, or the ECOs stop at their start checks. Each part runs even when one before it fails,
+# and the target fails if any did. The sign-off's output is in build/signoff/signoff.log, printed at the end, and the
+# checks' in own_checks.log of build/checks, build/eco1/checks and build/eco2/checks.
 OWN_CHECKS := check-floorplan check-floorplan-bad check-reset-x check-reset-x-bad check-reset-x-gates \
   check-reset-x-gates-bad check-scan-shift check-scan-shift-bad equiv-core equiv-final check-west-ports \
   check-west-ports-bad check-domain-layout check-domain-layout-bad check-scan-top check-scan-top-bad \
@@ -587,20 +584,10 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-reset-x check-reset-x-ba
   check-clock-figures-bad check-power-up check-power-up-bad check-proofs check-engine-cycles check-bench-probes \
   check-bench-bad measure-scan-enable measure-scan-enable-bad
 SIGNOFF_ARGS ?=
-SIGNOFF_THREADS ?= $(shell echo $$(( $(THREADS) * 2 / 3 > 0 ? $(THREADS) * 2 / 3 : 1 )))
-SIGNOFF_RELEASE_THREADS ?= $(shell echo $$(( $(SIGNOFF_THREADS) / 2 > 0 ? $(SIGNOFF_THREADS) / 2 : 1 )))
-CHECK_THREADS ?= $(shell echo $$(( $(THREADS) - $(SIGNOFF_THREADS) > 0 ? $(THREADS) - $(SIGNOFF_THREADS) : 1 )))
+SIGNOFF_THREADS ?= 6
+CHECK_THREADS ?= 5
 SIGNOFF_LOGS := build/signoff
-
-# $(1) the configurations in their order, each ending with a mark NAME.ended, and wait:NAME for another line's
-# configuration; $(2) log. One shell command that runs in the background.
-signoff_release = { status=0; for config in $(1); do case $$config in \
-  wait:*) name=$${config\#wait:}; waited=0; \
-    while [ ! -e $(SIGNOFF_LOGS)/$$name.ended ] && [ $$waited -lt 21600 ]; do sleep 60; waited=$$((waited + 60)); done; \
-    [ -e $(SIGNOFF_LOGS)/$$name.ended ] || { echo "signoff: $$name had not ended after 6 hours"; status=1; } ;; \
-  *) signoff run signoff/$$config.toml -j $(SIGNOFF_RELEASE_THREADS) $(SIGNOFF_ARGS) || status=1; \
-    touch $(SIGNOFF_LOGS)/$$config.ended ;; \
-  esac; done; exit $$status; } > $(2) 2>&1 &
+SIGNOFF_ORDER := zfeq_core_eco2 zfeq_eco2 zfeq_core zfeq zfeq_core_eco1 zfeq_eco1
 
 .PHONY: signoff own-checks
 signoff: gds-core abstract-core gds-top abstract-top picture-core picture-top views eco-rtl eco-core eco-top-gds \
@@ -613,11 +600,10 @@ signoff: gds-core abstract-core gds-top abstract-top picture-core picture-top vi
 	  $(MAKE) -k eco2-checks THREADS=$(CHECK_THREADS) > $(ECO2_CHECK_OUT)/own_checks.log 2>&1 \
 	  && test $$release = 0 && test $$eco = 0; } & \
 	checks=$$!; \
-	rm -f $(SIGNOFF_LOGS)/*.ended; \
-	$(call signoff_release,zfeq_core zfeq_core_eco1 zfeq_eco1,$(SIGNOFF_LOGS)/signoff_line_1.log) first=$$!; \
-	$(call signoff_release,zfeq_core_eco2 zfeq_eco2 wait:zfeq_core zfeq,$(SIGNOFF_LOGS)/signoff_line_2.log) second=$$!; \
-	for job in $$first $$second; do wait $$job || status=1; done; \
-	cat $(SIGNOFF_LOGS)/signoff_line_1.log $(SIGNOFF_LOGS)/signoff_line_2.log; \
+	for config in $(SIGNOFF_ORDER); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	done > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
+	cat $(SIGNOFF_LOGS)/signoff.log; \
 	wait $$checks || { status=1; echo "own checks: FAIL, see own_checks.log in $(CHECKS), $(ECO)/checks and $(ECO2_CHECK_OUT)"; }; \
 	grep -E '^make.*Error|FAIL' $(CHECKS)/own_checks.log $(ECO)/checks/own_checks.log $(ECO2_CHECK_OUT)/own_checks.log \
 	  | head -60; \
