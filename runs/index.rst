@@ -199,8 +199,19 @@ Runs
      - 0 at both levels, release 1.3
      - 2,168 cells added, 2,663 removed (zfeq_core); 106 added, 34 removed (top)
      - r16_release.rst
+   * - r17
+     - 95d8607 (release run from a clean checkout)
+     - releases 1.1, 1.2 and 1.3 to GDS and views (16 minutes, as recorded); two sign-off lines side by side ran out
+       of memory and were stopped; nothing of the sign-off is used
+     - not used
+     - not used
+     - not used
+     - as r16
+     - not used
+     - as r16
+     - r17_release_memory.rst
 
 Slack is setup at the slow corner: with ideal clocks after detailed placement for r01 to r03, and from sign-off's
-extracted timing for r04 to r16. Overflow is the placer's congestion estimate for r01 to r03 and the global route's
-for r04 to r16. Bench runs that decided something: b01_engine_cycles.rst, b02_engine_cycles_next_slot.rst. Cells per unit and the
+extracted timing for r04 to r18. Overflow is the placer's congestion estimate for r01 to r03 and the global route's
+for r04 to r18. Bench runs that decided something: b01_engine_cycles.rst, b02_engine_cycles_next_slot.rst. Cells per unit and the
 lane count: synthesis_cells.rst.
