@@ -210,6 +210,17 @@ Runs
      - not used
      - as r16
      - r17_release_memory.rst
+   * - r18
+     - b6d347d (release run from a clean checkout)
+     - releases 1.1, 1.2 and 1.3 to GDS and views; sign-off of all six configurations one after the other; every own
+       check; make's error from the scan check's trace at releases 1.1 and 1.2 alone
+     - +0.603 / +0.515 / +0.505 (zfeq_core 1.1 / 1.2 / 1.3), +0.946 / +0.964 / +0.964 (zfeq)
+     - 0
+     - +0.130 / +0.130 / +0.129, +0.108 / +0.108 / +0.107 (fast corner)
+     - as r16
+     - 0 at every level
+     - as r16
+     - r18_release.rst
 
 Slack is setup at the slow corner: with ideal clocks after detailed placement for r01 to r03, and from sign-off's
 extracted timing for r04 to r18. Overflow is the placer's congestion estimate for r01 to r03 and the global route's

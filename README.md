@@ -9,7 +9,7 @@ output registers sit in an always-on strip at the top level zfeq.
 
 ![zfeq_core routed](doc/images/zfeq_core_routed.png)
 
-*zfeq_core of release 1.3 as routed (the layout of release run r16, `make picture-eco2`): SRAMs in the west, centre
+*zfeq_core of release 1.3 as routed (the layout of release runs r16 and r18, `make picture-eco2`): SRAMs in the west, centre
 and east zones with their pin edges toward the central band and its pin channels. doc/images/zfeq_routed.png shows
 the top, with zfeq_core as its block view and the strip at the east edge. ECO 2's cells are in
 doc/images/zfeq_core_eco2_cells.png (the rebuilt scan enable tree) and doc/images/zfeq_eco2_cells.png (the strip's new
@@ -17,25 +17,25 @@ cells, in the window that holds most of them), and ECO 1's in doc/images/zfeq_co
 
 ## Status
 
-**Release 1.3 is declared at commit ca38f31, on the layouts of release run r16 (runs/r16_release.rst): release 1.2
-with functional ECO 2. The design is not signed off.** The release run rebuilt releases 1.1, 1.2 and 1.3 from a clean
-checkout with every recorded layout equal, but ran out of memory in the sign-off, which ran the three releases side
-by side; release 1.3's two configurations were then signed off alone on its build, and its own checks ran on a build
-with byte-equal layouts. `make signoff` now runs the sign-off in two lines (69d4b0d), and has not yet run end to end
-in that form.
+**Release 1.3 is declared at commit ca38f31, on the layouts of release run r16: release 1.2 with functional ECO 2. The
+design is not signed off.** Release run r18 (runs/r18_release.rst), `make signoff` from a clean checkout of b6d347d,
+rebuilt releases 1.1, 1.2 and 1.3 with every layout equal to r16's, signed off the six configurations one after the
+other and ran every own check beside them; it ended with make's error from the scan check's trace at releases 1.1 and
+1.2 alone (row scan-enable-final). Every figure below comes from r18, equal to those of r13 (releases 1.1 and 1.2) and
+r16 (release 1.3).
 
 | Configuration | Release | Verdict | Run |
 |---|---|---|---|
-| zfeq_core | 1.1 | SIGNOFF PASS (29 passed) | r13 (r16's run was killed; same layout) |
-| zfeq | 1.1 | SIGNOFF OPEN (29 passed; mutants, electrical) | r13 |
-| zfeq_core_eco1 | 1.2 | SIGNOFF PASS (31 passed) | r13 (r16's run was killed; same layout) |
-| zfeq_eco1 | 1.2 | SIGNOFF OPEN (28 passed; mutants, frozen, electrical, goals) | r13 |
-| zfeq_core_eco2 | 1.3 | SIGNOFF PASS (31 passed) | r16 |
-| zfeq_eco2 | 1.3 | SIGNOFF OPEN (31 passed; mutants, electrical) | r16 |
+| zfeq_core | 1.1 | SIGNOFF PASS (29 passed) | r18 |
+| zfeq | 1.1 | SIGNOFF OPEN (29 passed; mutants, electrical) | r18 |
+| zfeq_core_eco1 | 1.2 | SIGNOFF PASS (31 passed) | r18 |
+| zfeq_eco1 | 1.2 | SIGNOFF OPEN (28 passed; mutants, frozen, electrical, goals) | r18 |
+| zfeq_core_eco2 | 1.3 | SIGNOFF PASS (31 passed) | r18 |
+| zfeq_eco2 | 1.3 | SIGNOFF OPEN (31 passed; mutants, electrical) | r18 |
 
-Every own check passes on release 1.3's layouts (r16), among them the scan check's trace, the power-up simulation with
-a supply loss in mid-slot, flat timing (setup +0.595 ns, hold +0.056 ns) and the bench faults. At releases 1.1 and 1.2
-they pass but the scan check's trace (r13).
+Every own check passes on release 1.3's layouts in r18, among them the scan check's trace, the power-up simulation
+with a supply loss in mid-slot, flat timing (setup +0.595 ns, hold +0.056 ns) and the bench faults. At releases 1.1
+and 1.2 they pass but the scan check's trace.
 
 Open, each a row of signoff/pending:
 
@@ -49,7 +49,7 @@ Open, each a row of signoff/pending:
   inverter pairs (design review, finding 19), fixed in release 1.3.
 - reenable-run, release 1.1 only: the re-enable fault (finding 15), fixed in release 1.2.
 
-Also open, not sign-off rows: `make signoff` in its two-line form has not run end to end; survivor 106 of
+Also open, not sign-off rows: survivor 106 of
 zfeq_eco2's control draw (`core_on` held at 1 in the snapshot capture) is argued equivalent under the 25 MHz limit
 of `reg_clk`, not proved; the bench does not time a COMMIT's acknowledge against a supply loss at edge L (design
 review, finding 20). The global route's zero overflow since r08 came from a new placement, not a fix at its cause
@@ -130,13 +130,14 @@ failed, 1,069 s).
 
 `make signoff THREADS=14` rebuilds release 1.1 from a clean checkout to GDS and the hand-off views, applies ECO 1
 (eco/README.rst) and ECO 2 (eco/eco2/README.rst) with the views of releases 1.2 and 1.3, runs `signoff run` on the six
-configurations in two lines side by side (zfeq_core, zfeq, zfeq_core_eco1, zfeq_eco1 in one, zfeq_core_eco2,
-zfeq_eco2 in the other), and runs every own check (doc/checks.rst) beside them: release 1.1's, then those on ECO 1's
+configurations one after the other at 6 threads (zfeq_core_eco2, zfeq_eco2, zfeq_core, zfeq, zfeq_core_eco1,
+zfeq_eco1), and runs every own check (doc/checks.rst) beside them at 5 threads: release 1.1's, then those on ECO 1's
 layout (`make eco-checks`) and on ECO 2's (`make eco2-checks`), among them the routed-layout checks that CI leaves
 out. Each level's zfeq_core sign-off comes before its top's, whose LVS and levels items rest on it. The ECOs stop
 unless the layouts they start from come out exactly as recorded (eco/release_def.sha256, eco/release_top_def.sha256,
-eco/eco2/core_def.sha256); fourteen threads is the count they were recorded at. A zfeq_core sign-off run holds up to
-13 GB, so a machine with less than about 48 GB should not run more beside it.
+eco/eco2/core_def.sha256); fourteen threads is the count they were recorded at. A zfeq_core sign-off run holds about
+13 GB in its main process and up to 5.6 GB in each DRC deck, so two of them side by side with the checks ran out of
+the machine's 47 GB (runs r16 and r17); run nothing else beside `make signoff`.
 
 Other targets: `make gds-core`, `make abstract-core`, `make gds-top`, `make abstract-top`, `make views`,
 `make update-views` (refreshes the committed top views), `make eco-rtl`, `eco-synth`, `eco-core`, `eco-top-gds`,
