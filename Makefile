@@ -391,6 +391,10 @@ $(ECO_CORE)/pictures/6_final.png: $(call hashed,$(ECO_CORE)/6_final.gds flow/zfe
 # Release 1.3: ECO 2 on ECO 1's zfeq_core and on release 1.1's top, in the make files of eco/eco2.
 include $(sort $(wildcard eco/eco2/*.mk))
 
+# FUNCTIONAL ECO 3
+# Release 1.4: ECO 3 on ECO 2's zfeq_core, with release 1.3's top kept, in the make files of eco/eco3.
+include $(sort $(wildcard eco/eco3/*.mk))
+
 # CONTINUOUS INTEGRATION
 # The bench, the flow of zfeq_core to global placement and the checks that need no routed layout. THREADS is the
 # total that the run may take.

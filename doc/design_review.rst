@@ -8,7 +8,8 @@ keeps each fault that held, with the fix now in the specification and the test o
 from a review of ECO 1's patch, given only the specification, the plan and the patch, 19 from reading release
 1.1's final netlists, and 20 to 23 from a review of ECO 2's patch, given only the requirements, the specification, the
 plan and the patch, which worked the ``pwr_ack`` cases through the power controller, the domain stage and the register
-port in simulations of its own.
+port in simulations of its own. Findings 24 to 26 come from reading release 1.3's RTL against the specification at
+the ports.
 
 .. list-table::
    :header-rows: 1
@@ -215,6 +216,35 @@ port in simulations of its own.
      - low
      - Specification corrected: W+11, or the edge at which ``pwr_ack`` is seen at 0 when that is later.
      - power run of ECO 2's bench (a fall in DROP)
+   * - 24
+     - A sticky event flag is set when the captured count of its events differs from the previous capture, and the
+       counts run modulo 256. With ``reg_clk`` below about 4.9 MHz, 256 events of one kind fit into one snapshot
+       interval (the last 256 of 576 samples after a slot without estimates, each an OVERRUN; 256 estimate words
+       while the response memory is in use, each an EST_EARLY), and the flag is never set. All four event flags
+       have the cause.
+     - medium
+     - ECO 3 (release 1.4): an event count stops one short of its value in the last snapshot, so that one or more
+       events between two snapshots always change it.
+     - event_flags run of ECO 3's bench (256 and 512 events at a 100 kHz ``reg_clk``); proof event_counts (all four
+       counts, any number of events)
+   * - 25
+     - A slot dropped as LATE that lacks estimate words keeps the response memory, its ring chips and its hold on a
+       disable. The next slot's first word completes it, every later slot is processed one slot late and dropped as
+       LATE, and only a datapath reset recovers (one early word dropped ahead of a slot, or a slot without words and
+       a COMMIT with ENABLE 0).
+     - high
+     - ECO 3 (release 1.4): such a slot is released at its drop, two edges before its output time, and the words
+       after that belong to the next slot; specification, section Errors.
+     - estimate_loss run of ECO 3's bench (both cases, K = 1 and 6)
+   * - 26
+     - The K limits section said that a ring chip is released once the rows of its block-1 chip index have been
+       generated, which frees block-2 chip 352+n with chip n. The ring is freed in arrival order, so a slot that has
+       generated the rows of n chips holds 704 - n chips, not 2(352 - n), and a sender that followed the sentence
+       met OVERRUN.
+     - low
+     - Specification corrected: the ring is freed in arrival order, and the next slot can send 320 + n chips. The RTL
+       is unchanged.
+     - the row generator's release count, read in the RTL; no bench run sends chips up to that limit
 
 The bench runs, the unit tests and the first placement named above have been run (see runs/), and so have the scan
 shift simulation, flat timing, the power-up gate-level simulation and hold after the clock tree (findings 4, 5 and 8),

@@ -9,10 +9,11 @@ pins on the south edge under it. The datapath (zfeq_core) is on the switched sup
 passes a clamp in the strip that holds it at 0 while the domain is off or being reset.
 
 This document gives what can be seen at the ports. Where the specification (:doc:`plan`) leaves a case open, the
-behaviour stated here is the RTL's, read from its source: release 1.1's frozen RTL, release 1.2's with ECO 1 where
-the two differ (section Clearing and setting ENABLE), and release 1.3's with ECO 2 on top of ECO 1 where it differs
-from both (section Power). "The n-th edge after" counts rising edges and does
-not include the edge named. A count that passes a synchronizer can be one edge longer when the change meets the
+behaviour stated here is the RTL's, read from its source: release 1.1's frozen RTL, release 1.2's with ECO 1 where the
+two differ (section Clearing and setting ENABLE), release 1.3's with ECO 2 on top of ECO 1 where it differs from both
+(section Power), and release 1.4's with ECO 3 on top of ECO 2 where it differs from release 1.3 (sections Status and
+Clearing and setting ENABLE, and the specification's section Errors). "The n-th edge after" counts rising edges and
+does not include the edge named. A count that passes a synchronizer can be one edge longer when the change meets the
 setup window of the synchronizer's first flop.
 
 Ports
@@ -162,8 +163,8 @@ register as it was just before that edge, in ``reg_rdata`` during the acknowledg
 carries 0. The edge that ends the acknowledge cycle takes no request, so a request held or presented in that cycle
 is taken one cycle later and back-to-back requests take two cycles each.
 
-Addresses are byte addresses of 32-bit registers. An address that holds no register reads 0, ignores writes and is
-acknowledged. Unused bits read 0 and ignore writes.
+Addresses are byte addresses of 32-bit registers. Only the eight addresses in the table hold a register. An address
+that holds no register reads 0, ignores writes and is acknowledged. Unused bits read 0 and ignore writes.
 
 Registers
 =========
@@ -217,17 +218,20 @@ Registers
      - RO
      - 0
      - [23:0] factorization cycles of the last slot that finished its factorization. The count depends on K and on
-       the cycles in which samples are taken during the run, the next slot's included.
+       the cycles in which samples are taken during the run, the next slot's included. A slot dropped as LATE with
+       its estimates complete still finishes its factorization, and ENGINE_CYCLES counts it.
 
 Configuration
 -------------
 
 CTRL, CODE_SEL and SCRAMBLE are working registers, and the datapath uses only what COMMIT copied. A COMMIT write
 copies all three into the committed configuration at the edge that takes it and sets PENDING. The committed
-configuration is then sent to the datapath over a 4-phase handshake, as soon as the handshake is idle and CORE_ON is 1.
-PENDING clears when the datapath holds the last committed configuration. After every datapath reset (``rst_n``, a
-power cycle, ``reg_rst_n``) the register side sends the committed configuration again by itself, and PENDING is not
-set for it.
+configuration is then sent to the datapath over a 4-phase handshake, as soon as the handshake is idle and CORE_ON is
+1. PENDING clears when the datapath holds the last committed configuration. With the handshake idle and CORE_ON 1, a
+COMMIT taken at ``reg_clk`` edge W starts its transfer at W+1, the datapath takes the configuration at the third
+``clk`` edge after W+1, and PENDING clears, and READY is set with ENABLE 1, at W+4. After every datapath reset
+(``rst_n``, a power cycle, ``reg_rst_n``) the register side sends the committed configuration again by itself, and
+PENDING is not set for it.
 
 K, CODE_SEL and SCRAMBLE apply from the next slot start, where they are copied into the slot's descriptor. ENABLE 1
 acts as soon as the datapath takes it. ENABLE 0 acts then too, except that release 1.2 defers it while a slot can no
@@ -247,7 +251,7 @@ from then on.
 A configuration with ENABLE 0 takes effect in the cycle after the datapath takes it, unless one of these holds then:
 
 - the slot in progress has its responses built and its data chip 448 taken, or its factorization has started
-- a received slot lacks estimate words
+- a received slot lacks estimate words and, in release 1.4, has not been dropped as LATE
 
 A data chip taken at the edge that takes the configuration counts as taken here, so a slot whose data chip 448 or
 last data chip comes at that edge is held as above. The disable is then pending. The datapath keeps ENABLE at 1 and takes samples and estimates as before until neither
@@ -261,11 +265,11 @@ the rest of that slot's data chips and every estimate word still owed for it and
 usual window, and the datapath ignores the words it no longer needs. A COMMIT written after the last of them reaches
 the datapath only once the disable has taken effect.
 
-A COMMIT with ENABLE 1 that the datapath takes while a disable is pending, up to and including the cycle in which the
-disable would take effect, cancels it. Nothing is dropped and framing does not restart, so the samples that follow
-continue the slot in progress. A sender that keeps to the rule above never meets this case. A further COMMIT with
-ENABLE 0 keeps the disable pending. The K, CODE_SEL and SCRAMBLE of a COMMIT that clears ENABLE apply from the next
-slot start too, whether ENABLE then falls at once, later or not at all.
+A COMMIT with ENABLE 1 that the datapath takes while a disable is pending, at or before the ``clk`` edge at which
+ENABLE would fall, cancels it. Nothing is dropped and framing does not restart, so the samples that follow continue
+the slot in progress. A sender that keeps to the rule above never meets this case. A further COMMIT with ENABLE 0
+keeps the disable pending. The K, CODE_SEL and SCRAMBLE of a COMMIT that clears ENABLE apply from the next slot start
+too, whether ENABLE then falls at once, later or not at all.
 
 The restart is the first ``clk`` cycle with ENABLE 1 after a disable has taken effect, and samples and estimates in
 that cycle are ignored. Received slots are finished whether ENABLE rises again or not. The slot in progress when
@@ -336,11 +340,14 @@ also while the configuration is sent again after a datapath reset, although PEND
 READY is set after a power-up and after ``rst_n`` are given in sections Power and Resets.
 
 SLOT_COUNT, ENGINE_CYCLES, BUSY and the flags come from a snapshot of the datapath's counters, which the register side
-requests over a second 4-phase handshake whenever CORE_ON is 1. It captures a new snapshot every 7 ``reg_clk``
-cycles (up to 9 when its synchronizers take an extra cycle), taken in the datapath 2 to 3 cycles before the capture.
-A counter therefore shows an event within 12 ``reg_clk`` cycles, and its flag is set one cycle after the capture.
-While CORE_ON is 0 no snapshot is taken. A datapath reset clears SLOT_COUNT, ENGINE_CYCLES and BUSY, and leaves the
-flags as they are.
+requests over a second 4-phase handshake whenever CORE_ON is 1. It captures a new snapshot every 7 ``reg_clk`` cycles
+(up to 9 when its synchronizers take an extra cycle), taken in the datapath 2 to 3 cycles before the capture. A
+counter therefore shows an event within 12 ``reg_clk`` cycles, and its flag is set one cycle after the capture. A flag
+is set when a captured count differs from the previous capture. In release 1.4 a count stops one short of its value in
+the last snapshot, so one or more events between two snapshots always set the flag. Releases 1.1 to 1.3 count modulo
+256, so a multiple of 256 events between two snapshots sets nothing. Per-sample and per-word events can do that with
+``reg_clk`` below about 4.9 MHz. While CORE_ON is 0 no snapshot is taken. A datapath reset clears SLOT_COUNT,
+ENGINE_CYCLES and BUSY, and leaves the flags as they are.
 
 Power
 -----
@@ -421,7 +428,7 @@ A power-down written at ``reg_clk`` edge W runs as follows:
      - When
    * - POWER write with REQUEST = 0 taken
      - ``reg_clk`` edge W
-   * - CLOSE entered, CORE_ON and READY read 0 from here
+   * - CLOSE entered; CORE_ON and READY read 0 from the next edge on, a read at this edge returns the old value
      - ``reg_clk`` edge W+1
    * - clamps closed
      - third ``clk`` edge after W+1
@@ -524,7 +531,8 @@ seen (the third ``reg_clk`` edge after it, or the fourth when it meets a setup w
 
    * - Event
      - When
-   * - CLOSE entered, CORE_ON and READY read 0 from here, the last acknowledge of either handshake taken
+   * - CLOSE entered, the last acknowledge of either handshake taken; CORE_ON and READY read 0 from the next edge
+       on, a read at this edge returns the old value
      - ``reg_clk`` edge L
    * - clamps closed
      - third ``clk`` edge after L
@@ -616,8 +624,8 @@ order of writes to CTRL, CODE_SEL and SCRAMBLE ahead of a COMMIT, and a COMMIT b
    * - read of STATUS, SLOT_COUNT or ENGINE_CYCLES in the ``reg_clk`` cycle in which a datapath reset asserts
      - SLOT_COUNT, ENGINE_CYCLES and BUSY are undefined: the reset clears them asynchronously, so the read may return
        any mix of old bits and 0. So are CORE_ON and READY when the reset comes from ``rst_n``. After a power-down or
-       a supply loss they read 0 from the edge that enters CLOSE, and the flags are not touched by any datapath
-       reset.
+       a supply loss they read 0 from the edge after the one that enters CLOSE (a read at that edge returns the old
+       value), and the flags are not touched by any datapath reset.
    * - write of 1 to a STATUS flag at the edge at which an event sets it
      - the flag stays set
    * - event in the last snapshot interval before a power-down or a datapath reset

@@ -193,21 +193,21 @@ one way to find chip 0 again after any reset.
 Configuration per slot
 ----------------------
 
-A slot starts at its first sample or its first estimate, whichever comes first. At that moment the committed
-configuration (K, the eight code indices, the scramble sequence) is copied into the slot's descriptor, and every later
-stage of that slot (responses, rows, factorization, back substitution, output) uses the descriptor. A COMMIT that
-leaves ENABLE at 1 therefore changes nothing in a slot that has started, and a change of K between adjacent slots is
-legal.
+A slot starts at its first sample or its first estimate, whichever comes first. A dropped estimate word starts no
+slot. At the start the committed configuration (K, the eight code indices, the scramble sequence) is copied into the
+slot's descriptor, and every later stage of that slot (responses, rows, factorization, back substitution, output) uses
+the descriptor. A COMMIT that leaves ENABLE at 1 therefore changes nothing in a slot that has started, and a change of
+K between adjacent slots is legal.
 
 ENABLE 1 takes effect as soon as the core takes it, and so does ENABLE 0 unless a slot can no longer be dropped
-cleanly. That is the case while the slot whose samples are arriving has its responses built and data chip 448 taken
-or is being factorized, and while a slot whose samples are all in lacks estimates. The core then keeps ENABLE at 1
-and goes on taking samples and estimates until neither holds, and that slot is processed as in normal operation.
-A COMMIT that sets ENABLE while the disable is still pending cancels it. When ENABLE rises again after a disable has
-taken effect, a slot that had started but whose last data chip had not been taken is dropped. Its samples and its
-estimates or responses in the response memory are discarded, and it sends no symbol and is not counted in
-SLOT_COUNT. The slot start is re-armed, so the restarted slot copies the new configuration at its first sample or
-estimate and uses only the estimates sent after the restart.
+cleanly. That is the case while the slot whose samples are arriving has its responses built and data chip 448 taken or
+is being factorized, and while a slot whose samples are all in lacks estimates (in release 1.4, until it is dropped as
+LATE). The core then keeps ENABLE at 1 and goes on taking samples and estimates until neither holds, and that slot is
+processed as in normal operation. A COMMIT that sets ENABLE while the disable is still pending cancels it. When ENABLE
+rises again after a disable has taken effect, a slot that had started but whose last data chip had not been taken is
+dropped. Its samples and its estimates or responses in the response memory are discarded, and it sends no symbol and
+is not counted in SLOT_COUNT. The slot start is re-armed, so the restarted slot copies the new configuration at its
+first sample or estimate and uses only the estimates sent after the restart.
 
 The factorization of a slot whose samples are still arriving starts only while ENABLE is 1, so such a slot waits
 while the disable is in effect and is dropped at the restart. This is release 1.2 (ECO 1). Release 1.1 has neither
@@ -218,13 +218,19 @@ Estimates
 ---------
 
 A slot's estimates are 32K words, in the order code, branch, tap. They may arrive once the previous slot's rows have
-all been generated, which frees the response memory. At chip rate they must be complete before data chip 448 of the
-slot (chip 96 of block 2); in a burst, within 32K + 64 cycles after the slot's last data chip. A word that arrives
-while the response memory is in use is dropped and counted as an early estimate. Estimates that complete after their
-window are counted as late; the slot goes on and may then miss its output time. The block tells the two windows apart
-by the cycle before data chip 448: with no sample in it the slot runs at chip rate, and its estimates are late if
-they are not complete when chip 448 is taken; otherwise they are late if not complete 32K + 64 cycles after the last
-data chip.
+all been generated, which frees the response memory. The previous slot's first soft symbol is such a point: its rows
+are then all generated and its ring chips free, so the next slot's 704 samples and its estimates may follow from
+there. A slot dropped as LATE sends no symbol. In release 1.4, BUSY read at 0 is such a point after it, and so is its
+output time if it lacked estimate words, since it then gives up the response memory and its ring chips at its drop
+(section Errors). Releases 1.1 to 1.3 have no such point after a dropped slot that lacked estimate words.
+
+At chip rate the estimates must be complete before data chip 448 of the slot (chip 96 of block 2), and a last word
+taken at the same edge as chip 448 is late. In a burst they must be complete within 32K + 64 cycles after the slot's
+last data chip. A word that arrives while the response memory is in use is dropped and counted as an early estimate.
+Estimates that complete after their window are counted as late; the slot goes on and may then miss its output time.
+The block tells the two windows apart by the cycle before data chip 448: with no sample in it the slot runs at chip
+rate, and its estimates are late if they are not complete when chip 448 is taken; otherwise they are late if not
+complete 32K + 64 cycles after the last data chip.
 
 Factorization start and row pacing
 ----------------------------------
@@ -258,15 +264,28 @@ Errors
      - sample written anyway, OVERRUN counted; the older slot's symbols are undefined
    * - estimate while the response memory is in use
      - word dropped, EST_EARLY counted; that slot's symbols are undefined
-   * - estimates complete after their window
-     - EST_LATE counted; slot processed, possibly dropped as LATE
+   * - estimates not complete at the end of their window
+     - EST_LATE counted, whether or not the missing words come later; slot processed once they are complete,
+       possibly dropped as LATE
+
+A slot dropped as LATE with its estimates complete finishes its factorization, and its results are discarded. In
+release 1.4 a slot dropped as LATE that still lacks estimate words is released at the 46,654th ``clk`` edge after the
+edge that took its last data chip, two edges before its output time. The words it holds are discarded, with a word
+taken at the edge before, its ring chips are freed unread, and it no longer holds a disable. Estimate words taken from
+that edge on belong to the next slot, so words of the dropped slot that come later are taken as the next slot's. The
+sender gets back in step by sending the next slot in full from the dropped slot's output time on. A slot that waits
+behind an earlier slot's factorization is released in the same way once that factorization has generated its rows.
+Only the slot with the error is lost, and the slots after it are output at the fixed latency. Releases 1.1 to 1.3 keep
+such a slot until its last word comes, so the next slot's words complete it, and every later slot is dropped as LATE
+until a datapath reset.
 
 K limits
 --------
 
 At chip rate the fixed latency holds for K = 1 to 8. In a burst (samples on consecutive cycles) it holds for K <= 6;
-K = 7 and 8 bursts are dropped with LATE. A ring chip is released once the rows of its block-1 chip index have been
-generated.
+K = 7 and 8 bursts are dropped with LATE. The ring is freed in arrival order: block-1 chip n once the rows of chip n
+have been generated, the block-2 chips once all the slot's rows have. A slot that has generated the rows of n chips
+therefore holds 704 - n chips, and the next slot can send 320 + n chips before OVERRUN.
 
 Engine
 ======

@@ -33,6 +33,8 @@ RUNS = {
     "timing": [3],
     "extremes": [(8, "in_phase"), (8, "singular"), (2, "strong")],
     "reenable": [2, 5],
+    "event_flags": [2],
+    "estimate_loss": [6, 1, 6, 6, 6, 5],
 }
 
 # FILE LAYOUT (48-bit words)

@@ -12,6 +12,26 @@ SLOT = "rtl/core/zfeq_slot_control.sv"
 RING = "rtl/core/zfeq_sample_ring.sv"
 
 
+# From ECO 3 the slot control releases a slot dropped as LATE that lacks estimate words, and the generator skips its
+# chips. The release needs a response slot without complete estimates, which the response builder never has while
+# the generator runs that slot's rows, so the harness assumes as much.
+def proof_top(release):
+    with open(os.path.join(HERE, "proof_top.sv.in")) as handle:
+        top = handle.read()
+    if not release:
+        return top
+    top = copies.replace_once(top, "  logic        rows_done;\n",
+                              "  logic        rows_done;\n  logic        slot_released;\n", "proof_top")
+    top = copies.replace_once(top, "    .restart            (),\n",
+                              "    .restart            (),\n    .slot_released      (slot_released),\n", "proof_top")
+    top = copies.replace_once(top, "    .engine_k_minus_1  (engine_k_minus_1),\n",
+                              "    .engine_k_minus_1  (engine_k_minus_1),\n    .skip_slot         (slot_released),\n",
+                              "proof_top")
+    return copies.replace_once(top, "    assume (!scan_en);\n",
+                               "    assume (!scan_en);\n    if (row_generator_busy || engine_start)\n"
+                               "      assume (estimates_complete);\n", "proof_top")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out")
@@ -37,6 +57,7 @@ def main():
     copies.write(args.out, "zfeq_row_generator_proof.sv", body + properties)
 
     copies.write(args.out, "zfeq_slot_control_proof.sv", copies.read_rtl(SLOT))
+    copies.write(args.out, "proof_top.sv", proof_top("skip_slot" in generator))
     copies.write(args.out, "zfeq_sample_ring_proof.sv", copies.read_rtl(RING))
     copies.write(args.out, "zfeq_sync.sv", copies.read_rtl("rtl/lib/zfeq_sync.sv"))
 
