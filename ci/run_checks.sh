@@ -32,8 +32,8 @@ step() {
 
 # SPECIFICATION AND BENCH
 # Coverage is part of every run from the RTL freeze on.
-# Each level runs release 1.1's configuration, then ECO 1's and ECO 2's, on the patched copies that make eco-rtl and
-# make eco2-rtl write.
+# Each level runs release 1.1's configuration, then those of ECO 1, ECO 2 and ECO 3, on the patched copies that make
+# eco-rtl, eco2-rtl and eco3-rtl write.
 bench_top() {
   step signoff-top-bench signoff run signoff/zfeq.toml --only lock,design,bench,coverage,mutants -j "$BENCH_JOBS" \
     --out build/ci/signoff_top
@@ -41,6 +41,8 @@ bench_top() {
     -j "$BENCH_JOBS" --out build/ci/signoff_top_eco1
   step signoff-top-eco2-bench signoff run signoff/zfeq_eco2.toml --only lock,design,bench,coverage,mutants \
     -j "$BENCH_JOBS" --out build/ci/signoff_top_eco2
+  step signoff-top-eco3-bench signoff run signoff/zfeq_eco3.toml --only lock,design,bench,coverage,mutants \
+    -j "$BENCH_JOBS" --out build/ci/signoff_top_eco3
 }
 
 bench_core() {
@@ -50,6 +52,8 @@ bench_core() {
     -j "$BENCH_JOBS" --out build/ci/signoff_core_eco1
   step signoff-core-eco2-bench signoff run signoff/zfeq_core_eco2.toml --only lock,design,bench,coverage,mutants \
     -j "$BENCH_JOBS" --out build/ci/signoff_core_eco2
+  step signoff-core-eco3-bench signoff run signoff/zfeq_core_eco3.toml --only lock,design,bench,coverage,mutants \
+    -j "$BENCH_JOBS" --out build/ci/signoff_core_eco3
 }
 
 # FLOW TO GLOBAL PLACEMENT AND THE CHECKS THAT NEED NO ROUTED LAYOUT
@@ -80,6 +84,8 @@ flow() {
   step scan-top-small make check-scan-top-small check-scan-top-small-bad "$threads"
   step proofs make check-proofs "$threads"
   step proofs-eco2 make check-proofs-eco2 "$threads"
+  step proofs-eco3 make check-proofs-eco3 "$threads"
+  step bench-faults-eco3 make check-eco3-bench-faults "$threads"
   step engine-cycles make check-engine-cycles "$threads"
   step bench-probes make check-bench-probes "$threads"
   step bench-bad make check-bench-bad "$threads"
@@ -88,6 +94,7 @@ flow() {
 echo "threads: $BENCH_JOBS for each bench run, $FLOW_THREADS for the flow"
 step eco-rtl make eco-rtl
 step eco2-rtl make eco2-rtl
+step eco3-rtl make eco3-rtl
 bench_top > "$LOG/group_top_bench.txt" &
 top_bench=$!
 bench_core > "$LOG/group_core_bench.txt" &
