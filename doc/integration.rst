@@ -352,6 +352,10 @@ written again against the ECO's zfeq_core views (committed in views/eco1). zfeq_
 Release 1.3 (ECO 2) comes from ``make eco2-views`` into build/eco2/views. Both levels were changed, so every view is
 written from ECO 2's layouts: zfeq_core's LEF is the one written from its layout, whose ``scan_en`` pin has new antenna
 figures (eco/eco2/README.rst), and the top's LEF and Liberty views are committed in views/eco2.
+Release 1.4 (ECO 3) comes from ``make eco3-views`` into build/eco3/views. Only zfeq_core's inside changed: the top
+keeps release 1.3's database, so its LEF, netlist, DEF, SPEF and SDC are release 1.3's, its GDS holds ECO 3's
+zfeq_core, and its Liberty views are written again against ECO 3's zfeq_core views (committed in views/eco3).
+zfeq_core's LEF is release 1.3's, which the LEF written from ECO 3's layout equals outside OBS (eco/eco3/README.rst).
 
 The typical SPEF is extracted with the flow's nominal rules, the kit's IHP_rcx_patterns set, which sign-off also
 uses. The slow and fast SPEFs of release 1.3 are the same extraction with the capacitance unit set to 1.12 and 0.88,
@@ -378,3 +382,8 @@ Open for the chip
   drops the cut slot at the restart and takes the new configuration; after a COMMIT that clears ENABLE the front end
   must finish the slot in progress, since ENABLE 0 waits while a slot can no longer be dropped cleanly
   (:doc:`interface`, section Clearing and setting ENABLE).
+- Releases 1.1 to 1.3: a slot dropped as LATE that lacks estimate words (one early word dropped ahead of it, or no
+  words at all) makes every later slot fail until ``rst_n`` or a power cycle, and a multiple of 256 events of one
+  kind between two status snapshots, possible with ``reg_clk`` below about 4.9 MHz, sets no flag (design review,
+  findings 24 and 25). Release 1.4 (ECO 3) corrects both; after a slot dropped as LATE the front end sends the next
+  slot in full from the dropped slot's output time on (:doc:`plan`, section Errors).

@@ -3,7 +3,7 @@
 # build/eco3/checks. The top's netlist, parasitics and DEF are release 1.3's, and zfeq_core's are ECO 3's.
 ECO3_CHECK_OUT = $(ECO3)/checks
 ECO3_LAYOUT_CHECKS := $(ECO2_LAYOUT_CHECKS)
-ECO3_OWN_CHECKS := check-eco3-netlist check-eco3-netlist-bad check-eco3-lef-bad check-eco3-except \
+ECO3_OWN_CHECKS := check-eco3-netlist check-eco3-netlist-bad check-eco3-registers-bad check-eco3-lef-bad check-eco3-except \
   check-eco3-except-bad check-eco3-top-kept check-eco3-top-kept-bad check-proofs-eco3 check-eco3-bench-faults
 ECO3_CHECK_INPUTS = CHECKS=$(ECO3_CHECK_OUT) \
   POWER_UP_TOP_NETLIST=$(ECO2_TOP)/6_final.v POWER_UP_TOP_SPEF=$(ECO2_TOP)/6_final.spef \

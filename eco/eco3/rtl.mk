@@ -1,6 +1,7 @@
 # FUNCTIONAL ECO 3, SOURCES
-# ECO 3's RTL change (eco/eco3/rtl.patch) applies after those of ECO 1 and ECO 2, and its bench change, once written,
-# after theirs. The patched copies live in the build folder, as those of the earlier ECOs do.
+# ECO 3's RTL change (eco/eco3/rtl.patch) applies after those of ECO 1 and ECO 2, and its bench change
+# (eco/eco3/bench.patch, taken where it exists) after theirs. The patched copies live in the build folder, as those of
+# the earlier ECOs do.
 ECO3_RTL_FILES := $(RTL_SOURCES:%=$(ECO3)/%)
 ECO3_TB_FILES := $(TB_SOURCES:%=$(ECO3)/%)
 ECO3_RTL_PATCHES := eco/rtl.patch eco/eco2/rtl.patch eco/eco3/rtl.patch

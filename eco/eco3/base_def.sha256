@@ -1,0 +1,1 @@
+568bf670175e6a979c5a002a32c67cf47142e52835b569f5c6fdd7130ebc3724
