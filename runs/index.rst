@@ -221,8 +221,19 @@ Runs
      - 0 at every level
      - as r16
      - r18_release.rst
+   * - r19
+     - a1e6dca (working tree; releases 1.1 to 1.3 rebuilt as recorded)
+     - ECO 3 in zfeq_core on release 1.3's routed database, release 1.4's views; sign-off of zfeq_core_eco3 (PASS)
+       and zfeq_eco3; own checks on release 1.4
+     - +0.452 (zfeq_core 1.4)
+     - 0
+     - +0.126 (fast corner)
+     - 0
+     - 0
+     - 1,675 cells added, 781 removed (zfeq_core)
+     - r19_eco3.rst
 
 Slack is setup at the slow corner: with ideal clocks after detailed placement for r01 to r03, and from sign-off's
-extracted timing for r04 to r18. Overflow is the placer's congestion estimate for r01 to r03 and the global route's
-for r04 to r18. Bench runs that decided something: b01_engine_cycles.rst, b02_engine_cycles_next_slot.rst. Cells per unit and the
+extracted timing for r04 to r19. Overflow is the placer's congestion estimate for r01 to r03 and the global route's
+for r04 to r19. Bench runs that decided something: b01_engine_cycles.rst, b02_engine_cycles_next_slot.rst. Cells per unit and the
 lane count: synthesis_cells.rst.

@@ -59,6 +59,21 @@ zfeq_core_eco2,setup_slack_ns,0.505398
 zfeq_core_eco2,synth_cells,78430
 zfeq_core_eco2,timed_endpoints,66247
 zfeq_core_eco2,wire_length_um,5.29602e+06
+zfeq_core_eco3,bench_givens_cycles,50128
+zfeq_core_eco3,bench_latency_cycles,46656
+zfeq_core_eco3,cell_area_um2,1.73388e+06
+zfeq_core_eco3,core_area_um2,4.64387e+06
+zfeq_core_eco3,die_area_um2,4.68161e+06
+zfeq_core_eco3,excepted_endpoints,5636
+zfeq_core_eco3,exceptions,16
+zfeq_core_eco3,hold_slack_ns,0.126288
+zfeq_core_eco3,max_delays_ns,4.5
+zfeq_core_eco3,period_ns,7.233
+zfeq_core_eco3,power_mw,60.1264
+zfeq_core_eco3,setup_slack_ns,0.45189
+zfeq_core_eco3,synth_cells,78685
+zfeq_core_eco3,timed_endpoints,66266
+zfeq_core_eco3,wire_length_um,5.38181e+06
 zfeq_eco1,bench_givens_cycles,50128
 zfeq_eco1,bench_latency_cycles,46656
 zfeq_eco1,cell_area_um2,39586.6

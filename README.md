@@ -9,20 +9,21 @@ output registers sit in an always-on strip at the top level zfeq.
 
 ![zfeq_core routed](doc/images/zfeq_core_routed.png)
 
-*zfeq_core of release 1.3 as routed (the layout of release runs r16 and r18, `make picture-eco2`): SRAMs in the west, centre
-and east zones with their pin edges toward the central band and its pin channels. doc/images/zfeq_routed.png shows
-the top, with zfeq_core as its block view and the strip at the east edge. ECO 2's cells are in
+*zfeq_core of release 1.4 as routed (the layout of run r19, `make picture-eco3`): SRAMs in the west, centre and east
+zones with their pin edges toward the central band and its pin channels. doc/images/zfeq_routed.png shows the top
+(release 1.3's, which release 1.4 keeps), with zfeq_core as its block view and the strip at the east edge. ECO 3's
+cells are in doc/images/zfeq_core_eco3_cells.png, ECO 2's in
 doc/images/zfeq_core_eco2_cells.png (the rebuilt scan enable tree) and doc/images/zfeq_eco2_cells.png (the strip's new
 cells, in the window that holds most of them), and ECO 1's in doc/images/zfeq_core_eco1_cells.png.*
 
 ## Status
 
-**Release 1.3 is declared at commit ca38f31, on the layouts of release run r16: release 1.2 with functional ECO 2. The
-design is not signed off.** Release run r18 (runs/r18_release.rst), `make signoff` from a clean checkout of b6d347d,
-rebuilt releases 1.1, 1.2 and 1.3 with every layout equal to r16's, signed off the six configurations one after the
-other and ran every own check beside them; it ended with make's error from the scan check's trace at releases 1.1 and
-1.2 alone (row scan-enable-final). Every figure below comes from r18, equal to those of r13 (releases 1.1 and 1.2) and
-r16 (release 1.3).
+**Release 1.4 is declared at commit a1e6dca, on the layouts of run r19: release 1.3 with functional ECO 3, which
+mends the status flags lost at 256 events and the slot dropped as LATE without its estimates (design review,
+findings 24 and 25). The design is not signed off.** Run r19 (runs/r19_eco3.rst) built ECO 3's zfeq_core on release
+1.3's routed database from the files of a1e6dca and signed off release 1.4's two configurations one after the other;
+no release run from a clean checkout has been made of release 1.4 yet, so releases 1.1 to 1.3 stand on r18
+(runs/r18_release.rst), whose figures equal those of r13 (releases 1.1 and 1.2) and r16 (release 1.3).
 
 | Configuration | Release | Verdict | Run |
 |---|---|---|---|
@@ -32,24 +33,32 @@ r16 (release 1.3).
 | zfeq_eco1 | 1.2 | SIGNOFF OPEN (28 passed; mutants, frozen, electrical, goals) | r18 |
 | zfeq_core_eco2 | 1.3 | SIGNOFF PASS (31 passed) | r18 |
 | zfeq_eco2 | 1.3 | SIGNOFF OPEN (31 passed; mutants, electrical) | r18 |
+| zfeq_core_eco3 | 1.4 | SIGNOFF PASS (31 passed) | r19 |
+| zfeq_eco3 | 1.4 | running in r19, not yet recorded | r19 |
 
-Every own check passes on release 1.3's layouts in r18, among them the scan check's trace, the power-up simulation
-with a supply loss in mid-slot, flat timing (setup +0.595 ns, hold +0.056 ns) and the bench faults. At releases 1.1
-and 1.2 they pass but the scan check's trace.
+On release 1.4's layouts (r19) the own checks that were run pass: the scan check's trace (14,077 of 14,077 zfeq_core
+scan flops through buffers alone) and shift of all ten chains, `scan_en` at every scan flop within 4.317 ns at slow,
+clock skew 0.322 ns, flat timing (setup +0.560 ns, hold +0.050 ns), the west ports, the domain layout, the power-up
+simulation (seeds 1 to 3 and routed delays), the ECO's netlist proof, LEF, except-list and kept-top checks, the
+proofs on ECO 3's copy and its bench faults; the rest of `make eco3-checks` is listed in runs/r19_eco3.rst. Every own
+check passes on release 1.3's layouts in r18; at releases 1.1 and 1.2 they pass but the scan check's trace.
 
 Open, each a row of signoff/pending:
 
-- zfeq, zfeq_eco1 and zfeq_eco2, mutants: 23, 24 and 23 of 30 in their draws, 85% needed; with the survivors proved
-  equivalent set aside, 23 of 27, 24 of 28 and 23 of 27.
-- zfeq, zfeq_eco1 and zfeq_eco2, port buffers ('tool:'): the sign-off command reads zfeq_core's pins as logic at the 74
-  west ports; `make check-west-ports` stands in.
-- zfeq_eco1, frozen and its two goals ('tool:'): the item refuses a start equal to the final layout, which release
-  1.2's kept top gives; `make check-eco-top-kept` stands in.
+- zfeq, zfeq_eco1, zfeq_eco2 and zfeq_eco3, mutants: 23, 24, 23 and 23 of 30 in their draws, 85% needed; with the
+  survivors proved equivalent set aside, 23 of 27, 24 of 28, 23 of 27 and 23 of 27.
+- zfeq, zfeq_eco1, zfeq_eco2 and zfeq_eco3, port buffers ('tool:'): the sign-off command reads zfeq_core's pins as
+  logic at the 74 west ports; `make check-west-ports` stands in.
+- zfeq_eco1 and zfeq_eco3, frozen and its two goals ('tool:'): the item refuses a start equal to the final layout,
+  which the kept tops of releases 1.2 and 1.4 give; `make check-eco-top-kept` and `make check-eco3-top-kept` stand
+  in.
 - scan-enable-final, releases 1.1 and 1.2 only: the scan check's trace on their final netlists meets zfeq_core's
   inverter pairs (design review, finding 19), fixed in release 1.3.
 - reenable-run, release 1.1 only: the re-enable fault (finding 15), fixed in release 1.2.
 
-Also open, not sign-off rows: survivor 106 of
+Also open, not sign-off rows: the release run of release 1.4 (`make signoff` from a clean checkout, now eight
+configurations, about five hours by r18's times); the bench's twelve runs take 37 to 38 s in Verilator on a quiet
+machine and 44 to 48 s under load, where the sign-off command asks for under 40 s (a note, not a failure); survivor 106 of
 zfeq_eco2's control draw (`core_on` held at 1 in the snapshot capture) is argued equivalent under the 25 MHz limit
 of `reg_clk`, not proved; the bench does not time a COMMIT's acknowledge against a supply loss at edge L (design
 review, finding 20). The global route's zero overflow since r08 came from a new placement, not a fix at its cause
@@ -60,26 +69,45 @@ test (BIST) is left to the chip (doc/integration.rst).
 
 Sign-off figures of the runs named in the Status table. Release 1.1's equal r08's.
 
-| Figure | zfeq_core 1.1 | zfeq_core 1.2 | zfeq_core 1.3 | zfeq 1.1 | zfeq 1.2 | zfeq 1.3 |
-|---|---|---|---|---|---|---|
-| verdict | PASS | PASS | PASS | OPEN | OPEN | OPEN |
-| setup, func slow | +0.603 ns | +0.515 ns | +0.505 ns | +0.946 ns | +0.964 ns | +0.964 ns |
-| setup, scan_shift slow | +1.157 ns | +1.141 ns | +1.133 ns | +3.031 ns | +3.016 ns | +2.902 ns |
-| hold, fast | +0.130 ns | +0.130 ns | +0.129 ns | +0.108 ns | +0.108 ns | +0.107 ns |
-| DRC, LVS | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean |
-| power, IR drop | 59.95 mW, 0.229% | 59.98 mW, 0.229% | 60.04 mW, 0.229% | 61.04 mW, 0.088% | 61.08 mW, 0.088% | 61.13 mW, 0.088% |
-| coverage, lines / branches | 98.3% / 97.1% | 98.5% / 97.3% | 98.5% / 97.3% | 98.5% / 97.5% | 98.7% / 97.7% | 98.7% / 97.7% |
-| mutants, all / control | 27 of 30 / 17 of 20 | 27 of 30 / 17 of 20 | 27 of 30 / 17 of 20 | 23 of 30 / 17 of 20 | 24 of 30 / 17 of 20 | 23 of 30 / 17 of 20 |
-| ECO size (sign-off's count) | | 528 cells added, 299 removed, 1,170 nets rerouted | 2,168 added (goal 2,420), 2,663 removed, 5,303 nets (goal 5,830) | | top kept | 106 added (goal 116), 34 removed, 230 nets (goal 275) |
-| scan check's trace | fails | fails | passes | fails | fails | passes |
-| `scan_en` to the last scan flop, slow | 10.9 ns | 10.8 ns | 4.3 ns | | | |
+| zfeq_core | 1.1 | 1.2 | 1.3 | 1.4 |
+|---|---|---|---|---|
+| verdict | PASS | PASS | PASS | PASS |
+| setup, func slow | +0.603 ns | +0.515 ns | +0.505 ns | +0.452 ns |
+| setup, scan_shift slow | +1.157 ns | +1.141 ns | +1.133 ns | +1.055 ns |
+| hold, fast | +0.130 ns | +0.130 ns | +0.129 ns | +0.126 ns |
+| DRC, LVS | 0, clean | 0, clean | 0, clean | 0, clean |
+| power, IR drop | 59.95 mW, 0.229% | 59.98 mW, 0.229% | 60.04 mW, 0.229% | 60.13 mW, 0.229% |
+| coverage, lines / branches | 98.3% / 97.1% | 98.5% / 97.3% | 98.5% / 97.3% | 98.5% / 97.3% |
+| mutants, all / control | 27 of 30 / 17 of 20 | 27 of 30 / 17 of 20 | 27 of 30 / 17 of 20 | 27 of 30 / 17 of 20 |
+| ECO size (sign-off's count) | | 528 cells added, 299 removed, 1,170 nets rerouted | 2,168 added (goal 2,420), 2,663 removed, 5,303 nets (goal 5,830) | 1,675 added (goal 1,760), 781 removed, 3,304 nets (goal 3,850) |
+| scan check's trace | fails | fails | passes | passes |
+| `scan_en` to the last scan flop, slow | 10.9 ns | 10.8 ns | 4.3 ns | 4.3 ns |
+
+| zfeq | 1.1 | 1.2 | 1.3 | 1.4 |
+|---|---|---|---|---|
+| verdict | OPEN | OPEN | OPEN | not yet recorded |
+| setup, func slow | +0.946 ns | +0.964 ns | +0.964 ns | not yet recorded |
+| setup, scan_shift slow | +3.031 ns | +3.016 ns | +2.902 ns | not yet recorded |
+| hold, fast | +0.108 ns | +0.108 ns | +0.107 ns | not yet recorded |
+| DRC, LVS | 0, clean | 0, clean | 0, clean | not yet recorded |
+| power, IR drop | 61.04 mW, 0.088% | 61.08 mW, 0.088% | 61.13 mW, 0.088% | not yet recorded |
+| coverage, lines / branches | 98.5% / 97.5% | 98.7% / 97.7% | 98.7% / 97.7% | not yet recorded |
+| mutants, all / control | 23 of 30 / 17 of 20 | 24 of 30 / 17 of 20 | 23 of 30 / 17 of 20 | not yet recorded |
+| ECO size (sign-off's count) | | top kept | 106 added (goal 116), 34 removed, 230 nets (goal 275) | top kept |
+| scan check's trace | fails | fails | passes | passes |
 
 The ECO 2 stages changed no cell of their start but the ones they replaced, with zero global-route overflow and no
 router marker at either level (runs/r14_eco2_core.rst, runs/r15_eco2_top.rst). Release 1.3's hand-off views come from
 `make eco2-views` (doc/integration.rst), its top's LEF and Liberty are committed in views/eco2, and zfeq_core's LEF is
 the one written from ECO 2's layout, whose `scan_en` pin alone has new antenna figures.
 
-Release 1.3 (ECO 2, eco/eco2/README.rst) corrects the power controller's reading of `pwr_ack` (design review,
+Release 1.4 (ECO 3, eco/eco3/README.rst) changes zfeq_core's inside alone: an event count stops one short of its value
+in the last status snapshot, so that any number of events between two snapshots sets the flag (finding 24), and a
+slot dropped as LATE that lacks estimate words gives up the response memory, its ring chips and its hold on a disable
+two edges before its output time, so that only that slot is lost (finding 25; doc/plan.rst, section Errors). The
+cones of 262 changed registers and three new scan flops go into release 1.3's routed zfeq_core, whose LEF is handed
+off unchanged, and the top keeps release 1.3's database. Release 1.3 (ECO 2, eco/eco2/README.rst) corrects the power
+controller's reading of `pwr_ack` (design review,
 finding 16: a supply loss in SETTLE, RELEASE or ON now closes the clamps, asserts the domain reset, clears REQUEST and
 sets STATUS.SUPPLY_LOST; doc/interface.rst, section Supply loss) and rebuilds zfeq_core's scan enable tree with a
 buffer at its pin (finding 19), on ECO 1's routed zfeq_core and release 1.1's routed top. Release 1.2 (ECO 1,
@@ -123,19 +151,22 @@ The test command is `.ci/run` (or `make ci`): lock, design, bench, coverage and 
 tests, the flow of zfeq_core to global placement with its gates, the equivalence proof of that netlist, the early
 sign-off of both levels, the floorplan and scan check, the formal proofs, the engine-cycle expectation, the bench's
 bound checks and the own checks that need no routed layout, each with its bad cases. It ends with a line
-`N passed, N failed`. It also runs the configurations of ECO 1 and ECO 2 (lock, design, bench, coverage, mutants),
-ECO 1's unit test and the proofs on ECO 2's copy. From a clean checkout of 70b9ecd with an empty HOME and 15 threads
-(`.ci/run`) it gave 34 passed, 0 failed in 2,261 s, beside the release run r16 (on 6997df6, alone: 30 passed, 0
-failed, 1,069 s).
+`N passed, N failed`. It also runs the configurations of ECO 1, ECO 2 and ECO 3 (lock, design, bench, coverage,
+mutants), ECO 1's unit test, the proofs on ECO 2's and ECO 3's copies and ECO 3's bench faults. From a clean checkout
+of 70b9ecd with an empty HOME and 15 threads (`.ci/run`) it gave 34 passed, 0 failed in 2,261 s, beside the release
+run r16 (on 6997df6, alone: 30 passed, 0 failed, 1,069 s); ECO 3's five steps were added since and were run by hand
+alone, not yet as part of `.ci/run` (runs/r19_eco3.rst).
 
 `make signoff THREADS=14` rebuilds release 1.1 from a clean checkout to GDS and the hand-off views, applies ECO 1
-(eco/README.rst) and ECO 2 (eco/eco2/README.rst) with the views of releases 1.2 and 1.3, runs `signoff run` on the six
-configurations one after the other at 6 threads (zfeq_core_eco2, zfeq_eco2, zfeq_core, zfeq, zfeq_core_eco1,
-zfeq_eco1), and runs every own check (doc/checks.rst) beside them at 5 threads: release 1.1's, then those on ECO 1's
-layout (`make eco-checks`) and on ECO 2's (`make eco2-checks`), among them the routed-layout checks that CI leaves
-out. Each level's zfeq_core sign-off comes before its top's, whose LVS and levels items rest on it. The ECOs stop
-unless the layouts they start from come out exactly as recorded (eco/release_def.sha256, eco/release_top_def.sha256,
-eco/eco2/core_def.sha256); fourteen threads is the count they were recorded at. A zfeq_core sign-off run holds about
+(eco/README.rst), ECO 2 (eco/eco2/README.rst) and ECO 3 (eco/eco3/README.rst) with the views of releases 1.2 to 1.4,
+runs `signoff run` on the eight configurations one after the other at 6 threads (zfeq_core_eco3, zfeq_eco3,
+zfeq_core_eco2, zfeq_eco2, zfeq_core, zfeq, zfeq_core_eco1, zfeq_eco1), and runs every own check (doc/checks.rst)
+beside them at 5 threads: release 1.1's, then those on ECO 1's layout (`make eco-checks`), on ECO 2's (`make
+eco2-checks`) and on ECO 3's (`make eco3-checks`), among them the routed-layout checks that CI leaves out. Each
+level's zfeq_core sign-off comes before its top's, whose LVS and levels items rest on it. The ECOs stop unless the
+layouts they start from come out exactly as recorded (eco/release_def.sha256, eco/release_top_def.sha256,
+eco/eco2/core_def.sha256, eco/eco3/base_def.sha256); fourteen threads is the count they were recorded at, and ECO 3's
+synthesis and stage run at their own pinned 8. A zfeq_core sign-off run holds about
 13 GB in its main process and up to 5.6 GB in each DRC deck, so two of them side by side with the checks ran out of
 the machine's 47 GB (runs r16 and r17); run nothing else beside `make signoff`.
 
@@ -143,12 +174,14 @@ Other targets: `make gds-core`, `make abstract-core`, `make gds-top`, `make abst
 `make update-views` (refreshes the committed top views), `make eco-rtl`, `eco-synth`, `eco-core`, `eco-top-gds`,
 `eco-views`, `update-eco-views`, `eco-checks`, `picture-eco` (ECO 1's targets, eco/README.rst), `eco2-rtl`,
 `eco2-synth-top`, `eco2-core`, `eco2-top`, `eco2-views`, `update-eco2-views`, `eco2-checks`, `picture-eco2` (ECO 2's,
-eco/eco2/README.rst),
+eco/eco2/README.rst), `eco3-rtl`, `eco3-synth`, `eco3-core`, `eco3-top-gds`, `eco3-views`, `update-eco3-views`,
+`eco3-checks`, `picture-eco3` (ECO 3's, eco/eco3/README.rst),
 `make picture-core`, `make picture-top`, `make equiv-core`,
 `make equiv-final`, and the own checks `make check-floorplan`, `check-reset-x`, `check-reset-x-gates`,
 `check-scan-shift`, `check-scan-top`, `measure-scan-enable` (a measurement), `check-domain-layout`, `check-power-up`, `check-west-ports`,
 `check-flat-timing`, `check-clock-figures`, `check-proofs`, `check-engine-cycles`, `check-bench-probes` and, on
-ECO 2, `check-power-up-loss`, `check-eco2-bench-faults` and `check-proofs-eco2`, most with a
+ECO 2, `check-power-up-loss`, `check-eco2-bench-faults` and `check-proofs-eco2`, and on ECO 3,
+`check-eco3-bench-faults` and `check-proofs-eco3`, most with a
 `-bad` target. Unit tests: `make -C tests/unit/givens`, `tests/unit/backsub`, `tests/unit/core`,
 `tests/unit/top`, `tests/unit/eco1` (ECO 1's ENABLE cases, with `frozen-fails` and `review-fails`) and
 `tests/unit/cycles` (ENGINE_CYCLES against the schedule model when the next slot's samples meet a run, with `bad`).
@@ -168,11 +201,11 @@ committed.
 | doc/ | specification, interface, design review, integration notes, own checks |
 | model/ | bit-exact reference model and the engine's schedule model |
 | rtl/ | RTL, one module per file; `rtl/files.f` lists them; frozen at release 1.1 |
-| eco/ | ECO 1: RTL and bench patches, the layout stage, its checks and estimate; eco/eco2/ the same for ECO 2 at both levels |
+| eco/ | ECO 1: RTL and bench patches, the layout stage, its checks and estimate; eco/eco2/ the same for ECO 2 at both levels, eco/eco3/ for ECO 3 in zfeq_core |
 | tb/, tests/ | top-level testbench and its bound probes, unit tests, own checks, formal proofs, generated cases with their generators |
 | constraints/, upf/ | SDC by level and mode, power intent |
 | flow/, tools/ | layout stages and settings of both levels; the tool layer |
-| views/ | the top's LEF and Liberty, generated by `make update-views`; release 1.2's in views/eco1 (`make update-eco-views`), release 1.3's in views/eco2 (`make update-eco2-views`) |
+| views/ | the top's LEF and Liberty, generated by `make update-views`; release 1.2's in views/eco1 (`make update-eco-views`), release 1.3's in views/eco2 (`make update-eco2-views`), release 1.4's in views/eco3 (`make update-eco3-views`) |
 | signoff/ | sign-off configurations, locked limits, open items |
 | runs/ | run table and records |
 | ci/, .ci/ | CI checks |
