@@ -88,7 +88,26 @@ It took 5,259 s, 4,723 of them in DRC's one-thread deck of extra rules. Figures 
 
 --record wrote zfeq_core_eco3's fifteen figures to runs/signoff.csv. The top's configuration, zfeq_eco3, ran after it:
 
-(running when this record was written; its verdict is not recorded here yet)
+``signoff run signoff/zfeq_eco3.toml -j 10 --record``, from 10:55, took 1,491 s::
+
+    SIGNOFF OPEN zfeq_eco3 (not signed off): 29 passed; open: mutants, frozen, electrical, goals; not applicable: record
+
+Every open item is a row of signoff/pending: mutants 23 of 30 with release 1.3's survivors (23 of 27 with those proved
+equivalent set aside), the port-buffer item that reads zfeq_core's pins as logic, and the frozen item, which stops
+with "frozen.start is the final layout itself" on the kept top, with the two goals that take their figures from it
+('tool:' rows, as for release 1.2's kept top). Figures against release 1.3 (r18):
+
+::
+
+    figure                       zfeq 1.3 (r18)          zfeq 1.4 (r19)
+    setup, func slow             +0.964 ns               +1.009 ns
+    setup, scan_shift slow       +2.902 ns               +2.867 ns
+    hold, fast                   +0.107 ns               +0.107 ns
+    DRC, LVS                     0, clean                0, clean
+    power, IR drop               61.13 mW, 0.088%        61.22 mW, 0.088%
+    coverage, lines / branches   98.7% / 97.7%           98.7% / 97.7%
+    mutants, all / control       23 of 30 / 17 of 20     23 of 30 / 17 of 20
+    faults                       3                       6 (release 1.3's RTL, ECO 2's three, two of ECO 3's)
 
 Own checks
 ==========

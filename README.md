@@ -34,7 +34,7 @@ no release run from a clean checkout has been made of release 1.4 yet, so releas
 | zfeq_core_eco2 | 1.3 | SIGNOFF PASS (31 passed) | r18 |
 | zfeq_eco2 | 1.3 | SIGNOFF OPEN (31 passed; mutants, electrical) | r18 |
 | zfeq_core_eco3 | 1.4 | SIGNOFF PASS (31 passed) | r19 |
-| zfeq_eco3 | 1.4 | running in r19, not yet recorded | r19 |
+| zfeq_eco3 | 1.4 | SIGNOFF OPEN (29 passed; mutants, frozen, electrical, goals) | r19 |
 
 On release 1.4's layouts (r19) the own checks that were run pass: the scan check's trace (14,077 of 14,077 zfeq_core
 scan flops through buffers alone) and shift of all ten chains, `scan_en` at every scan flop within 4.317 ns at slow,
@@ -85,14 +85,14 @@ Sign-off figures of the runs named in the Status table. Release 1.1's equal r08'
 
 | zfeq | 1.1 | 1.2 | 1.3 | 1.4 |
 |---|---|---|---|---|
-| verdict | OPEN | OPEN | OPEN | not yet recorded |
-| setup, func slow | +0.946 ns | +0.964 ns | +0.964 ns | not yet recorded |
-| setup, scan_shift slow | +3.031 ns | +3.016 ns | +2.902 ns | not yet recorded |
-| hold, fast | +0.108 ns | +0.108 ns | +0.107 ns | not yet recorded |
-| DRC, LVS | 0, clean | 0, clean | 0, clean | not yet recorded |
-| power, IR drop | 61.04 mW, 0.088% | 61.08 mW, 0.088% | 61.13 mW, 0.088% | not yet recorded |
-| coverage, lines / branches | 98.5% / 97.5% | 98.7% / 97.7% | 98.7% / 97.7% | not yet recorded |
-| mutants, all / control | 23 of 30 / 17 of 20 | 24 of 30 / 17 of 20 | 23 of 30 / 17 of 20 | not yet recorded |
+| verdict | OPEN | OPEN | OPEN | OPEN |
+| setup, func slow | +0.946 ns | +0.964 ns | +0.964 ns | +1.009 ns |
+| setup, scan_shift slow | +3.031 ns | +3.016 ns | +2.902 ns | +2.867 ns |
+| hold, fast | +0.108 ns | +0.108 ns | +0.107 ns | +0.107 ns |
+| DRC, LVS | 0, clean | 0, clean | 0, clean | 0, clean |
+| power, IR drop | 61.04 mW, 0.088% | 61.08 mW, 0.088% | 61.13 mW, 0.088% | 61.22 mW, 0.088% |
+| coverage, lines / branches | 98.5% / 97.5% | 98.7% / 97.7% | 98.7% / 97.7% | 98.7% / 97.7% |
+| mutants, all / control | 23 of 30 / 17 of 20 | 24 of 30 / 17 of 20 | 23 of 30 / 17 of 20 | 23 of 30 / 17 of 20 |
 | ECO size (sign-off's count) | | top kept | 106 added (goal 116), 34 removed, 230 nets (goal 275) | top kept |
 | scan check's trace | fails | fails | passes | passes |
 
