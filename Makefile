@@ -395,6 +395,10 @@ include $(sort $(wildcard eco/eco2/*.mk))
 # Release 1.4: ECO 3 on ECO 2's zfeq_core, with release 1.3's top kept, in the make files of eco/eco3.
 include $(sort $(wildcard eco/eco3/*.mk))
 
+# FUNCTIONAL ECO 4
+# Release 1.5: ECO 4 on ECO 3's zfeq_core, with release 1.3's top kept, in the make files of eco/eco4.
+include $(sort $(wildcard eco/eco4/*.mk))
+
 # CONTINUOUS INTEGRATION
 # The bench, the flow of zfeq_core to global placement and the checks that need no routed layout. THREADS is the
 # total that the run may take.

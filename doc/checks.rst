@@ -595,6 +595,16 @@ or widened copy from rtl/ by script into its build folder, and each has a bad ca
    * - stubs_free
      - the free stubs that the other proofs use are free in every output
      - none
+   * - event_counts
+     - from release 1.4 (ECO 3's copy on): a status snapshot field changes exactly when an event of its own came
+       since the last snapshot, on the slot control
+     - none
+   * - slot_limit
+     - from release 1.5 (ECO 4's copy): on the slot control, sample ring and output scheduler with free results, a
+       last chip never finds four deadlines without a hit (the scheduler's deadline_room), the received slots never
+       wrap past three and outputs_pending_q never exceeds 4 (k-induction, depth 8); the bad case, without the term
+       of four slots waiting for their output, fails deadline_room at step 47 on slots shortened to four chips
+     - the scheduler's results_only_while_free, taken as an assumption
 
 The model of the diag_queue proofs widens the Givens control where that only adds behaviour: admission skips the
 R-row and row-ahead checks, a lane may issue any ready stream or none, and any issue may end a stream. The pending
@@ -603,7 +613,10 @@ banks and window memories are free.
 Weaknesses: the step from survivor 5's proof to equal ports, and the join of survivor 10's two proofs, are argued;
 survivor 13's proof assumes the retire-stream rules named above. domain_reset_order (both strips compared whole),
 diag_queue_depth (survivor 19 with free lanes, which can reach four entries) and backsub_fin_read (an earlier model
-of 13) did not decide or fail and stay out of the run. Survivors 8 and 12 have no proof (signoff/pending).
+of 13) did not decide or fail and stay out of the run. Survivors 8 and 12 have no proof (signoff/pending). The slot
+control's assertion refused_not_response (a refused slot is never the response slot) rests on an argument about the
+engine, back substitution and reorder buffer and is checked only in the bench runs: slot_limit leaves rows_done free,
+where it does not hold, and the proofs' front end reads no SVA, so the copies cut it.
 
 West ports
 ==========

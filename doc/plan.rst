@@ -201,7 +201,7 @@ K between adjacent slots is legal.
 
 ENABLE 1 takes effect as soon as the core takes it, and so does ENABLE 0 unless a slot can no longer be dropped
 cleanly. That is the case while the slot whose samples are arriving has its responses built and data chip 448 taken or
-is being factorized, and while a slot whose samples are all in lacks estimates (in release 1.4, until it is dropped as
+is being factorized, and while a slot whose samples are all in lacks estimates (from release 1.4, until it is dropped as
 LATE). The core then keeps ENABLE at 1 and goes on taking samples and estimates until neither holds, and that slot is
 processed as in normal operation. A COMMIT that sets ENABLE while the disable is still pending cancels it. When ENABLE
 rises again after a disable has taken effect, a slot that had started but whose last data chip had not been taken is
@@ -220,7 +220,7 @@ Estimates
 A slot's estimates are 32K words, in the order code, branch, tap. They may arrive once the previous slot's rows have
 all been generated, which frees the response memory. The previous slot's first soft symbol is such a point: its rows
 are then all generated and its ring chips free, so the next slot's 704 samples and its estimates may follow from
-there. A slot dropped as LATE sends no symbol. In release 1.4, BUSY read at 0 is such a point after it, and so is its
+there. A slot dropped as LATE sends no symbol. From release 1.4, BUSY read at 0 is such a point after it, and so is its
 output time if it lacked estimate words, since it then gives up the response memory and its ring chips at its drop
 (section Errors). Releases 1.1 to 1.3 have no such point after a dropped slot that lacked estimate words.
 
@@ -267,8 +267,10 @@ Errors
    * - estimates not complete at the end of their window
      - EST_LATE counted, whether or not the missing words come later; slot processed once they are complete,
        possibly dropped as LATE
+   * - last data chip while three received slots wait for their rows, or four for their output time
+     - slot refused at that chip, no ``sym_valid`` for it; LATE counted
 
-A slot dropped as LATE with its estimates complete finishes its factorization, and its results are discarded. In
+A slot dropped as LATE with its estimates complete finishes its factorization, and its results are discarded. From
 release 1.4 a slot dropped as LATE that still lacks estimate words is released at the 46,654th ``clk`` edge after the
 edge that took its last data chip, two edges before its output time. The words it holds are discarded, with a word
 taken at the edge before, its ring chips are freed unread, and it no longer holds a disable. Estimate words taken from
@@ -278,6 +280,17 @@ behind an earlier slot's factorization is released in the same way once that fac
 Only the slot with the error is lost, and the slots after it are output at the fixed latency. Releases 1.1 to 1.3 keep
 such a slot until its last word comes, so the next slot's words complete it, and every later slot is dropped as LATE
 until a datapath reset.
+
+A sender that breaks the pacing rule can put more slots in flight than the block has room for: samples on consecutive
+cycles for more than three slots, or slots sent faster than their factorizations. From release 1.5 the block then
+refuses each slot whose last data chip comes while three received slots wait for their rows to be generated (or for
+their release), or while four slots wait for their output time. A refused slot takes no room. Its chips are
+overwritten by the next slot, its estimate words go where a word would go at that time (usually dropped as
+EST_EARLY), and it is counted as LATE at once. Such a flood costs its own slots and no others: each is refused, or
+dropped as LATE, or output with undefined symbols when the ring overran it. Once the last slot of the flood has
+passed its output time (46,656 cycles after its last data chip) and BUSY reads 0, the block holds no slot, and the
+next slot sent by the rules of section Slot timing is output at the fixed latency. Releases 1.1 to 1.4 have no such
+limit, and a flood of three burst slots or more can leave the datapath stuck until a datapath reset.
 
 K limits
 --------

@@ -48,6 +48,8 @@ def proof_top():
         builder = copies.replace_once(builder, RESTART_PIN, RESTART_PIN + "    .drop               (drop),\n",
                                       "proof_top")
         top = units + BUILDER_INSTANCE + builder
+    if copies.slot_limit(copies.read_rtl(SLOT)):
+        top = copies.slot_limit_pins(top)
     return top
 
 
@@ -86,7 +88,8 @@ def main():
     os.makedirs(args.out, exist_ok=True)
 
     copies.write(args.out, "zfeq_row_generator_proof.sv", generator(args.bad))
-    copies.write(args.out, "zfeq_slot_control_proof.sv", copies.read_rtl(SLOT))
+    copies.write(args.out, "zfeq_slot_control_proof.sv",
+                 copies.drop_section(copies.read_rtl(SLOT), "  // ASSERTIONS\n", SLOT))
     copies.write(args.out, "zfeq_response_builder_proof.sv", copies.read_rtl(BUILDER))
     copies.write(args.out, "zfeq_sync.sv", copies.read_rtl("rtl/lib/zfeq_sync.sv"))
 

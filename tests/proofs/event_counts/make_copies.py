@@ -39,16 +39,34 @@ WRAPPING_COUNTS = """      late_count_q <= late_count_q + 8'(slot_late);
       window_late_count_q <= window_late_count_q + 8'(window_expired) + 8'(rate_late);
 """
 
+# ECO 4 counts a refused slot as LATE too.
+LATE_COUNT = """      late_count_q <= event_count(late_count_q, 2'(slot_late),
+"""
+LATE_COUNT_REFUSED = """      late_count_q <= event_count(late_count_q, 2'(slot_late) + 2'(slot_refused),
+"""
+WRAPPING_LATE_COUNT = "      late_count_q <= late_count_q + 8'(slot_late);\n"
+WRAPPING_LATE_COUNT_REFUSED = "      late_count_q <= late_count_q + 8'(slot_late) + 8'(slot_refused);\n"
+LATE_EVENT = "  assign events = {window_expired || rate_late, estimate_early, overrun, slot_late};\n"
+LATE_EVENT_REFUSED = ("  assign events = {window_expired || rate_late, estimate_early, overrun,"
+                      " slot_late || slot_refused};\n")
+
 # Outputs that ECO 1 and ECO 3 added, left open where the copy has them
 LATER_OUTPUTS = {"  output logic        drop_responses,": "    .drop_responses       (),\n",
                  "  output logic        slot_released,": "    .slot_released        (),\n"}
 RESTART_PIN = "    .restart              (),\n"
 
 
+def counts():
+    if copies.slot_limit(copies.read_rtl(SLOT)):
+        return (HELD_COUNTS.replace(LATE_COUNT, LATE_COUNT_REFUSED),
+                WRAPPING_COUNTS.replace(WRAPPING_LATE_COUNT, WRAPPING_LATE_COUNT_REFUSED))
+    return HELD_COUNTS, WRAPPING_COUNTS
+
+
 def slot_control(bad):
-    text = copies.read_rtl(SLOT)
+    text = copies.drop_section(copies.read_rtl(SLOT), "  // ASSERTIONS\n", SLOT)
     if bad:
-        text = copies.replace_once(text, HELD_COUNTS, WRAPPING_COUNTS, SLOT)
+        text = copies.replace_once(text, *counts(), SLOT)
     text = copies.add_ports(text, "  input  logic        units_busy", PORTS, SLOT)
     body, tail = text.rsplit("endmodule", 1)
     if tail.strip():
@@ -60,7 +78,11 @@ def proof_top():
     with open(os.path.join(HERE, "proof_top.sv.in")) as handle:
         top = handle.read()
     pins = "".join(pin for port, pin in LATER_OUTPUTS.items() if port in copies.read_rtl(SLOT))
-    return copies.replace_once(top, RESTART_PIN, RESTART_PIN + pins, "proof_top")
+    top = copies.replace_once(top, RESTART_PIN, RESTART_PIN + pins, "proof_top")
+    if copies.slot_limit(copies.read_rtl(SLOT)):
+        top = copies.slot_limit_pins(top)
+        top = copies.replace_once(top, LATE_EVENT, LATE_EVENT_REFUSED, "proof_top")
+    return top
 
 
 def main():
@@ -72,8 +94,7 @@ def main():
 
     slot = slot_control(args.bad)
     if args.bad:
-        copies.write_diff(args.out, SLOT, copies.replace_once(copies.read_rtl(SLOT), HELD_COUNTS, WRAPPING_COUNTS,
-                                                              SLOT))
+        copies.write_diff(args.out, SLOT, copies.replace_once(copies.read_rtl(SLOT), *counts(), SLOT))
     copies.write(args.out, "zfeq_slot_control_proof.sv", slot)
     copies.write(args.out, "zfeq_sync.sv", copies.read_rtl("rtl/lib/zfeq_sync.sv"))
     copies.write(args.out, "proof_top.sv", proof_top())

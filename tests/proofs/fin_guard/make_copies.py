@@ -3,7 +3,8 @@ import argparse
 import os
 import sys
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "lib"))
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(os.path.dirname(HERE), "lib"))
 import copies  # noqa: E402
 
 BACKSUB = "rtl/core/zfeq_back_substitution.sv"
@@ -50,8 +51,14 @@ def main():
     if args.bad:
         slot = copies.replace_once(slot, "samples_far_enough && fin_free && !engine_busy",
                                    "samples_far_enough && !engine_busy", SLOT)
-    copies.write(args.out, "zfeq_slot_control_proof.sv", slot)
+    copies.write(args.out, "zfeq_slot_control_proof.sv", copies.drop_section(slot, "  // ASSERTIONS\n", SLOT))
     copies.write(args.out, "zfeq_sync.sv", copies.read_rtl("rtl/lib/zfeq_sync.sv"))
+
+    with open(os.path.join(HERE, "proof_top.sv.in")) as handle:
+        top = handle.read()
+    if copies.slot_limit(slot):
+        top = copies.slot_limit_pins(top)
+    copies.write(args.out, "proof_top.sv", top)
 
 
 if __name__ == "__main__":

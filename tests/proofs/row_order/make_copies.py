@@ -11,13 +11,30 @@ GENERATOR = "rtl/core/zfeq_row_generator.sv"
 SLOT = "rtl/core/zfeq_slot_control.sv"
 RING = "rtl/core/zfeq_sample_ring.sv"
 
+RING_LAST_CHIP = "    .last_chip     (),\n"
+RING_SAMPLE_FIRST = "    .sample_first  (),\n"
+
+
+# From ECO 4 the slot control's slots_full goes to the ring. The ring's slot_refused is left open, as its last_chip is.
+def slot_limit(top):
+    top = copies.slot_limit_pins(top, "slots_full")
+    top = copies.replace_once(top, "  logic        rows_done;\n",
+                              "  logic        rows_done;\n  logic        slots_full;\n", "proof_top")
+    top = copies.replace_once(top, RING_SAMPLE_FIRST,
+                              copies.pin_line(RING_SAMPLE_FIRST, "slots_full", "slots_full") + RING_SAMPLE_FIRST,
+                              "proof_top")
+    return copies.replace_once(top, RING_LAST_CHIP,
+                               RING_LAST_CHIP + copies.pin_line(RING_LAST_CHIP, "slot_refused", ""), "proof_top")
+
 
 # From ECO 3 the slot control releases a slot dropped as LATE that lacks estimate words, and the generator skips its
 # chips. The release needs a response slot without complete estimates, which the response builder never has while
 # the generator runs that slot's rows, so the harness assumes as much.
-def proof_top(release):
+def proof_top(release, limit):
     with open(os.path.join(HERE, "proof_top.sv.in")) as handle:
         top = handle.read()
+    if limit:
+        top = slot_limit(top)
     if not release:
         return top
     top = copies.replace_once(top, "  logic        rows_done;\n",
@@ -56,8 +73,9 @@ def main():
         properties += "\nendmodule\n"
     copies.write(args.out, "zfeq_row_generator_proof.sv", body + properties)
 
-    copies.write(args.out, "zfeq_slot_control_proof.sv", copies.read_rtl(SLOT))
-    copies.write(args.out, "proof_top.sv", proof_top("skip_slot" in generator))
+    slot = copies.read_rtl(SLOT)
+    copies.write(args.out, "zfeq_slot_control_proof.sv", copies.drop_section(slot, "  // ASSERTIONS\n", SLOT))
+    copies.write(args.out, "proof_top.sv", proof_top("skip_slot" in generator, copies.slot_limit(slot)))
     copies.write(args.out, "zfeq_sample_ring_proof.sv", copies.read_rtl(RING))
     copies.write(args.out, "zfeq_sync.sv", copies.read_rtl("rtl/lib/zfeq_sync.sv"))
 

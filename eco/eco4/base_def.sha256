@@ -1,0 +1,1 @@
+20012487b3d9519038113e2c743fa6badb2d8906c78d95a81b2ecf22adcd2f13
