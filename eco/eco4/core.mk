@@ -85,41 +85,34 @@ $(ECO4_CORE)/zfeq_core_fast.lib: $(call hashed,$(ECO4_CORE)/6_final.gds flow/zfe
 	$(call layout_stage,flow/zfeq_core/abstract.tcl,$(ECO4_CORE),,$(CORE_SDC),abstract_fast)
 
 # LEF
-# The top reads zfeq_core through release 1.4's LEF, which ECO 4 hands off unchanged. The LEF written from the new
-# layout must equal it outside OBS, and no shape that ECO 4 adds outside release 1.4's OBS may be within reach of the
-# top's router, as for ECO 1 (eco/lef_diff.py, eco/lef_cover.py). Cover runs beside the stage take at most 4 threads.
-ECO4_COVER_THREADS := 4
-ECO4_LEF_COVER = $(PYTHON) eco/lef_cover.py --lef $(ECO4_BASE)/zfeq_core.lef --old-gds $(ECO4_BASE)/6_final.gds \
-  --tech-lef $(ECO_TECH_LEF) --map $(ECO_LAYER_MAP) --threads $(ECO4_COVER_THREADS) --new-gds
+# ECO 4's wires leave release 1.4's OBS in places that the top's router could reach (eco/lef_cover.py finds them), so
+# ECO 4 hands off the LEF written from its own layout. Outside OBS that LEF must equal release 1.4's
+# (eco/lef_diff.py), and no net of the kept top may lie within a micron of the OBS that it adds (eco/eco2/top_obs.py,
+# the test of ECO 2's top), so that the kept top is routed clear of it.
 ECO4_LEF_REPORT := $(ECO4_CORE)/reports/eco_lef.txt
+ECO4_OBS_NETS := $(ECO4_CORE)/reports/eco_obs_nets.txt
+ECO4_KEPT_TOP_DEF := $(ECO2_TOP)/6_final.def
 
-$(ECO4_LEF_REPORT): $(call hashed,$(ECO4_CORE)/zfeq_core_written.lef $(ECO4_CORE)/6_final.gds \
-  $(ECO4_BASE)/zfeq_core.lef $(ECO4_BASE)/6_final.gds eco/lef_diff.py eco/lef_cover.py)
+$(ECO4_LEF_REPORT): $(call hashed,$(ECO4_CORE)/zfeq_core_written.lef $(ECO4_BASE)/zfeq_core.lef $(ECO4_KEPT_TOP_DEF) \
+  eco/lef_diff.py eco/eco2/top_obs.py)
 	@mkdir -p $(@D) && rm -f $@
 	{ $(PYTHON) eco/lef_diff.py --except-obs --release $(ECO4_BASE)/zfeq_core.lef \
-	  --eco $(ECO4_CORE)/zfeq_core_written.lef; pins=$$?; echo; $(ECO4_LEF_COVER) $(ECO4_CORE)/6_final.gds; cover=$$?; \
-	  test $$pins = 0 && test $$cover = 0; } > $@.tmp 2>&1; status=$$?; cat $@.tmp; mv $@.tmp $@.last; \
-	  test $$status = 0 && mv $@.last $@
+	  --eco $(ECO4_CORE)/zfeq_core_written.lef; pins=$$?; echo; \
+	  $(PYTHON) eco/eco2/top_obs.py --old-lef $(ECO4_BASE)/zfeq_core.lef --new-lef $(ECO4_CORE)/zfeq_core_written.lef \
+	  --def $(ECO4_KEPT_TOP_DEF) --nets $(ECO4_OBS_NETS); obs=$$?; \
+	  near=$$(cat $(ECO4_OBS_NETS) 2>/dev/null | wc -l); echo "kept top's nets near the growth: $$near"; \
+	  test $$pins = 0 && test $$obs = 0 && test -f $(ECO4_OBS_NETS) && test $$near = 0; } > $@.tmp 2>&1; \
+	  status=$$?; cat $@.tmp; mv $@.tmp $@.last; test $$status = 0 && mv $@.last $@
 
 $(ECO4_CORE)/zfeq_core.lef: $(ECO4_LEF_REPORT)
-	cp $(ECO4_BASE)/zfeq_core.lef $@
+	cp $(ECO4_CORE)/zfeq_core_written.lef $@
 
-# The bad cases must each fail for their own reason. Release 1.3's GDS takes one Metal3 wire outside its OBS in free
-# area open to the block's edge, and release 1.4's LEF a changed antenna figure on one pin and a changed OBS rectangle.
+# The bad cases must each fail for their own reason. Release 1.4's LEF takes a changed antenna figure on one pin and a
+# changed OBS rectangle, and the growth test reads ECO 2's growth (release 1.1's LEF to release 1.3's) against release
+# 1.1's top, whose nets near it ECO 2 had to route again.
 .PHONY: check-eco4-lef-bad
-check-eco4-lef-bad: $(ECO4_BASE)/6_final.gds $(ECO4_BASE)/zfeq_core.lef
+check-eco4-lef-bad: $(ECO4_BASE)/zfeq_core.lef
 	@rm -rf $(ECO4_CHECKS)/lef_bad && mkdir -p $(ECO4_CHECKS)/lef_bad
-	$(PYTHON) tests/cases/eco1/lef_cover_bad.py --gds $(ECO4_BASE)/6_final.gds --map $(ECO_LAYER_MAP) --wire edge \
-	  --out $(ECO4_CHECKS)/lef_bad/edge.gds
-	@if $(ECO4_LEF_COVER) $(ECO4_CHECKS)/lef_bad/edge.gds > $(ECO4_CHECKS)/lef_bad/edge.log 2>&1; then \
-	  echo "the LEF cover check passed the edge wire on Metal3"; exit 1; fi
-	@grep -qx '  outside Metal3: 2195.000 1480.000 2205.000 1480.200 area 2.0000 um2' $(ECO4_CHECKS)/lef_bad/edge.log \
-	  && grep -qx '  reachable Metal3: 2195.000 1480.000 2205.000 1480.200 area 2.0000 um2' \
-	  $(ECO4_CHECKS)/lef_bad/edge.log && test "$$(grep -c '^FAIL' $(ECO4_CHECKS)/lef_bad/edge.log)" = 1 \
-	  && grep -q '^FAIL: 1 added shapes outside .* reached by the top' $(ECO4_CHECKS)/lef_bad/edge.log \
-	  || { echo "the LEF cover check failed, but not on the edge wire alone"; exit 1; }
-	@rm -f $(ECO4_CHECKS)/lef_bad/edge.gds
-	@echo "the LEF cover check failed on the edge wire, which the top's router can reach, as it must"
 	awk '/ANTENNAPARTIALMETALAREA/ && !pin { sub(/AREA [0-9.]+/, "AREA 9.999999"); pin = 1 } /^ *OBS$$/ { obs = 1 } \
 	  obs && /RECT/ && !rect { $$0 = "     RECT  1 1 2 2 ;"; rect = 1 } 1' $(ECO4_BASE)/zfeq_core.lef \
 	  > $(ECO4_CHECKS)/lef_bad/zfeq_core.lef
@@ -130,6 +123,11 @@ check-eco4-lef-bad: $(ECO4_BASE)/6_final.gds $(ECO4_BASE)/zfeq_core.lef
 	  && grep -q '^DIFFERENT outside OBS' $(ECO4_CHECKS)/lef_bad/pins.log \
 	  || { echo "the LEF comparison failed, but not on the antenna figure"; exit 1; }
 	@echo "the LEF comparison failed on the antenna figure beside a changed OBS, as it must"
+	$(PYTHON) eco/eco2/top_obs.py --old-lef $(CORE)/zfeq_core.lef --new-lef $(ECO2_CORE)/zfeq_core.lef \
+	  --def $(TOP)/6_final.def --nets $(ECO4_CHECKS)/lef_bad/near_nets.txt > $(ECO4_CHECKS)/lef_bad/obs.log
+	@test -s $(ECO4_CHECKS)/lef_bad/near_nets.txt \
+	  || { echo "the growth test found no net near ECO 2's growth on release 1.1's top"; exit 1; }
+	@echo "the growth test found $$(wc -l < $(ECO4_CHECKS)/lef_bad/near_nets.txt) nets of release 1.1's top near ECO 2's growth, as it must"
 
 # COUNTS
 # Figures of the change, from release 1.4's final DEF and ECO 4's, beside the estimate made before the first run.

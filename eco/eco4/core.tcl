@@ -346,40 +346,48 @@ foreach line $lines {
 }
 
 # SWEEP
-# Cells left without a load go, and antenna diodes on their nets with them.
-set removed {}
-set front [lsort -unique $lost_loads]
-while {[llength $front]} {
-  set next {}
-  foreach name $front {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getBTermCount] > 0} continue
-    set diodes {}
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      if {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} { lappend diodes [$iterm getInst] } else { incr loads }
+# Cells left without a load go, and antenna diodes on their nets with them. An inferred clock gate goes too once its
+# registers have all left it, and the gates that the RTL instantiates stay.
+proc sweep {front} {
+  global removed
+  set block $::block
+  set front [lsort -unique $front]
+  while {[llength $front]} {
+    set next {}
+    foreach name $front {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getBTermCount] > 0} continue
+      set diodes {}
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[[$iterm getInst] getMaster] getName] eq $::antenna_diode} { lappend diodes [$iterm getInst] } else { incr loads }
+      }
+      if {$loads > 0} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] || [$inst findITerm SCD] ne "NULL" || [$inst isDoNotTouch]} continue
+      if {$master eq $::clock_gate_cell && ![string match {clockgate$*} [$inst getName]]} continue
+      if {[llength [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]] != 1} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend next [[$iterm getNet] getName] }
+      }
+      foreach diode $diodes {
+        lappend removed "[$diode getName] [[$diode getMaster] getName]"
+        odb::dbInst_destroy $diode
+      }
+      lappend removed "[$inst getName] $master"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
     }
-    if {$loads > 0} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [$inst findITerm SCD] ne "NULL" || $master eq $clock_gate_cell || [$inst isDoNotTouch]} continue
-    if {[llength [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]] != 1} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend next [[$iterm getNet] getName] }
-    }
-    foreach diode $diodes {
-      lappend removed "[$diode getName] [[$diode getMaster] getName]"
-      odb::dbInst_destroy $diode
-    }
-    lappend removed "[$inst getName] $master"
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
+    set front [lsort -unique $next]
   }
-  set front [lsort -unique $next]
 }
+
+set removed {}
+sweep $lost_loads
 puts "eco4: [llength $new_insts] cells added, [llength $removed] removed without load"
 
 # PLACES
@@ -531,6 +539,7 @@ proc by_distance {insts x y} {
   lmap entry [lsort -real -index 0 [lmap inst $insts { list [distance $inst $x $y] $inst }]] { lindex $entry 1 }
 }
 
+set moved_from [llength $lost_loads]
 foreach inst $moved_clocks {
   lassign [centre $inst] x y
   set old [[$inst findITerm CLK] getNet]
@@ -538,6 +547,11 @@ foreach inst $moved_clocks {
   reconnect [$inst findITerm CLK] $net
   lappend clock_rows "[$inst getName]: CLK from [$old getName] (gated) to [$net getName]"
 }
+
+# The gated leaves that those registers left lose their last loads only here.
+set swept [llength $removed]
+sweep [lrange $lost_loads $moved_from end]
+puts "eco4: [expr {[llength $removed] - $swept}] more removed without load after the clock moves"
 
 set scan_rows {}
 foreach entry $added_flops {

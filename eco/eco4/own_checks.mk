@@ -19,10 +19,16 @@ ECO4_CHECK_INPUTS = CHECKS=$(ECO4_CHECK_OUT) \
   FIGURES_CORE_LEF=$(ECO4_CORE)/zfeq_core.lef \
   WEST_TOP_DEF=$(ECO2_TOP)/6_final.def WEST_CORE_DEF=$(ECO4_CORE)/6_final.def
 
-.PHONY: eco4-checks check-proofs-eco4 check-eco4-bench-faults
+.PHONY: eco4-checks eco4-layout-checks check-proofs-eco4 check-eco4-bench-faults
 eco4-checks:
 	@mkdir -p $(ECO4_CHECK_OUT)
 	$(MAKE) -k $(ECO4_LAYOUT_CHECKS) $(ECO4_OWN_CHECKS) $(ECO4_CHECK_INPUTS)
+
+# The same without the proofs and the bench faults, which read no layout.
+eco4-layout-checks:
+	@mkdir -p $(ECO4_CHECK_OUT)
+	$(MAKE) -k $(ECO4_LAYOUT_CHECKS) $(filter-out check-proofs-eco4 check-eco4-bench-faults,$(ECO4_OWN_CHECKS)) \
+	  $(ECO4_CHECK_INPUTS)
 
 # PROOFS
 # Every proof of the release on ECO 4's copy, each with its bad case, the proof of the event counts, which holds from
