@@ -595,28 +595,31 @@ SIGNOFF_ARGS ?=
 SIGNOFF_THREADS ?= 6
 CHECK_THREADS ?= 5
 SIGNOFF_LOGS := build/signoff
-SIGNOFF_ORDER := zfeq_core_eco3 zfeq_eco3 zfeq_core_eco2 zfeq_eco2 zfeq_core zfeq zfeq_core_eco1 zfeq_eco1
+SIGNOFF_ORDER ?= zfeq_core_eco4 zfeq_eco4 zfeq_core_eco3 zfeq_eco3 zfeq_core_eco2 zfeq_eco2 zfeq_core zfeq zfeq_core_eco1 \
+  zfeq_eco1
 
 .PHONY: signoff own-checks
 signoff: gds-core abstract-core gds-top abstract-top picture-core picture-top views eco-rtl eco-core eco-top-gds \
   eco-synth-top eco-abstract-top eco-views picture-eco $(ECO_TOP)/6_final.def eco2-rtl eco2-synth-top eco2-core \
-  eco2-top eco2-views picture-eco2 eco3-rtl eco3-synth eco3-core eco3-top-gds eco3-views picture-eco3
-	@mkdir -p $(CHECKS) $(ECO)/checks $(ECO2_CHECK_OUT) $(ECO3_CHECK_OUT) $(SIGNOFF_LOGS)
+  eco2-top eco2-views picture-eco2 eco3-rtl eco3-synth eco3-core eco3-top-gds eco3-views picture-eco3 eco4-rtl \
+  eco4-synth eco4-core eco4-top-gds eco4-views picture-eco4
+	@mkdir -p $(CHECKS) $(ECO)/checks $(ECO2_CHECK_OUT) $(ECO3_CHECK_OUT) $(ECO4_CHECK_OUT) $(SIGNOFF_LOGS)
 	@status=0; \
 	{ $(MAKE) -k own-checks THREADS=$(CHECK_THREADS) > $(CHECKS)/own_checks.log 2>&1; release=$$?; \
 	  $(MAKE) -k eco-checks THREADS=$(CHECK_THREADS) > $(ECO)/checks/own_checks.log 2>&1; eco=$$?; \
 	  $(MAKE) -k eco2-checks THREADS=$(CHECK_THREADS) > $(ECO2_CHECK_OUT)/own_checks.log 2>&1; eco2=$$?; \
-	  $(MAKE) -k eco3-checks THREADS=$(CHECK_THREADS) > $(ECO3_CHECK_OUT)/own_checks.log 2>&1 \
-	  && test $$release = 0 && test $$eco = 0 && test $$eco2 = 0; } & \
+	  $(MAKE) -k eco3-checks THREADS=$(CHECK_THREADS) > $(ECO3_CHECK_OUT)/own_checks.log 2>&1; eco3=$$?; \
+	  $(MAKE) -k eco4-checks THREADS=$(CHECK_THREADS) > $(ECO4_CHECK_OUT)/own_checks.log 2>&1 \
+	  && test $$release = 0 && test $$eco = 0 && test $$eco2 = 0 && test $$eco3 = 0; } & \
 	checks=$$!; \
 	for config in $(SIGNOFF_ORDER); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	done > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
 	cat $(SIGNOFF_LOGS)/signoff.log; \
 	wait $$checks || { status=1; echo "own checks: FAIL, see own_checks.log in $(CHECKS), $(ECO)/checks, \
-	  $(ECO2_CHECK_OUT) and $(ECO3_CHECK_OUT)"; }; \
+	  $(ECO2_CHECK_OUT), $(ECO3_CHECK_OUT) and $(ECO4_CHECK_OUT)"; }; \
 	grep -E '^make.*Error|FAIL' $(CHECKS)/own_checks.log $(ECO)/checks/own_checks.log $(ECO2_CHECK_OUT)/own_checks.log \
-	  $(ECO3_CHECK_OUT)/own_checks.log \
+	  $(ECO3_CHECK_OUT)/own_checks.log $(ECO4_CHECK_OUT)/own_checks.log \
 	  | head -60; \
 	exit $$status
 

@@ -32,8 +32,8 @@ step() {
 
 # SPECIFICATION AND BENCH
 # Coverage is part of every run from the RTL freeze on.
-# Each level runs release 1.1's configuration, then those of ECO 1, ECO 2 and ECO 3, on the patched copies that make
-# eco-rtl, eco2-rtl and eco3-rtl write.
+# Each level runs release 1.1's configuration, then those of ECO 1 to ECO 4, on the patched copies that make eco-rtl,
+# eco2-rtl, eco3-rtl and eco4-rtl write.
 bench_top() {
   step signoff-top-bench signoff run signoff/zfeq.toml --only lock,design,bench,coverage,mutants -j "$BENCH_JOBS" \
     --out build/ci/signoff_top
@@ -43,6 +43,8 @@ bench_top() {
     -j "$BENCH_JOBS" --out build/ci/signoff_top_eco2
   step signoff-top-eco3-bench signoff run signoff/zfeq_eco3.toml --only lock,design,bench,coverage,mutants \
     -j "$BENCH_JOBS" --out build/ci/signoff_top_eco3
+  step signoff-top-eco4-bench signoff run signoff/zfeq_eco4.toml --only lock,design,bench,coverage,mutants \
+    -j "$BENCH_JOBS" --out build/ci/signoff_top_eco4
 }
 
 bench_core() {
@@ -54,6 +56,8 @@ bench_core() {
     -j "$BENCH_JOBS" --out build/ci/signoff_core_eco2
   step signoff-core-eco3-bench signoff run signoff/zfeq_core_eco3.toml --only lock,design,bench,coverage,mutants \
     -j "$BENCH_JOBS" --out build/ci/signoff_core_eco3
+  step signoff-core-eco4-bench signoff run signoff/zfeq_core_eco4.toml --only lock,design,bench,coverage,mutants \
+    -j "$BENCH_JOBS" --out build/ci/signoff_core_eco4
 }
 
 # FLOW TO GLOBAL PLACEMENT AND THE CHECKS THAT NEED NO ROUTED LAYOUT
@@ -86,6 +90,8 @@ flow() {
   step proofs-eco2 make check-proofs-eco2 "$threads"
   step proofs-eco3 make check-proofs-eco3 "$threads"
   step bench-faults-eco3 make check-eco3-bench-faults "$threads"
+  step proofs-eco4 make check-proofs-eco4 "$threads"
+  step bench-faults-eco4 make check-eco4-bench-faults "$threads"
   step engine-cycles make check-engine-cycles "$threads"
   step bench-probes make check-bench-probes "$threads"
   step bench-bad make check-bench-bad "$threads"
@@ -95,6 +101,7 @@ echo "threads: $BENCH_JOBS for each bench run, $FLOW_THREADS for the flow"
 step eco-rtl make eco-rtl
 step eco2-rtl make eco2-rtl
 step eco3-rtl make eco3-rtl
+step eco4-rtl make eco4-rtl
 bench_top > "$LOG/group_top_bench.txt" &
 top_bench=$!
 bench_core > "$LOG/group_core_bench.txt" &

@@ -245,6 +245,16 @@ the ports.
      - Specification corrected: the ring is freed in arrival order, and the next slot can send 320 + n chips. The RTL
        is unchanged.
      - the row generator's release count, read in the RTL; no bench run sends chips up to that limit
+   * - 27
+     - A flood of burst slots without back-pressure wraps the 2-bit slot numbers at the fourth received slot, runs
+       the writer 2,048 chips or more past the chip that the rows wait for, and overwrites the oldest of the output
+       scheduler's four deadlines at a fifth last chip. The datapath then hangs or drops every later slot as LATE
+       until a datapath reset (four or five silent burst slots in a row, or three burst slots with their words).
+     - high
+     - ECO 4 (release 1.5): a slot whose last chip comes while three received slots wait for their rows, or four
+       for their output time, is refused and counted as LATE at that chip, and the rows and the overrun count take
+       a writer up to 3,071 chips ahead; specification, section Errors.
+     - flood run of ECO 4's bench (four cases, K = 1 to 6); proof slot_limit
 
 The bench runs, the unit tests and the first placement named above have been run (see runs/), and so have the scan
 shift simulation, flat timing, the power-up gate-level simulation and hold after the clock tree (findings 4, 5 and 8),

@@ -356,6 +356,12 @@ Release 1.4 (ECO 3) comes from ``make eco3-views`` into build/eco3/views. Only z
 keeps release 1.3's database, so its LEF, netlist, DEF, SPEF and SDC are release 1.3's, its GDS holds ECO 3's
 zfeq_core, and its Liberty views are written again against ECO 3's zfeq_core views (committed in views/eco3).
 zfeq_core's LEF is release 1.3's, which the LEF written from ECO 3's layout equals outside OBS (eco/eco3/README.rst).
+Release 1.5 (ECO 4) comes from ``make eco4-views`` into build/eco4/views. Only zfeq_core's inside changed: the top
+keeps release 1.3's database again, its GDS holds ECO 4's zfeq_core, and its Liberty views are written again against
+ECO 4's zfeq_core views (committed in views/eco4). zfeq_core's LEF is the one written from ECO 4's layout. Outside
+OBS it equals release 1.4's, and its OBS grow on Metal2 to Metal5 where ECO 4's wires left release 1.4's OBS. No net
+of the kept top lies within a micron of that growth (eco/eco4/README.rst), and a chip that routes over zfeq_core must
+take release 1.5's LEF.
 
 The typical SPEF is extracted with the flow's nominal rules, the kit's IHP_rcx_patterns set, which sign-off also
 uses. The slow and fast SPEFs of release 1.3 are the same extraction with the capacitance unit set to 1.12 and 0.88,
@@ -387,3 +393,8 @@ Open for the chip
   kind between two status snapshots, possible with ``reg_clk`` below about 4.9 MHz, sets no flag (design review,
   findings 24 and 25). Release 1.4 (ECO 3) corrects both; after a slot dropped as LATE the front end sends the next
   slot in full from the dropped slot's output time on (:doc:`plan`, section Errors).
+- Releases 1.1 to 1.4: a front end that floods the block (three burst slots or more on consecutive cycles, or slots
+  sent faster than their factorizations) can leave the datapath stuck until ``rst_n`` (design review, finding 27).
+  Release 1.5 (ECO 4) refuses the slots that do not fit and counts them as LATE. The front end may send again by the
+  pacing rules once the flood's last slot has passed its output time and BUSY reads 0 (:doc:`plan`, section
+  Errors).
