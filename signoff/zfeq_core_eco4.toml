@@ -61,76 +61,76 @@ except = ["_065346_", "_065347_", "_065348_", "_065349_", "_065350_", "_065351_"
   "_101553_", "_101554_", "_101555_", "_101556_", "_101593_", "_101637_", "_101638_", "_101639_", "_101640_",
   "_101641_", "_104489_", "_104490_", "_104491_", "_104492_", "_104493_", "_104494_", "_104495_", "_104496_",
   "_104497_", "_104540_", "_104541_", "_104544_", "clkbuf_0__000800_", "clkbuf_0__000801_", "clkbuf_leaf_0__000801_",
-  "clkbuf_leaf_1__000801_", "clkbuf_leaf_2__000801_", "clkbuf_leaf_3__000801_", "clockgate$_55", "clockgate$_56",
-  "eco3_cell_1000", "eco3_cell_1001", "eco3_cell_1002", "eco3_cell_1003", "eco3_cell_1004", "eco3_cell_1005",
-  "eco3_cell_1006", "eco3_cell_1007", "eco3_cell_1008", "eco3_cell_1009", "eco3_cell_1010", "eco3_cell_1011",
-  "eco3_cell_1012", "eco3_cell_1013", "eco3_cell_1014", "eco3_cell_1015", "eco3_cell_1016", "eco3_cell_1017",
-  "eco3_cell_1018", "eco3_cell_1019", "eco3_cell_1020", "eco3_cell_1021", "eco3_cell_1022", "eco3_cell_1023",
-  "eco3_cell_1024", "eco3_cell_1025", "eco3_cell_1026", "eco3_cell_1027", "eco3_cell_1028", "eco3_cell_1029",
-  "eco3_cell_1030", "eco3_cell_1031", "eco3_cell_1032", "eco3_cell_1033", "eco3_cell_1034", "eco3_cell_1035",
-  "eco3_cell_1036", "eco3_cell_1037", "eco3_cell_1038", "eco3_cell_1039", "eco3_cell_1040", "eco3_cell_1041",
-  "eco3_cell_1050", "eco3_cell_1051", "eco3_cell_1052", "eco3_cell_1053", "eco3_cell_1054", "eco3_cell_1055",
-  "eco3_cell_1056", "eco3_cell_1057", "eco3_cell_1058", "eco3_cell_1059", "eco3_cell_1060", "eco3_cell_1061",
-  "eco3_cell_1062", "eco3_cell_1063", "eco3_cell_1064", "eco3_cell_1065", "eco3_cell_1066", "eco3_cell_1067",
-  "eco3_cell_1068", "eco3_cell_1069", "eco3_cell_1070", "eco3_cell_1071", "eco3_cell_1072", "eco3_cell_1073",
-  "eco3_cell_1074", "eco3_cell_1075", "eco3_cell_1076", "eco3_cell_1077", "eco3_cell_1078", "eco3_cell_1079",
-  "eco3_cell_1080", "eco3_cell_1081", "eco3_cell_1082", "eco3_cell_1083", "eco3_cell_1084", "eco3_cell_1085",
-  "eco3_cell_1086", "eco3_cell_1087", "eco3_cell_1088", "eco3_cell_1089", "eco3_cell_1090", "eco3_cell_1091",
-  "eco3_cell_1092", "eco3_cell_1093", "eco3_cell_1094", "eco3_cell_1095", "eco3_cell_1096", "eco3_cell_1097",
-  "eco3_cell_1098", "eco3_cell_1099", "eco3_cell_1100", "eco3_cell_1101", "eco3_cell_1102", "eco3_cell_1103",
-  "eco3_cell_1104", "eco3_cell_1107", "eco3_cell_1108", "eco3_cell_1109", "eco3_cell_1110", "eco3_cell_1111",
-  "eco3_cell_1112", "eco3_cell_1113", "eco3_cell_1114", "eco3_cell_1115", "eco3_cell_1116", "eco3_cell_1117",
-  "eco3_cell_1118", "eco3_cell_1119", "eco3_cell_1120", "eco3_cell_1121", "eco3_cell_1122", "eco3_cell_1124",
-  "eco3_cell_1125", "eco3_cell_1126", "eco3_cell_1127", "eco3_cell_1129", "eco3_cell_1130", "eco3_cell_1131",
-  "eco3_cell_1132", "eco3_cell_1133", "eco3_cell_1134", "eco3_cell_1135", "eco3_cell_1136", "eco3_cell_1137",
-  "eco3_cell_1138", "eco3_cell_1139", "eco3_cell_1140", "eco3_cell_1141", "eco3_cell_1142", "eco3_cell_1143",
-  "eco3_cell_1144", "eco3_cell_1145", "eco3_cell_1146", "eco3_cell_1147", "eco3_cell_1148", "eco3_cell_1149",
-  "eco3_cell_1150", "eco3_cell_1151", "eco3_cell_1152", "eco3_cell_1153", "eco3_cell_1154", "eco3_cell_1155",
-  "eco3_cell_1156", "eco3_cell_1314", "eco3_cell_1315", "eco3_cell_1316", "eco3_cell_1317", "eco3_cell_1318",
-  "eco3_cell_1319", "eco3_cell_1320", "eco3_cell_1321", "eco3_cell_1322", "eco3_cell_1323", "eco3_cell_1324",
-  "eco3_cell_1325", "eco3_cell_1326", "eco3_cell_1327", "eco3_cell_1328", "eco3_cell_1329", "eco3_cell_1330",
-  "eco3_cell_1331", "eco3_cell_1332", "eco3_cell_1333", "eco3_cell_1334", "eco3_cell_1335", "eco3_cell_1336",
-  "eco3_cell_1337", "eco3_cell_1338", "eco3_cell_245", "eco3_cell_246", "eco3_cell_247", "eco3_cell_248",
-  "eco3_cell_250", "eco3_cell_252", "eco3_cell_253", "eco3_cell_258", "eco3_cell_259", "eco3_cell_260",
-  "eco3_cell_261", "eco3_cell_262", "eco3_cell_263", "eco3_cell_264", "eco3_cell_265", "eco3_cell_266",
-  "eco3_cell_267", "eco3_cell_268", "eco3_cell_270", "eco3_cell_271", "eco3_cell_274", "eco3_cell_275",
-  "eco3_cell_276", "eco3_cell_277", "eco3_cell_278", "eco3_cell_279", "eco3_cell_280", "eco3_cell_281",
-  "eco3_cell_282", "eco3_cell_283", "eco3_cell_284", "eco3_cell_287", "eco3_cell_289", "eco3_cell_290",
-  "eco3_cell_291", "eco3_cell_292", "eco3_cell_293", "eco3_cell_294", "eco3_cell_295", "eco3_cell_296",
-  "eco3_cell_297", "eco3_cell_298", "eco3_cell_299", "eco3_cell_300", "eco3_cell_301", "eco3_cell_302",
-  "eco3_cell_303", "eco3_cell_304", "eco3_cell_305", "eco3_cell_306", "eco3_cell_309", "eco3_cell_310",
-  "eco3_cell_311", "eco3_cell_312", "eco3_cell_313", "eco3_cell_314", "eco3_cell_315", "eco3_cell_316",
-  "eco3_cell_317", "eco3_cell_318", "eco3_cell_319", "eco3_cell_320", "eco3_cell_321", "eco3_cell_322",
-  "eco3_cell_323", "eco3_cell_324", "eco3_cell_326", "eco3_cell_327", "eco3_cell_328", "eco3_cell_329",
-  "eco3_cell_330", "eco3_cell_331", "eco3_cell_332", "eco3_cell_335", "eco3_cell_336", "eco3_cell_337",
-  "eco3_cell_720", "eco3_cell_721", "eco3_cell_722", "eco3_cell_723", "eco3_cell_724", "eco3_cell_725",
-  "eco3_cell_726", "eco3_cell_727", "eco3_cell_728", "eco3_cell_729", "eco3_cell_732", "eco3_cell_733",
-  "eco3_cell_734", "eco3_cell_735", "eco3_cell_736", "eco3_cell_738", "eco3_cell_739", "eco3_cell_740",
-  "eco3_cell_743", "eco3_cell_744", "eco3_cell_745", "eco3_cell_746", "eco3_cell_747", "eco3_cell_748",
-  "eco3_cell_749", "eco3_cell_753", "eco3_cell_754", "eco3_cell_755", "eco3_cell_756", "eco3_cell_757",
-  "eco3_cell_758", "eco3_cell_759", "eco3_cell_760", "eco3_cell_761", "eco3_cell_762", "eco3_cell_763",
-  "eco3_cell_764", "eco3_cell_765", "eco3_cell_766", "eco3_cell_767", "eco3_cell_768", "eco3_cell_769",
-  "eco3_cell_772", "eco3_cell_774", "eco3_cell_775", "eco3_cell_779", "eco3_cell_783", "eco3_cell_784",
-  "eco3_cell_786", "eco3_cell_787", "eco3_cell_788", "eco3_cell_789", "eco3_cell_790", "eco3_cell_791",
-  "eco3_cell_792", "eco3_cell_793", "eco3_cell_794", "eco3_cell_795", "eco3_cell_813", "eco3_cell_817",
-  "eco3_cell_912", "eco3_cell_913", "eco3_cell_914", "eco3_cell_915", "eco3_cell_916", "eco3_cell_917",
-  "eco3_cell_918", "eco3_cell_919", "eco3_cell_920", "eco3_cell_921", "eco3_cell_922", "eco3_cell_923",
-  "eco3_cell_924", "eco3_cell_925", "eco3_cell_926", "eco3_cell_927", "eco3_cell_928", "eco3_cell_929",
-  "eco3_cell_930", "eco3_cell_931", "eco3_cell_932", "eco3_cell_937", "eco3_cell_938", "eco3_cell_939",
-  "eco3_cell_940", "eco3_cell_941", "eco3_cell_942", "eco3_cell_943", "eco3_cell_944", "eco3_cell_945",
-  "eco3_cell_946", "eco3_cell_947", "eco3_cell_948", "eco3_cell_949", "eco3_cell_950", "eco3_cell_951",
-  "eco3_cell_952", "eco3_cell_953", "eco3_cell_954", "eco3_cell_955", "eco3_cell_956", "eco3_cell_957",
-  "eco3_cell_958", "eco3_cell_959", "eco3_cell_960", "eco3_cell_961", "eco3_cell_962", "eco3_cell_963",
-  "eco3_cell_964", "eco3_cell_965", "eco3_cell_966", "eco3_cell_967", "eco3_cell_968", "eco3_cell_969",
-  "eco3_cell_970", "eco3_cell_971", "eco3_cell_972", "eco3_cell_973", "eco3_cell_974", "eco3_cell_975",
-  "eco3_cell_978", "eco3_cell_979", "eco3_cell_980", "eco3_cell_981", "eco3_cell_982", "eco3_cell_983",
-  "eco3_cell_984", "eco3_cell_985", "eco3_cell_986", "eco3_cell_987", "eco3_cell_988", "eco3_cell_989",
-  "eco3_cell_990", "eco3_cell_991", "eco3_cell_992", "eco3_cell_993", "eco3_cell_994", "eco3_cell_995",
-  "eco3_cell_996", "eco3_cell_997", "eco3_cell_998", "eco3_cell_999", "eco3_fanout26341", "eco3_fanout26343",
-  "eco3_fanout26345", "eco3_fanout26346", "eco3_fanout26347", "eco3_fanout26348", "eco3_fanout26358",
-  "eco3_fanout26371", "eco3_fanout26372", "eco3_fanout26373", "eco3_fanout26376", "eco3_fanout26378",
-  "eco3_fanout26381", "eco3_fanout26382", "eco3_fanout26394", "eco3_hold_0", "eco3_hold_1", "eco3_hold_2",
-  "eco3_hold_3", "eco3_hold_4", "eco3_hold_5", "eco3_hold_6", "eco3_hold_7", "eco3_load_slew26430",
+  "clkbuf_leaf_1__000801_", "clkbuf_leaf_2__000801_", "clkbuf_leaf_3__000801_", "clkbuf_leaf_8_clk", "clockgate$_55",
+  "clockgate$_56", "eco3_cell_1000", "eco3_cell_1001", "eco3_cell_1002", "eco3_cell_1003", "eco3_cell_1004",
+  "eco3_cell_1005", "eco3_cell_1006", "eco3_cell_1007", "eco3_cell_1008", "eco3_cell_1009", "eco3_cell_1010",
+  "eco3_cell_1011", "eco3_cell_1012", "eco3_cell_1013", "eco3_cell_1014", "eco3_cell_1015", "eco3_cell_1016",
+  "eco3_cell_1017", "eco3_cell_1018", "eco3_cell_1019", "eco3_cell_1020", "eco3_cell_1021", "eco3_cell_1022",
+  "eco3_cell_1023", "eco3_cell_1024", "eco3_cell_1025", "eco3_cell_1026", "eco3_cell_1027", "eco3_cell_1028",
+  "eco3_cell_1029", "eco3_cell_1030", "eco3_cell_1031", "eco3_cell_1032", "eco3_cell_1033", "eco3_cell_1034",
+  "eco3_cell_1035", "eco3_cell_1036", "eco3_cell_1037", "eco3_cell_1038", "eco3_cell_1039", "eco3_cell_1040",
+  "eco3_cell_1041", "eco3_cell_1050", "eco3_cell_1051", "eco3_cell_1052", "eco3_cell_1053", "eco3_cell_1054",
+  "eco3_cell_1055", "eco3_cell_1056", "eco3_cell_1057", "eco3_cell_1058", "eco3_cell_1059", "eco3_cell_1060",
+  "eco3_cell_1061", "eco3_cell_1062", "eco3_cell_1063", "eco3_cell_1064", "eco3_cell_1065", "eco3_cell_1066",
+  "eco3_cell_1067", "eco3_cell_1068", "eco3_cell_1069", "eco3_cell_1070", "eco3_cell_1071", "eco3_cell_1072",
+  "eco3_cell_1073", "eco3_cell_1074", "eco3_cell_1075", "eco3_cell_1076", "eco3_cell_1077", "eco3_cell_1078",
+  "eco3_cell_1079", "eco3_cell_1080", "eco3_cell_1081", "eco3_cell_1082", "eco3_cell_1083", "eco3_cell_1084",
+  "eco3_cell_1085", "eco3_cell_1086", "eco3_cell_1087", "eco3_cell_1088", "eco3_cell_1089", "eco3_cell_1090",
+  "eco3_cell_1091", "eco3_cell_1092", "eco3_cell_1093", "eco3_cell_1094", "eco3_cell_1095", "eco3_cell_1096",
+  "eco3_cell_1097", "eco3_cell_1098", "eco3_cell_1099", "eco3_cell_1100", "eco3_cell_1101", "eco3_cell_1102",
+  "eco3_cell_1103", "eco3_cell_1104", "eco3_cell_1107", "eco3_cell_1108", "eco3_cell_1109", "eco3_cell_1110",
+  "eco3_cell_1111", "eco3_cell_1112", "eco3_cell_1113", "eco3_cell_1114", "eco3_cell_1115", "eco3_cell_1116",
+  "eco3_cell_1117", "eco3_cell_1118", "eco3_cell_1119", "eco3_cell_1120", "eco3_cell_1121", "eco3_cell_1122",
+  "eco3_cell_1124", "eco3_cell_1125", "eco3_cell_1126", "eco3_cell_1127", "eco3_cell_1129", "eco3_cell_1130",
+  "eco3_cell_1131", "eco3_cell_1132", "eco3_cell_1133", "eco3_cell_1134", "eco3_cell_1135", "eco3_cell_1136",
+  "eco3_cell_1137", "eco3_cell_1138", "eco3_cell_1139", "eco3_cell_1140", "eco3_cell_1141", "eco3_cell_1142",
+  "eco3_cell_1143", "eco3_cell_1144", "eco3_cell_1145", "eco3_cell_1146", "eco3_cell_1147", "eco3_cell_1148",
+  "eco3_cell_1149", "eco3_cell_1150", "eco3_cell_1151", "eco3_cell_1152", "eco3_cell_1153", "eco3_cell_1154",
+  "eco3_cell_1155", "eco3_cell_1156", "eco3_cell_1314", "eco3_cell_1315", "eco3_cell_1316", "eco3_cell_1317",
+  "eco3_cell_1318", "eco3_cell_1319", "eco3_cell_1320", "eco3_cell_1321", "eco3_cell_1322", "eco3_cell_1323",
+  "eco3_cell_1324", "eco3_cell_1325", "eco3_cell_1326", "eco3_cell_1327", "eco3_cell_1328", "eco3_cell_1329",
+  "eco3_cell_1330", "eco3_cell_1331", "eco3_cell_1332", "eco3_cell_1333", "eco3_cell_1334", "eco3_cell_1335",
+  "eco3_cell_1336", "eco3_cell_1337", "eco3_cell_1338", "eco3_cell_245", "eco3_cell_246", "eco3_cell_247",
+  "eco3_cell_248", "eco3_cell_250", "eco3_cell_252", "eco3_cell_253", "eco3_cell_258", "eco3_cell_259",
+  "eco3_cell_260", "eco3_cell_261", "eco3_cell_262", "eco3_cell_263", "eco3_cell_264", "eco3_cell_265",
+  "eco3_cell_266", "eco3_cell_267", "eco3_cell_268", "eco3_cell_270", "eco3_cell_271", "eco3_cell_274",
+  "eco3_cell_275", "eco3_cell_276", "eco3_cell_277", "eco3_cell_278", "eco3_cell_279", "eco3_cell_280",
+  "eco3_cell_281", "eco3_cell_282", "eco3_cell_283", "eco3_cell_284", "eco3_cell_287", "eco3_cell_289",
+  "eco3_cell_290", "eco3_cell_291", "eco3_cell_292", "eco3_cell_293", "eco3_cell_294", "eco3_cell_295",
+  "eco3_cell_296", "eco3_cell_297", "eco3_cell_298", "eco3_cell_299", "eco3_cell_300", "eco3_cell_301",
+  "eco3_cell_302", "eco3_cell_303", "eco3_cell_304", "eco3_cell_305", "eco3_cell_306", "eco3_cell_309",
+  "eco3_cell_310", "eco3_cell_311", "eco3_cell_312", "eco3_cell_313", "eco3_cell_314", "eco3_cell_315",
+  "eco3_cell_316", "eco3_cell_317", "eco3_cell_318", "eco3_cell_319", "eco3_cell_320", "eco3_cell_321",
+  "eco3_cell_322", "eco3_cell_323", "eco3_cell_324", "eco3_cell_326", "eco3_cell_327", "eco3_cell_328",
+  "eco3_cell_329", "eco3_cell_330", "eco3_cell_331", "eco3_cell_332", "eco3_cell_335", "eco3_cell_336",
+  "eco3_cell_337", "eco3_cell_720", "eco3_cell_721", "eco3_cell_722", "eco3_cell_723", "eco3_cell_724",
+  "eco3_cell_725", "eco3_cell_726", "eco3_cell_727", "eco3_cell_728", "eco3_cell_729", "eco3_cell_732",
+  "eco3_cell_733", "eco3_cell_734", "eco3_cell_735", "eco3_cell_736", "eco3_cell_738", "eco3_cell_739",
+  "eco3_cell_740", "eco3_cell_743", "eco3_cell_744", "eco3_cell_745", "eco3_cell_746", "eco3_cell_747",
+  "eco3_cell_748", "eco3_cell_749", "eco3_cell_753", "eco3_cell_754", "eco3_cell_755", "eco3_cell_756",
+  "eco3_cell_757", "eco3_cell_758", "eco3_cell_759", "eco3_cell_760", "eco3_cell_761", "eco3_cell_762",
+  "eco3_cell_763", "eco3_cell_764", "eco3_cell_765", "eco3_cell_766", "eco3_cell_767", "eco3_cell_768",
+  "eco3_cell_769", "eco3_cell_772", "eco3_cell_774", "eco3_cell_775", "eco3_cell_779", "eco3_cell_783",
+  "eco3_cell_784", "eco3_cell_786", "eco3_cell_787", "eco3_cell_788", "eco3_cell_789", "eco3_cell_790",
+  "eco3_cell_791", "eco3_cell_792", "eco3_cell_793", "eco3_cell_794", "eco3_cell_795", "eco3_cell_813",
+  "eco3_cell_817", "eco3_cell_912", "eco3_cell_913", "eco3_cell_914", "eco3_cell_915", "eco3_cell_916",
+  "eco3_cell_917", "eco3_cell_918", "eco3_cell_919", "eco3_cell_920", "eco3_cell_921", "eco3_cell_922",
+  "eco3_cell_923", "eco3_cell_924", "eco3_cell_925", "eco3_cell_926", "eco3_cell_927", "eco3_cell_928",
+  "eco3_cell_929", "eco3_cell_930", "eco3_cell_931", "eco3_cell_932", "eco3_cell_937", "eco3_cell_938",
+  "eco3_cell_939", "eco3_cell_940", "eco3_cell_941", "eco3_cell_942", "eco3_cell_943", "eco3_cell_944",
+  "eco3_cell_945", "eco3_cell_946", "eco3_cell_947", "eco3_cell_948", "eco3_cell_949", "eco3_cell_950",
+  "eco3_cell_951", "eco3_cell_952", "eco3_cell_953", "eco3_cell_954", "eco3_cell_955", "eco3_cell_956",
+  "eco3_cell_957", "eco3_cell_958", "eco3_cell_959", "eco3_cell_960", "eco3_cell_961", "eco3_cell_962",
+  "eco3_cell_963", "eco3_cell_964", "eco3_cell_965", "eco3_cell_966", "eco3_cell_967", "eco3_cell_968",
+  "eco3_cell_969", "eco3_cell_970", "eco3_cell_971", "eco3_cell_972", "eco3_cell_973", "eco3_cell_974",
+  "eco3_cell_975", "eco3_cell_978", "eco3_cell_979", "eco3_cell_980", "eco3_cell_981", "eco3_cell_982",
+  "eco3_cell_983", "eco3_cell_984", "eco3_cell_985", "eco3_cell_986", "eco3_cell_987", "eco3_cell_988",
+  "eco3_cell_989", "eco3_cell_990", "eco3_cell_991", "eco3_cell_992", "eco3_cell_993", "eco3_cell_994",
+  "eco3_cell_995", "eco3_cell_996", "eco3_cell_997", "eco3_cell_998", "eco3_cell_999", "eco3_fanout26341",
+  "eco3_fanout26343", "eco3_fanout26345", "eco3_fanout26346", "eco3_fanout26347", "eco3_fanout26348",
+  "eco3_fanout26358", "eco3_fanout26371", "eco3_fanout26372", "eco3_fanout26373", "eco3_fanout26376",
+  "eco3_fanout26378", "eco3_fanout26381", "eco3_fanout26382", "eco3_fanout26394", "eco3_hold_0", "eco3_hold_1",
+  "eco3_hold_2", "eco3_hold_3", "eco3_hold_4", "eco3_hold_5", "eco3_hold_6", "eco3_hold_7", "eco3_load_slew26430",
   "eco3_load_slew26431", "eco3_load_slew26432", "eco3_load_slew26460", "eco3_load_slew26465", "eco3_load_slew26474",
   "eco3_max_length26468", "eco3_max_length26471", "eco3_rebuffer26485", "eco3_rebuffer26491", "eco3_rebuffer26493",
   "eco3_rebuffer26498", "eco3_rebuffer26505", "eco3_rebuffer26506", "eco3_rebuffer26508", "eco3_rebuffer26512",

@@ -79,11 +79,13 @@ estimate window out of the change.
 Layout steps
 ------------
 
-The stage ``core.tcl`` is ECO 3's with the prefix ``eco4_`` and one change in the sweep. ECO 4's synthesis moves the
-ring's slot base and the slot control's ``sample_slot_q`` to clocks without the gates that the layout gives them.
-The slot base keeps its flops' data behind multiplexers on the free clock, and ``sample_slot_q`` goes to a free
-clock leaf after the sweep has run. The sweep therefore runs again after those moves, and it now also removes an
-inferred clock gate whose registers have all left it. The gates that the RTL instantiates stay.
+The stage ``core.tcl`` is ECO 3's with the prefix ``eco4_`` and two changes in its clock moves. ECO 4's synthesis
+takes the ring's slot base and the slot control's ``sample_slot_q`` off the clock gates that the layout gives them.
+Where a register stays above an inferred gate that hangs on the free clock, as the slot base does behind its hold
+multiplexers, it goes to a free clock leaf with room within the search radius, as a register that synthesis leaves
+ungated does, so that no leaf passes the kit's fanout limit of 8. Those moves come after the sweep, so the sweep runs
+again after them, and it now also removes an inferred clock gate whose registers have all left it. The gates that
+the RTL instantiates stay.
 
 LEF
 ---

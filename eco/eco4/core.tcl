@@ -243,6 +243,28 @@ foreach line $lines {
   dict set held_gates [lindex $line 1] 1
 }
 
+proc input_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr count } }
+  return $count
+}
+
+# A clock net that reaches the clock port through buffers alone.
+proc free_clock {net} {
+  global free_clock_cache
+  set name [$net getName]
+  if {[info exists free_clock_cache($name)]} { return $free_clock_cache($name) }
+  set free 0
+  set current $net
+  while {1} {
+    if {[$current getBTermCount] > 0} { set free 1; break }
+    set driver [$current getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+    set current [[[$driver getInst] findITerm A] getNet]
+  }
+  set free_clock_cache($name) $free
+}
+
 # Changed registers take the new data; the scan flop's D pin is its functional input.
 set moved_clocks {}
 set clock_rows {}
@@ -272,8 +294,14 @@ foreach line $lines {
   switch [dict get $values clock] {
     free { if {![dict exists $values new]} { lappend moved_clocks $inst } }
     parent {
-      set old [[$inst findITerm CLK] getNet]
+      # Above a gate on the free clock, any free leaf with room serves, as for a register that synthesis left ungated.
       set net [clock_source $inst]
+      if {[free_clock $net]} {
+        lappend moved_clocks $inst
+        continue
+      }
+      if {[input_loads $net] >= $cts_cluster_size} { error "eco4: [$net getName] has no room for [$inst getName]" }
+      set old [[$inst findITerm CLK] getNet]
       reconnect [$inst findITerm CLK] $net
       lappend clock_rows "[$inst getName]: CLK from [$old getName] (gated) to [$net getName]"
     }
@@ -447,28 +475,6 @@ foreach inst $new_insts {
 proc distance {inst x y} {
   lassign [centre $inst] cx cy
   expr {abs($cx - $x) + abs($cy - $y)}
-}
-
-proc input_loads {net} {
-  set count 0
-  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr count } }
-  return $count
-}
-
-# A clock net that reaches the clock port through buffers alone.
-proc free_clock {net} {
-  global free_clock_cache
-  set name [$net getName]
-  if {[info exists free_clock_cache($name)]} { return $free_clock_cache($name) }
-  set free 0
-  set current $net
-  while {1} {
-    if {[$current getBTermCount] > 0} { set free 1; break }
-    set driver [$current getFirstOutput]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
-    set current [[[$driver getInst] findITerm A] getNet]
-  }
-  set free_clock_cache($name) $free
 }
 
 # The net on pin of the nearest flop within the search radius that passes the test and has room for one more load.
