@@ -29,18 +29,18 @@ $(ECO4_CORE)/cones/patch.txt: $(call hashed,$(ECO4_CORE)/synth.v $(ECO4_OLD_SYNT
 	  --report $(ECO4_CORE)/reports/eco_registers.txt --patch $@.tmp --estimate $(@D)/cone_sizes.txt \
 	  && mv $@.tmp $@ || { rm -f $@.tmp; exit 1; }
 
-# The bad case of the cross-check: a list without the response builder's state must fail on it.
+# The bad case of the cross-check: a list without the LATE count must fail on it.
 .PHONY: check-eco4-registers-bad
 check-eco4-registers-bad: $(ECO4_CORE)/synth.v $(ECO4_OLD_SYNTH)
 	@rm -rf $(ECO4_CHECKS)/registers_bad && mkdir -p $(ECO4_CHECKS)/registers_bad
-	grep -v 'u_response_builder.state_q' eco/eco4/registers.txt > $(ECO4_CHECKS)/registers_bad/registers.txt
+	grep -v 'u_slot_control.late_count_q' eco/eco4/registers.txt > $(ECO4_CHECKS)/registers_bad/registers.txt
 	@if $(PYTHON) eco/eco4/cones.py $(addprefix --cut-gate ,$(ECO4_CUT_GATES)) --old $(ECO4_OLD_SYNTH) \
 	  --new $(ECO4_CORE)/synth.v $(addprefix --liberty ,$(ECO_LIBS)) \
 	  --registers $(ECO4_CHECKS)/registers_bad/registers.txt --work $(ECO4_CHECKS)/registers_bad \
 	  --report $(ECO4_CHECKS)/registers_bad/report.txt --patch $(ECO4_CHECKS)/registers_bad/patch.txt \
 	  > $(ECO4_CHECKS)/registers_bad/run.log 2>&1; then echo "the register cross-check passed a short list"; exit 1; fi
-	@grep -q 'registers outside the list changed: .*u_response_builder.state_q' $(ECO4_CHECKS)/registers_bad/run.log \
-	  || { echo "the register cross-check failed the short list, but not on u_response_builder.state_q"; exit 1; }
+	@grep -q 'registers outside the list changed: .*u_slot_control.late_count_q' $(ECO4_CHECKS)/registers_bad/run.log \
+	  || { echo "the register cross-check failed the short list, but not on u_slot_control.late_count_q"; exit 1; }
 	@echo "the register cross-check failed the short list, as it must"
 
 # LAYOUT
@@ -108,10 +108,10 @@ $(ECO4_CORE)/zfeq_core.lef: $(ECO4_LEF_REPORT)
 	cp $(ECO4_CORE)/zfeq_core_written.lef $@
 
 # The bad cases must each fail for their own reason. Release 1.4's LEF takes a changed antenna figure on one pin and a
-# changed OBS rectangle, and the growth test reads ECO 2's growth (release 1.1's LEF to release 1.3's) against release
-# 1.1's top, whose nets near it ECO 2 had to route again.
+# changed OBS rectangle, and ECO 4's LEF one more OBS rectangle on the shape of the west pin smp_data[0], which the
+# kept top's net of that name reaches.
 .PHONY: check-eco4-lef-bad
-check-eco4-lef-bad: $(ECO4_BASE)/zfeq_core.lef
+check-eco4-lef-bad: $(ECO4_BASE)/zfeq_core.lef $(ECO4_CORE)/zfeq_core.lef
 	@rm -rf $(ECO4_CHECKS)/lef_bad && mkdir -p $(ECO4_CHECKS)/lef_bad
 	awk '/ANTENNAPARTIALMETALAREA/ && !pin { sub(/AREA [0-9.]+/, "AREA 9.999999"); pin = 1 } /^ *OBS$$/ { obs = 1 } \
 	  obs && /RECT/ && !rect { $$0 = "     RECT  1 1 2 2 ;"; rect = 1 } 1' $(ECO4_BASE)/zfeq_core.lef \
@@ -123,11 +123,13 @@ check-eco4-lef-bad: $(ECO4_BASE)/zfeq_core.lef
 	  && grep -q '^DIFFERENT outside OBS' $(ECO4_CHECKS)/lef_bad/pins.log \
 	  || { echo "the LEF comparison failed, but not on the antenna figure"; exit 1; }
 	@echo "the LEF comparison failed on the antenna figure beside a changed OBS, as it must"
-	$(PYTHON) eco/eco2/top_obs.py --old-lef $(CORE)/zfeq_core.lef --new-lef $(ECO2_CORE)/zfeq_core.lef \
-	  --def $(TOP)/6_final.def --nets $(ECO4_CHECKS)/lef_bad/near_nets.txt > $(ECO4_CHECKS)/lef_bad/obs.log
-	@test -s $(ECO4_CHECKS)/lef_bad/near_nets.txt \
-	  || { echo "the growth test found no net near ECO 2's growth on release 1.1's top"; exit 1; }
-	@echo "the growth test found $$(wc -l < $(ECO4_CHECKS)/lef_bad/near_nets.txt) nets of release 1.1's top near ECO 2's growth, as it must"
+	$(PYTHON) tests/cases/eco4/lef_obs_at_pin.py --lef $(ECO4_CORE)/zfeq_core.lef --pin 'smp_data[0]' \
+	  --out $(ECO4_CHECKS)/lef_bad/obs_at_pin.lef
+	$(PYTHON) eco/eco2/top_obs.py --old-lef $(ECO4_CORE)/zfeq_core.lef --new-lef $(ECO4_CHECKS)/lef_bad/obs_at_pin.lef \
+	  --def $(ECO4_KEPT_TOP_DEF) --nets $(ECO4_CHECKS)/lef_bad/near_nets.txt > $(ECO4_CHECKS)/lef_bad/obs.log
+	@test "$$(cat $(ECO4_CHECKS)/lef_bad/near_nets.txt)" = "smp_data[0]" \
+	  || { echo "the growth test did not find the kept top's net smp_data[0], and it alone, near the added OBS"; exit 1; }
+	@echo "the growth test found the kept top's net smp_data[0] near an OBS rectangle on its pin, as it must"
 
 # COUNTS
 # Figures of the change, from release 1.4's final DEF and ECO 4's, beside the estimate made before the first run.
