@@ -30,7 +30,7 @@ Targets
      - ``build/eco4/zfeq_core/synth.v``, the frozen synthesis and register renaming on the patched copy
    * - ``make eco4-core``
      - ``build/eco4/zfeq_core/6_final.{odb,def,v,gds,spef}``, the final stage's reports, the three Liberty views,
-       the LEF check, ``zfeq_core.lef`` (release 1.4's) and ``reports/eco_counts.txt``
+       the LEF check, ``zfeq_core.lef`` (written from ECO 4's layout) and ``reports/eco_counts.txt``
    * - ``make eco4-top-gds``
      - ``build/eco4/zfeq/6_final.gds``, and copies of release 1.3's top database, netlist, parasitics and synthesis
    * - ``make eco4-views``, ``make update-eco4-views``
@@ -41,8 +41,8 @@ Targets
      - proof that every register of the routed netlist has the next state and reset of ECO 4's synthesis in the
        function's mode; the bad case swaps the data inputs of two late count bits
    * - ``make check-eco4-registers-bad``, ``make check-eco4-lef-bad``
-     - the bad cases of the register cross-check (a list without the response builder's state) and of the LEF
-       check, which must fail
+     - the bad cases of the register cross-check (a list without the LATE count) and of the LEF check (a changed
+       antenna figure, and an OBS rectangle added on the west pin ``smp_data[0]``), which must fail
    * - ``make eco4-core-except``, ``make check-eco4-except`` (and ``-bad``)
      - the except list of ``signoff/zfeq_core_eco4.toml``'s [frozen] table, written from and held to the cells that
        the stage removed
@@ -90,8 +90,11 @@ the RTL instantiates stay.
 LEF
 ---
 
-ECO 4 hands off release 1.4's LEF, which is release 1.3's. ``eco/lef_diff.py`` and ``eco/lef_cover.py`` check the new
-layout against it as for ECO 3.
+ECO 4's wires leave release 1.4's OBS in free area that the top's router can reach, so ECO 4 hands off the LEF written
+from its own layout. ``eco/lef_diff.py`` holds it equal to release 1.4's outside OBS (pins, antenna figures, size),
+and ``eco/eco2/top_obs.py``, ECO 2's test, finds no net of the kept top within a micron of the OBS that it adds. The
+top keeps its database, which was routed against release 1.3's LEF and is therefore clear of the new OBS. The report
+is ``reports/eco_lef.txt``.
 
 Records
 -------

@@ -180,7 +180,7 @@ ECO4_NETLIST_BAD_PAIR := u_slot_control.late_count_q[0] u_slot_control.late_coun
 
 check-eco4-netlist-bad: $(ECO4_CORE)/6_final.gds $(ECO4_CORE)/synth.v
 	@rm -rf $(ECO4_CHECKS)/netlist_bad && mkdir -p $(ECO4_CHECKS)/netlist_bad
-	$(PYTHON) tests/cases/eco4/swap_data.py --netlist $(ECO4_CORE)/6_final.v \
+	$(PYTHON) tests/cases/eco3/swap_data.py --netlist $(ECO4_CORE)/6_final.v \
 	  $(addprefix --register ,$(ECO4_NETLIST_BAD_PAIR)) --out $(ECO4_CHECKS)/netlist_bad/6_final.v
 	@if $(PYTHON) eco/cones.py --old $(ECO4_CORE)/synth.v --new $(ECO4_CHECKS)/netlist_bad/6_final.v \
 	  $(addprefix --liberty ,$(ECO_LIBS)) $(ECO_FUNC_HOLD) --work $(ECO4_CHECKS)/netlist_bad \

@@ -9,21 +9,22 @@ output registers sit in an always-on strip at the top level zfeq.
 
 ![zfeq_core routed](doc/images/zfeq_core_routed.png)
 
-*zfeq_core of release 1.4 as routed (the layout of run r19, `make picture-eco3`): SRAMs in the west, centre and east
+*zfeq_core of release 1.5 as routed (the layout of run r20, `make picture-eco4`): SRAMs in the west, centre and east
 zones with their pin edges toward the central band and its pin channels. doc/images/zfeq_routed.png shows the top
-(release 1.3's, which release 1.4 keeps), with zfeq_core as its block view and the strip at the east edge. ECO 3's
-cells are in doc/images/zfeq_core_eco3_cells.png, ECO 2's in
+(release 1.3's, which releases 1.4 and 1.5 keep), with zfeq_core as its block view and the strip at the east edge.
+ECO 4's cells are in doc/images/zfeq_core_eco4_cells.png, ECO 3's in doc/images/zfeq_core_eco3_cells.png, ECO 2's in
 doc/images/zfeq_core_eco2_cells.png (the rebuilt scan enable tree) and doc/images/zfeq_eco2_cells.png (the strip's new
 cells, in the window that holds most of them), and ECO 1's in doc/images/zfeq_core_eco1_cells.png.*
 
 ## Status
 
-**Release 1.4 is declared at commit a1e6dca, on the layouts of run r19: release 1.3 with functional ECO 3, which
-mends the status flags lost at 256 events and the slot dropped as LATE without its estimates (design review,
-findings 24 and 25). The design is not signed off.** Run r19 (runs/r19_eco3.rst) built ECO 3's zfeq_core on release
-1.3's routed database from the files of a1e6dca and signed off release 1.4's two configurations one after the other;
-no release run from a clean checkout has been made of release 1.4 yet, so releases 1.1 to 1.3 stand on r18
-(runs/r18_release.rst), whose figures equal those of r13 (releases 1.1 and 1.2) and r16 (release 1.3).
+**Release 1.5 is built at commit c71c51f, on the layouts of run r20: release 1.4 with functional ECO 4, which bounds
+what a flood of slots can put in flight, so that only the flood's own slots are lost (design review, finding 27).
+Release 1.5 is not signed off: its zfeq_core sign-off has not yet completed (see below). Release 1.4 (r19) is the
+last release with both sign-off runs.** Run r20 (runs/r20_eco4.rst) built ECO 4's zfeq_core on release 1.4's routed
+database in the working tree. No release run from a clean checkout has been made of releases 1.4 and 1.5 yet, so
+releases 1.1 to 1.3 stand on r18 (runs/r18_release.rst), whose figures equal those of r13 (releases 1.1 and 1.2) and
+r16 (release 1.3).
 
 | Configuration | Release | Verdict | Run |
 |---|---|---|---|
@@ -35,30 +36,41 @@ no release run from a clean checkout has been made of release 1.4 yet, so releas
 | zfeq_eco2 | 1.3 | SIGNOFF OPEN (31 passed; mutants, electrical) | r18 |
 | zfeq_core_eco3 | 1.4 | SIGNOFF PASS (31 passed) | r19 |
 | zfeq_eco3 | 1.4 | SIGNOFF OPEN (29 passed; mutants, frozen, electrical, goals) | r19 |
+| zfeq_core_eco4 | 1.5 | not complete: every item but faults passed in a run that the machine's memory stopped | r20 |
+| zfeq_eco4 | 1.5 | running at this commit: 27 items passed, mutants, frozen and electrical open on their rows; LVS, DRC, faults and goals to come | r20 |
 
-On release 1.4's layouts (r19) the own checks that were run pass: the scan check's trace (14,077 of 14,077 zfeq_core
-scan flops through buffers alone) and shift of all ten chains, `scan_en` at every scan flop within 4.317 ns at slow,
-clock skew 0.322 ns, flat timing (setup +0.560 ns, hold +0.050 ns), the west ports, the domain layout, the power-up
-simulation (seeds 1 to 3 and routed delays), the ECO's netlist proof, LEF, except-list and kept-top checks, the
-proofs on ECO 3's copy and its bench faults; the rest of `make eco3-checks` is listed in runs/r19_eco3.rst. Every own
-check passes on release 1.3's layouts in r18; at releases 1.1 and 1.2 they pass but the scan check's trace.
+zfeq_core_eco4's first whole run on the recorded layout (r20, `-j 10`) passed 30 items, DRC, LVS, timing, gate-level
+simulation and mutants among them, and was killed by the kernel's out-of-memory handler during the faults item, which
+builds the bench for eleven faults side by side; it wrote no verdict. A run at `-j 6` comes next.
+
+On release 1.5's layouts (r20) the own checks that were run pass: the scan check's trace (14,077 of 14,077 zfeq_core
+scan flops and 379 of 379 strip flops through buffers alone) and shift of all ten chains, `scan_en` at every scan flop
+within 4.322 ns at slow, clock skew 0.336 ns, flat timing (setup +0.369 ns, hold +0.049 ns), the west ports, the
+domain layout, the power-up simulation (seeds 1 to 3 and routed delays), the ECO's netlist proof, LEF growth,
+except-list and kept-top checks, the proofs on ECO 4's copy and its bench faults; the rest of `make eco4-checks` is
+listed in runs/r20_eco4.rst. Every own check passes on release 1.3's layouts in r18; at releases 1.1 and 1.2 they pass
+but the scan check's trace.
 
 Open, each a row of signoff/pending:
 
 - zfeq, zfeq_eco1, zfeq_eco2 and zfeq_eco3, mutants: 23, 24, 23 and 23 of 30 in their draws, 85% needed; with the
-  survivors proved equivalent set aside, 23 of 27, 24 of 28, 23 of 27 and 23 of 27.
-- zfeq, zfeq_eco1, zfeq_eco2 and zfeq_eco3, port buffers ('tool:'): the sign-off command reads zfeq_core's pins as
-  logic at the 74 west ports; `make check-west-ports` stands in.
-- zfeq_eco1 and zfeq_eco3, frozen and its two goals ('tool:'): the item refuses a start equal to the final layout,
-  which the kept tops of releases 1.2 and 1.4 give; `make check-eco-top-kept` and `make check-eco3-top-kept` stand
-  in.
+  survivors proved equivalent set aside, 23 of 27, 24 of 28, 23 of 27 and 23 of 27. zfeq_eco4: 23 of 30, and 23 of 27 with
+  survivors 0, 10 and 19 proved equivalent on ECO 4's copy set aside.
+- zfeq, zfeq_eco1 to zfeq_eco4, port buffers ('tool:'): the sign-off command reads zfeq_core's pins as logic at the 74
+  west ports; `make check-west-ports` stands in. Tried again in r20 on zfeq_eco4: the same.
+- zfeq_eco1, zfeq_eco3 and zfeq_eco4, frozen and its two goals ('tool:'): the item refuses a start equal to the final
+  layout, which the kept tops of releases 1.2, 1.4 and 1.5 give; `make check-eco-top-kept`,
+  `make check-eco3-top-kept` and `make check-eco4-top-kept` stand in. Tried again in r20 on zfeq_eco4: the same.
 - scan-enable-final, releases 1.1 and 1.2 only: the scan check's trace on their final netlists meets zfeq_core's
   inverter pairs (design review, finding 19), fixed in release 1.3.
 - reenable-run, release 1.1 only: the re-enable fault (finding 15), fixed in release 1.2.
 
-Also open, not sign-off rows: the release run of release 1.4 (`make signoff` from a clean checkout, now eight
-configurations, about five hours by r18's times); the bench's twelve runs take 37 to 38 s in Verilator on a quiet
-machine and 44 to 48 s under load, where the sign-off command asks for under 40 s (a note, not a failure); survivor 106 of
+Also open, not sign-off rows: zfeq_core_eco4's sign-off (above); the release run of releases 1.4 and 1.5
+(`make signoff` from a clean checkout, now ten configurations; `SIGNOFF_ORDER="zfeq_core_eco4 zfeq_eco4"` signs off
+release 1.5 alone); `.ci/run` with ECO 4's steps, which were run by hand one by one; the bench's twelve runs took 47 s
+in r20's bench item of zfeq_core_eco4 under load, where the sign-off command asks for under 40 s (a note, not a
+failure); that a slot refused for four pending outputs is never the response slot is argued and asserted in the
+bench runs, not proved; survivor 106 of
 zfeq_eco2's control draw (`core_on` held at 1 in the snapshot capture) is argued equivalent under the 25 MHz limit
 of `reg_clk`, not proved; the bench does not time a COMMIT's acknowledge against a supply loss at edge L (design
 review, finding 20). The global route's zero overflow since r08 came from a new placement, not a fix at its cause
@@ -101,7 +113,13 @@ router marker at either level (runs/r14_eco2_core.rst, runs/r15_eco2_top.rst). R
 `make eco2-views` (doc/integration.rst), its top's LEF and Liberty are committed in views/eco2, and zfeq_core's LEF is
 the one written from ECO 2's layout, whose `scan_en` pin alone has new antenna figures.
 
-Release 1.4 (ECO 3, eco/eco3/README.rst) changes zfeq_core's inside alone: an event count stops one short of its value
+Release 1.5 (ECO 4, eco/eco4/README.rst) changes zfeq_core's inside alone: a slot whose last data chip comes while
+three received slots wait for their rows, or four for their output time, is refused and counted as LATE at that chip,
+and the rows and the overrun count take a writer up to 3,071 chips ahead, so that a flood costs only its own slots
+and the block needs no reset after it (finding 27; doc/plan.rst, section Errors). The cones of 199 changed registers
+go into release 1.4's routed zfeq_core, whose wires then leave release 1.4's OBS, so zfeq_core's LEF is the one
+written from ECO 4's layout (equal outside OBS, and no net of the kept top near the OBS it adds); the top keeps
+release 1.3's database. Release 1.4 (ECO 3, eco/eco3/README.rst) changes zfeq_core's inside alone: an event count stops one short of its value
 in the last status snapshot, so that any number of events between two snapshots sets the flag (finding 24), and a
 slot dropped as LATE that lacks estimate words gives up the response memory, its ring chips and its hold on a disable
 two edges before its output time, so that only that slot is lost (finding 25; doc/plan.rst, section Errors). The
@@ -151,22 +169,25 @@ The test command is `.ci/run` (or `make ci`): lock, design, bench, coverage and 
 tests, the flow of zfeq_core to global placement with its gates, the equivalence proof of that netlist, the early
 sign-off of both levels, the floorplan and scan check, the formal proofs, the engine-cycle expectation, the bench's
 bound checks and the own checks that need no routed layout, each with its bad cases. It ends with a line
-`N passed, N failed`. It also runs the configurations of ECO 1, ECO 2 and ECO 3 (lock, design, bench, coverage,
-mutants), ECO 1's unit test, the proofs on ECO 2's and ECO 3's copies and ECO 3's bench faults. From a clean checkout
-of 70b9ecd with an empty HOME and 15 threads (`.ci/run`) it gave 34 passed, 0 failed in 2,261 s, beside the release
-run r16 (on 6997df6, alone: 30 passed, 0 failed, 1,069 s); ECO 3's five steps were added since and were run by hand
-alone, not yet as part of `.ci/run` (runs/r19_eco3.rst).
+`N passed, N failed`. It also runs the configurations of ECO 1 to ECO 4 (lock, design, bench, coverage, mutants),
+ECO 1's unit test, the proofs on ECO 2's, ECO 3's and ECO 4's copies and ECO 3's and ECO 4's bench faults. From a
+clean checkout of 70b9ecd with an empty HOME and 15 threads (`.ci/run`) it gave 34 passed, 0 failed in 2,261 s,
+beside the release run r16 (on 6997df6, alone: 30 passed, 0 failed, 1,069 s). The last CI run (on 84f6693, with
+ECO 3's steps) passed in 3,116 s. ECO 4's six steps were added since and were run by hand alone, not yet as part of
+`.ci/run` (runs/r20_eco4.rst).
 
 `make signoff THREADS=14` rebuilds release 1.1 from a clean checkout to GDS and the hand-off views, applies ECO 1
-(eco/README.rst), ECO 2 (eco/eco2/README.rst) and ECO 3 (eco/eco3/README.rst) with the views of releases 1.2 to 1.4,
-runs `signoff run` on the eight configurations one after the other at 6 threads (zfeq_core_eco3, zfeq_eco3,
-zfeq_core_eco2, zfeq_eco2, zfeq_core, zfeq, zfeq_core_eco1, zfeq_eco1), and runs every own check (doc/checks.rst)
-beside them at 5 threads: release 1.1's, then those on ECO 1's layout (`make eco-checks`), on ECO 2's (`make
-eco2-checks`) and on ECO 3's (`make eco3-checks`), among them the routed-layout checks that CI leaves out. Each
-level's zfeq_core sign-off comes before its top's, whose LVS and levels items rest on it. The ECOs stop unless the
-layouts they start from come out exactly as recorded (eco/release_def.sha256, eco/release_top_def.sha256,
-eco/eco2/core_def.sha256, eco/eco3/base_def.sha256); fourteen threads is the count they were recorded at, and ECO 3's
-synthesis and stage run at their own pinned 8. A zfeq_core sign-off run holds about
+(eco/README.rst), ECO 2 (eco/eco2/README.rst), ECO 3 (eco/eco3/README.rst) and ECO 4 (eco/eco4/README.rst) with the
+views of releases 1.2 to 1.5, runs `signoff run` on the ten configurations one after the other at 6 threads
+(zfeq_core_eco4, zfeq_eco4, zfeq_core_eco3, zfeq_eco3, zfeq_core_eco2, zfeq_eco2, zfeq_core, zfeq, zfeq_core_eco1,
+zfeq_eco1; `SIGNOFF_ORDER="zfeq_core_eco4 zfeq_eco4"` signs off release 1.5 alone), and runs every own check
+(doc/checks.rst) beside them at 5 threads: release 1.1's, then those on ECO 1's layout (`make eco-checks`), on ECO
+2's (`make eco2-checks`), on ECO 3's (`make eco3-checks`) and on ECO 4's (`make eco4-checks`), among them the
+routed-layout checks that CI leaves out. Each level's zfeq_core sign-off comes before its top's, whose LVS and levels
+items rest on it. The ECOs stop unless the layouts they start from come out exactly as recorded
+(eco/release_def.sha256, eco/release_top_def.sha256, eco/eco2/core_def.sha256, eco/eco3/base_def.sha256,
+eco/eco4/base_def.sha256); fourteen threads is the count they were recorded at, and ECO 3's and ECO 4's synthesis
+and stage run at their own pinned 8. A zfeq_core sign-off run holds about
 13 GB in its main process and up to 5.6 GB in each DRC deck, so two of them side by side with the checks ran out of
 the machine's 47 GB (runs r16 and r17); run nothing else beside `make signoff`.
 
@@ -175,13 +196,16 @@ Other targets: `make gds-core`, `make abstract-core`, `make gds-top`, `make abst
 `eco-views`, `update-eco-views`, `eco-checks`, `picture-eco` (ECO 1's targets, eco/README.rst), `eco2-rtl`,
 `eco2-synth-top`, `eco2-core`, `eco2-top`, `eco2-views`, `update-eco2-views`, `eco2-checks`, `picture-eco2` (ECO 2's,
 eco/eco2/README.rst), `eco3-rtl`, `eco3-synth`, `eco3-core`, `eco3-top-gds`, `eco3-views`, `update-eco3-views`,
-`eco3-checks`, `picture-eco3` (ECO 3's, eco/eco3/README.rst),
+`eco3-checks`, `picture-eco3` (ECO 3's, eco/eco3/README.rst), `eco4-rtl`, `eco4-synth`, `eco4-core`,
+`eco4-top-gds`, `eco4-views`, `update-eco4-views`, `eco4-checks`, `eco4-layout-checks`, `picture-eco4` (ECO 4's,
+eco/eco4/README.rst),
 `make picture-core`, `make picture-top`, `make equiv-core`,
 `make equiv-final`, and the own checks `make check-floorplan`, `check-reset-x`, `check-reset-x-gates`,
 `check-scan-shift`, `check-scan-top`, `measure-scan-enable` (a measurement), `check-domain-layout`, `check-power-up`, `check-west-ports`,
 `check-flat-timing`, `check-clock-figures`, `check-proofs`, `check-engine-cycles`, `check-bench-probes` and, on
-ECO 2, `check-power-up-loss`, `check-eco2-bench-faults` and `check-proofs-eco2`, and on ECO 3,
-`check-eco3-bench-faults` and `check-proofs-eco3`, most with a
+ECO 2, `check-power-up-loss`, `check-eco2-bench-faults` and `check-proofs-eco2`, on ECO 3,
+`check-eco3-bench-faults` and `check-proofs-eco3`, and on ECO 4, `check-eco4-bench-faults` and `check-proofs-eco4`,
+most with a
 `-bad` target. Unit tests: `make -C tests/unit/givens`, `tests/unit/backsub`, `tests/unit/core`,
 `tests/unit/top`, `tests/unit/eco1` (ECO 1's ENABLE cases, with `frozen-fails` and `review-fails`) and
 `tests/unit/cycles` (ENGINE_CYCLES against the schedule model when the next slot's samples meet a run, with `bad`).
@@ -201,11 +225,11 @@ committed.
 | doc/ | specification, interface, design review, integration notes, own checks |
 | model/ | bit-exact reference model and the engine's schedule model |
 | rtl/ | RTL, one module per file; `rtl/files.f` lists them; frozen at release 1.1 |
-| eco/ | ECO 1: RTL and bench patches, the layout stage, its checks and estimate; eco/eco2/ the same for ECO 2 at both levels, eco/eco3/ for ECO 3 in zfeq_core |
+| eco/ | ECO 1: RTL and bench patches, the layout stage, its checks and estimate; eco/eco2/ the same for ECO 2 at both levels, eco/eco3/ and eco/eco4/ for ECO 3 and ECO 4 in zfeq_core |
 | tb/, tests/ | top-level testbench and its bound probes, unit tests, own checks, formal proofs, generated cases with their generators |
 | constraints/, upf/ | SDC by level and mode, power intent |
 | flow/, tools/ | layout stages and settings of both levels; the tool layer |
-| views/ | the top's LEF and Liberty, generated by `make update-views`; release 1.2's in views/eco1 (`make update-eco-views`), release 1.3's in views/eco2 (`make update-eco2-views`), release 1.4's in views/eco3 (`make update-eco3-views`) |
+| views/ | the top's LEF and Liberty, generated by `make update-views`; release 1.2's in views/eco1 (`make update-eco-views`), release 1.3's in views/eco2 (`make update-eco2-views`), release 1.4's in views/eco3 (`make update-eco3-views`), release 1.5's in views/eco4 (`make update-eco4-views`) |
 | signoff/ | sign-off configurations, locked limits, open items |
 | runs/ | run table and records |
 | ci/, .ci/ | CI checks |
