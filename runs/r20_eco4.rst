@@ -110,7 +110,13 @@ slack, clocks, constrained, sdc, exceptions, rtl, design, routing, macros, bench
 three open on their rows of signoff/pending: mutants 23 of 30 (the survivors of release 1.4's draw: 0, 5, 8, 10, 12,
 13, 19; 23 of 27 with 0, 10 and 19, proved equivalent on ECO 4's copy, set aside), the port-buffer item ('tool:',
 tried again: the same 74 west ports read as logic) and the frozen item ('tool:', tried again: "frozen.start is the
-final layout itself"). LVS, DRC, faults and goals were still running.
+final layout itself"). It was then stopped at 67 minutes, before LVS, DRC, faults and goals had ended. Its DRC read
+the top's GDS with zfeq_core inside (138 MB checked, against 18 MB in r19), since the black box that the item makes of
+a block needs that block's passed report, which zfeq_core_eco4 has not written: the deck of tables marked 9,728
+``metal1_pin_Offgrid`` points in cell zfeq within the places of the kit's SRAMs (for example x 2,981.829 um,
+y 1,449.5 um, over u_fin0), which zfeq_core's own DRC leaves as black boxes. The top's run must follow a passed
+zfeq_core_eco4 run.
+- A zfeq_core_eco4 run at ``-j 6`` started at 18:47, after the top's run was stopped.
 
 Own checks
 ==========

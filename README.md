@@ -37,11 +37,14 @@ r16 (release 1.3).
 | zfeq_core_eco3 | 1.4 | SIGNOFF PASS (31 passed) | r19 |
 | zfeq_eco3 | 1.4 | SIGNOFF OPEN (29 passed; mutants, frozen, electrical, goals) | r19 |
 | zfeq_core_eco4 | 1.5 | not complete: every item but faults passed in a run that the machine's memory stopped | r20 |
-| zfeq_eco4 | 1.5 | running at this commit: 27 items passed, mutants, frozen and electrical open on their rows; LVS, DRC, faults and goals to come | r20 |
+| zfeq_eco4 | 1.5 | not complete: 27 items passed, mutants, frozen and electrical open on their rows; stopped before LVS, DRC, faults and goals, which rest on zfeq_core_eco4's verdict | r20 |
 
 zfeq_core_eco4's first whole run on the recorded layout (r20, `-j 10`) passed 30 items, DRC, LVS, timing, gate-level
 simulation and mutants among them, and was killed by the kernel's out-of-memory handler during the faults item, which
-builds the bench for eleven faults side by side; it wrote no verdict. A run at `-j 6` comes next.
+builds the bench for eleven faults side by side; it wrote no verdict. zfeq_eco4's run then passed 27 items, but without
+zfeq_core_eco4's passed report its DRC opens zfeq_core and the kit's SRAMs inside it, whose Metal1 pins are off the
+grid (9,728 markers of one rule at the SRAMs' places), so it was stopped. A zfeq_core_eco4 run at `-j 6` was running
+at this commit; zfeq_eco4 must run after it.
 
 On release 1.5's layouts (r20) the own checks that were run pass: the scan check's trace (14,077 of 14,077 zfeq_core
 scan flops and 379 of 379 strip flops through buffers alone) and shift of all ten chains, `scan_en` at every scan flop
