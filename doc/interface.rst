@@ -251,7 +251,7 @@ from then on.
 A configuration with ENABLE 0 takes effect in the cycle after the datapath takes it, unless one of these holds then:
 
 - the slot in progress has its responses built and its data chip 448 taken, or its factorization has started
-- a received slot lacks estimate words and, in release 1.4, has not been dropped as LATE
+- a received slot lacks estimate words and, from release 1.4, has not been dropped as LATE
 
 A data chip taken at the edge that takes the configuration counts as taken here, so a slot whose data chip 448 or
 last data chip comes at that edge is held as above. The disable is then pending. The datapath keeps ENABLE at 1 and takes samples and estimates as before until neither
@@ -343,7 +343,7 @@ SLOT_COUNT, ENGINE_CYCLES, BUSY and the flags come from a snapshot of the datapa
 requests over a second 4-phase handshake whenever CORE_ON is 1. It captures a new snapshot every 7 ``reg_clk`` cycles
 (up to 9 when its synchronizers take an extra cycle), taken in the datapath 2 to 3 cycles before the capture. A
 counter therefore shows an event within 12 ``reg_clk`` cycles, and its flag is set one cycle after the capture. A flag
-is set when a captured count differs from the previous capture. In release 1.4 a count stops one short of its value in
+is set when a captured count differs from the previous capture. From release 1.4 a count stops one short of its value in
 the last snapshot, so one or more events between two snapshots always set the flag. Releases 1.1 to 1.3 count modulo
 256, so a multiple of 256 events between two snapshots sets nothing. Per-sample and per-word events can do that with
 ``reg_clk`` below about 4.9 MHz. While CORE_ON is 0 no snapshot is taken. A datapath reset clears SLOT_COUNT,
