@@ -234,17 +234,17 @@ Runs
      - r19_eco3.rst
    * - r20
      - c71c51f (working tree on r19's build folder)
-     - ECO 4 in zfeq_core on release 1.4's routed database, release 1.5's views and LEF; sign-off of zfeq_eco4;
-       zfeq_core_eco4's runs stopped by the machine's memory before a verdict; own checks on release 1.5
-     - +0.369 (flat timing, release 1.5)
+     - ECO 4 in zfeq_core on release 1.4's routed database, release 1.5's views and LEF; zfeq_core_eco4
+       SIGNOFF PASS; zfeq_eco4 stopped before a verdict; own checks on release 1.5
+     - +0.094 (zfeq_core 1.5)
      - 0
-     - +0.049 (flat timing, fast corner)
+     - +0.130 (fast corner)
      - 0
      - 0
      - 1,346 cells added, 1,002 removed (zfeq_core)
      - r20_eco4.rst
 
 Slack is setup at the slow corner: with ideal clocks after detailed placement for r01 to r03, and from sign-off's
-extracted timing for r04 to r19 (r20: the own flat timing, since zfeq_core_eco4's sign-off wrote no figures).
+extracted timing for r04 to r20.
 Overflow is the placer's congestion estimate for r01 to r03 and the global route's for r04 to r20. Bench runs that decided something: b01_engine_cycles.rst, b02_engine_cycles_next_slot.rst. Cells per unit and the
 lane count: synthesis_cells.rst.

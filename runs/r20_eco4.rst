@@ -116,7 +116,11 @@ a block needs that block's passed report, which zfeq_core_eco4 has not written: 
 ``metal1_pin_Offgrid`` points in cell zfeq within the places of the kit's SRAMs (for example x 2,981.829 um,
 y 1,449.5 um, over u_fin0), which zfeq_core's own DRC leaves as black boxes. The top's run must follow a passed
 zfeq_core_eco4 run.
-- A zfeq_core_eco4 run at ``-j 6`` started at 18:47, after the top's run was stopped.
+- A zfeq_core_eco4 run at ``-j 6 --record`` started at 18:47, after the top's run was stopped, alone::
+
+    SIGNOFF PASS (31 passed) zfeq_core_eco4
+
+  setup +0.094 ns, scan_shift +0.994 ns, hold +0.130 ns, DRC 0, LVS clean, 60.21 mW, IR 0.230%, coverage 98.5% / 97.3%, mutants 27 of 30 / 17 of 20, 1,346 cells added (goal 1,380), 1,002 removed, 2,996 nets rerouted (goal 3,030). --record wrote its figures to runs/signoff.csv. The bench's twelve runs took 29.8 s alone. Setup at func slow fell from +0.452 ns (release 1.4) to +0.094 ns, on the path from ``u_sample_ring.write_count_q[1]`` through the new bound and refusal logic to the enable of the ring's clock gate ``clockgate$_434``; the next is +0.207 ns. zfeq_eco4 did not run again after it in this session.
 
 Own checks
 ==========

@@ -74,6 +74,21 @@ zfeq_core_eco3,setup_slack_ns,0.45189
 zfeq_core_eco3,synth_cells,78685
 zfeq_core_eco3,timed_endpoints,66266
 zfeq_core_eco3,wire_length_um,5.38181e+06
+zfeq_core_eco4,bench_givens_cycles,50128
+zfeq_core_eco4,bench_latency_cycles,46656
+zfeq_core_eco4,cell_area_um2,1.73603e+06
+zfeq_core_eco4,core_area_um2,4.64387e+06
+zfeq_core_eco4,die_area_um2,4.68161e+06
+zfeq_core_eco4,excepted_endpoints,5638
+zfeq_core_eco4,exceptions,16
+zfeq_core_eco4,hold_slack_ns,0.129728
+zfeq_core_eco4,max_delays_ns,4.5
+zfeq_core_eco4,period_ns,7.233
+zfeq_core_eco4,power_mw,60.2116
+zfeq_core_eco4,setup_slack_ns,0.093757
+zfeq_core_eco4,synth_cells,79264
+zfeq_core_eco4,timed_endpoints,66263
+zfeq_core_eco4,wire_length_um,5.42858e+06
 zfeq_eco1,bench_givens_cycles,50128
 zfeq_eco1,bench_latency_cycles,46656
 zfeq_eco1,cell_area_um2,39586.6

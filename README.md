@@ -20,7 +20,7 @@ cells, in the window that holds most of them), and ECO 1's in doc/images/zfeq_co
 
 **Release 1.5 is built at commit c71c51f, on the layouts of run r20: release 1.4 with functional ECO 4, which bounds
 what a flood of slots can put in flight, so that only the flood's own slots are lost (design review, finding 27).
-Release 1.5 is not signed off: its zfeq_core sign-off has not yet completed (see below). Release 1.4 (r19) is the
+Release 1.5 is not signed off: zfeq_core_eco4 has its verdict, and zfeq_eco4's run has not completed (see below). Release 1.4 (r19) is the
 last release with both sign-off runs.** Run r20 (runs/r20_eco4.rst) built ECO 4's zfeq_core on release 1.4's routed
 database in the working tree. No release run from a clean checkout has been made of releases 1.4 and 1.5 yet, so
 releases 1.1 to 1.3 stand on r18 (runs/r18_release.rst), whose figures equal those of r13 (releases 1.1 and 1.2) and
@@ -36,15 +36,15 @@ r16 (release 1.3).
 | zfeq_eco2 | 1.3 | SIGNOFF OPEN (31 passed; mutants, electrical) | r18 |
 | zfeq_core_eco3 | 1.4 | SIGNOFF PASS (31 passed) | r19 |
 | zfeq_eco3 | 1.4 | SIGNOFF OPEN (29 passed; mutants, frozen, electrical, goals) | r19 |
-| zfeq_core_eco4 | 1.5 | not complete: every item but faults passed in a run that the machine's memory stopped | r20 |
+| zfeq_core_eco4 | 1.5 | SIGNOFF PASS (31 passed) | r20 |
 | zfeq_eco4 | 1.5 | not complete: 27 items passed, mutants, frozen and electrical open on their rows; stopped before LVS, DRC, faults and goals, which rest on zfeq_core_eco4's verdict | r20 |
 
 zfeq_core_eco4's first whole run on the recorded layout (r20, `-j 10`) passed 30 items, DRC, LVS, timing, gate-level
 simulation and mutants among them, and was killed by the kernel's out-of-memory handler during the faults item, which
 builds the bench for eleven faults side by side; it wrote no verdict. zfeq_eco4's run then passed 27 items, but without
 zfeq_core_eco4's passed report its DRC opens zfeq_core and the kit's SRAMs inside it, whose Metal1 pins are off the
-grid (9,728 markers of one rule at the SRAMs' places), so it was stopped. A zfeq_core_eco4 run at `-j 6` was running
-at this commit; zfeq_eco4 must run after it.
+grid (9,728 markers of one rule at the SRAMs' places), so it was stopped. A zfeq_core_eco4 run at `-j 6`
+then gave SIGNOFF PASS (31 passed): setup +0.094 ns, scan_shift +0.994 ns, hold +0.130 ns, DRC 0, LVS clean, 60.21 mW, IR 0.230%, coverage 98.5% / 97.3%, mutants 27 of 30 / 17 of 20, 1,346 cells added (goal 1,380), 1,002 removed, 2,996 nets rerouted (goal 3,030). zfeq_eco4 must run again after it.
 
 On release 1.5's layouts (r20) the own checks that were run pass: the scan check's trace (14,077 of 14,077 zfeq_core
 scan flops and 379 of 379 strip flops through buffers alone) and shift of all ten chains, `scan_en` at every scan flop
@@ -70,8 +70,8 @@ Open, each a row of signoff/pending:
 
 Also open, not sign-off rows: zfeq_core_eco4's sign-off (above); the release run of releases 1.4 and 1.5
 (`make signoff` from a clean checkout, now ten configurations; `SIGNOFF_ORDER="zfeq_core_eco4 zfeq_eco4"` signs off
-release 1.5 alone); `.ci/run` with ECO 4's steps, which were run by hand one by one; the bench's twelve runs took 47 s
-in r20's bench item of zfeq_core_eco4 under load, where the sign-off command asks for under 40 s (a note, not a
+release 1.5 alone); `.ci/run` with ECO 4's steps, which were run by hand one by one; the bench's twelve runs took 29.8 s in
+zfeq_core_eco4's passed run alone and 47 s under load, where the sign-off command asks for under 40 s (a note, not a
 failure); that a slot refused for four pending outputs is never the response slot is argued and asserted in the
 bench runs, not proved; survivor 106 of
 zfeq_eco2's control draw (`core_on` held at 1 in the snapshot capture) is argued equivalent under the 25 MHz limit
@@ -84,19 +84,19 @@ test (BIST) is left to the chip (doc/integration.rst).
 
 Sign-off figures of the runs named in the Status table. Release 1.1's equal r08's.
 
-| zfeq_core | 1.1 | 1.2 | 1.3 | 1.4 |
-|---|---|---|---|---|
-| verdict | PASS | PASS | PASS | PASS |
-| setup, func slow | +0.603 ns | +0.515 ns | +0.505 ns | +0.452 ns |
-| setup, scan_shift slow | +1.157 ns | +1.141 ns | +1.133 ns | +1.055 ns |
-| hold, fast | +0.130 ns | +0.130 ns | +0.129 ns | +0.126 ns |
-| DRC, LVS | 0, clean | 0, clean | 0, clean | 0, clean |
-| power, IR drop | 59.95 mW, 0.229% | 59.98 mW, 0.229% | 60.04 mW, 0.229% | 60.13 mW, 0.229% |
-| coverage, lines / branches | 98.3% / 97.1% | 98.5% / 97.3% | 98.5% / 97.3% | 98.5% / 97.3% |
-| mutants, all / control | 27 of 30 / 17 of 20 | 27 of 30 / 17 of 20 | 27 of 30 / 17 of 20 | 27 of 30 / 17 of 20 |
-| ECO size (sign-off's count) | | 528 cells added, 299 removed, 1,170 nets rerouted | 2,168 added (goal 2,420), 2,663 removed, 5,303 nets (goal 5,830) | 1,675 added (goal 1,760), 781 removed, 3,304 nets (goal 3,850) |
-| scan check's trace | fails | fails | passes | passes |
-| `scan_en` to the last scan flop, slow | 10.9 ns | 10.8 ns | 4.3 ns | 4.3 ns |
+| zfeq_core | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 |
+|---|---|---|---|---|---|
+| verdict | PASS | PASS | PASS | PASS | PASS |
+| setup, func slow | +0.603 ns | +0.515 ns | +0.505 ns | +0.452 ns | +0.094 ns |
+| setup, scan_shift slow | +1.157 ns | +1.141 ns | +1.133 ns | +1.055 ns | +0.994 ns |
+| hold, fast | +0.130 ns | +0.130 ns | +0.129 ns | +0.126 ns | +0.130 ns |
+| DRC, LVS | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean |
+| power, IR drop | 59.95 mW, 0.229% | 59.98 mW, 0.229% | 60.04 mW, 0.229% | 60.13 mW, 0.229% | 60.21 mW, 0.230% |
+| coverage, lines / branches | 98.3% / 97.1% | 98.5% / 97.3% | 98.5% / 97.3% | 98.5% / 97.3% | 98.5% / 97.3% |
+| mutants, all / control | 27 of 30 / 17 of 20 | 27 of 30 / 17 of 20 | 27 of 30 / 17 of 20 | 27 of 30 / 17 of 20 | 27 of 30 / 17 of 20 |
+| ECO size (sign-off's count) | | 528 cells added, 299 removed, 1,170 nets rerouted | 2,168 added (goal 2,420), 2,663 removed, 5,303 nets (goal 5,830) | 1,675 added (goal 1,760), 781 removed, 3,304 nets (goal 3,850) | 1,346 added (goal 1,380), 1,002 removed, 2,996 nets (goal 3,030) |
+| scan check's trace | fails | fails | passes | passes | passes |
+| `scan_en` to the last scan flop, slow | 10.9 ns | 10.8 ns | 4.3 ns | 4.3 ns | 4.3 ns |
 
 | zfeq | 1.1 | 1.2 | 1.3 | 1.4 |
 |---|---|---|---|---|
