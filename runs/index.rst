@@ -235,7 +235,8 @@ Runs
    * - r20
      - c71c51f (working tree on r19's build folder)
      - ECO 4 in zfeq_core on release 1.4's routed database, release 1.5's views and LEF; zfeq_core_eco4
-       SIGNOFF PASS; zfeq_eco4 stopped before a verdict; own checks on release 1.5
+       SIGNOFF PASS and zfeq_eco4
+       SIGNOFF OPEN (its listed rows); own checks on release 1.5
      - +0.094 (zfeq_core 1.5)
      - 0
      - +0.130 (fast corner)

@@ -120,7 +120,21 @@ zfeq_core_eco4 run.
 
     SIGNOFF PASS (31 passed) zfeq_core_eco4
 
-  setup +0.094 ns, scan_shift +0.994 ns, hold +0.130 ns, DRC 0, LVS clean, 60.21 mW, IR 0.230%, coverage 98.5% / 97.3%, mutants 27 of 30 / 17 of 20, 1,346 cells added (goal 1,380), 1,002 removed, 2,996 nets rerouted (goal 3,030). --record wrote its figures to runs/signoff.csv. The bench's twelve runs took 29.8 s alone. Setup at func slow fell from +0.452 ns (release 1.4) to +0.094 ns, on the path from ``u_sample_ring.write_count_q[1]`` through the new bound and refusal logic to the enable of the ring's clock gate ``clockgate$_434``; the next is +0.207 ns. zfeq_eco4 did not run again after it in this session.
+  setup +0.094 ns, scan_shift +0.994 ns, hold +0.130 ns, DRC 0, LVS clean, 60.21 mW, IR 0.230%, coverage 98.5% /
+  97.3%, mutants 27 of 30 / 17 of 20, 1,346 cells added (goal 1,380), 1,002 removed, 2,996 nets rerouted (goal 3,030).
+  --record wrote its figures to runs/signoff.csv. The bench's twelve runs took 29.8 s alone. Setup at func slow fell
+  from +0.452 ns (release 1.4) to +0.094 ns, on the path from ``u_sample_ring.write_count_q[1]`` through the new bound
+  and refusal logic to the enable of the ring's clock gate ``clockgate$_434``; the next is +0.207 ns.
+
+``signoff run signoff/zfeq_eco4.toml -j 10 --record``, after zfeq_core_eco4's pass, alone::
+
+    SIGNOFF OPEN (29 passed; mutants, frozen, electrical, goals) zfeq_eco4
+
+setup +1.046 ns, scan_shift +2.880 ns, hold +0.107 ns, DRC 0, 61.31 mW, IR 0.088%, coverage 98.7% / 97.7%, mutants 23
+of 30 / 17 of 20. Its DRC now takes zfeq_core as a black box on zfeq_core_eco4's passed report. Every open item is a
+row of
+signoff/pending: mutants (the survivors of release 1.4's draw), and the port-buffer and frozen items with the frozen
+item's two goals ('tool:' rows, tried again, unchanged).
 
 Own checks
 ==========

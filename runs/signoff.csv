@@ -134,3 +134,18 @@ zfeq_eco3,setup_slack_ns,1.00933
 zfeq_eco3,synth_cells,1434
 zfeq_eco3,timed_endpoints,4396
 zfeq_eco3,wire_length_um,196451
+zfeq_eco4,bench_givens_cycles,50128
+zfeq_eco4,bench_latency_cycles,46656
+zfeq_eco4,cell_area_um2,40308.7
+zfeq_eco4,core_area_um2,153580
+zfeq_eco4,die_area_um2,4.92005e+06
+zfeq_eco4,excepted_endpoints,2987
+zfeq_eco4,exceptions,50
+zfeq_eco4,hold_slack_ns,0.106511
+zfeq_eco4,max_delays_ns,7
+zfeq_eco4,period_ns,7.233
+zfeq_eco4,power_mw,61.3074
+zfeq_eco4,setup_slack_ns,1.04638
+zfeq_eco4,synth_cells,1434
+zfeq_eco4,timed_endpoints,4396
+zfeq_eco4,wire_length_um,196451

@@ -20,9 +20,9 @@ cells, in the window that holds most of them), and ECO 1's in doc/images/zfeq_co
 
 **Release 1.5 is built at commit c71c51f, on the layouts of run r20: release 1.4 with functional ECO 4, which bounds
 what a flood of slots can put in flight, so that only the flood's own slots are lost (design review, finding 27).
-Release 1.5 is not signed off: zfeq_core_eco4 has its verdict, and zfeq_eco4's run has not completed (see below). Release 1.4 (r19) is the
-last release with both sign-off runs.** Run r20 (runs/r20_eco4.rst) built ECO 4's zfeq_core on release 1.4's routed
-database in the working tree. No release run from a clean checkout has been made of releases 1.4 and 1.5 yet, so
+zfeq_core_eco4 passes, and zfeq_eco4 is SIGNOFF OPEN on its listed rows alone, as the kept tops of releases 1.2 and
+1.4 are. The design is not signed off.** Run r20 (runs/r20_eco4.rst) built ECO 4's zfeq_core on release 1.4's routed
+database in the working tree and signed off release 1.5's two configurations one after the other. No release run from a clean checkout has been made of releases 1.4 and 1.5 yet, so
 releases 1.1 to 1.3 stand on r18 (runs/r18_release.rst), whose figures equal those of r13 (releases 1.1 and 1.2) and
 r16 (release 1.3).
 
@@ -37,14 +37,12 @@ r16 (release 1.3).
 | zfeq_core_eco3 | 1.4 | SIGNOFF PASS (31 passed) | r19 |
 | zfeq_eco3 | 1.4 | SIGNOFF OPEN (29 passed; mutants, frozen, electrical, goals) | r19 |
 | zfeq_core_eco4 | 1.5 | SIGNOFF PASS (31 passed) | r20 |
-| zfeq_eco4 | 1.5 | not complete: 27 items passed, mutants, frozen and electrical open on their rows; stopped before LVS, DRC, faults and goals, which rest on zfeq_core_eco4's verdict | r20 |
+| zfeq_eco4 | 1.5 | SIGNOFF OPEN (29 passed; mutants, frozen, electrical, goals) | r20 |
 
-zfeq_core_eco4's first whole run on the recorded layout (r20, `-j 10`) passed 30 items, DRC, LVS, timing, gate-level
-simulation and mutants among them, and was killed by the kernel's out-of-memory handler during the faults item, which
-builds the bench for eleven faults side by side; it wrote no verdict. zfeq_eco4's run then passed 27 items, but without
-zfeq_core_eco4's passed report its DRC opens zfeq_core and the kit's SRAMs inside it, whose Metal1 pins are off the
-grid (9,728 markers of one rule at the SRAMs' places), so it was stopped. A zfeq_core_eco4 run at `-j 6`
-then gave SIGNOFF PASS (31 passed): setup +0.094 ns, scan_shift +0.994 ns, hold +0.130 ns, DRC 0, LVS clean, 60.21 mW, IR 0.230%, coverage 98.5% / 97.3%, mutants 27 of 30 / 17 of 20, 1,346 cells added (goal 1,380), 1,002 removed, 2,996 nets rerouted (goal 3,030). zfeq_eco4 must run again after it.
+zfeq_core_eco4's first two whole runs on the recorded layout (`-j 10`) were killed by the kernel's out-of-memory
+handler during the faults item, which builds the bench for eleven faults side by side, after every other item had
+passed; the run at `-j 6` passed. zfeq_eco4's figures: setup +1.046 ns, scan_shift +2.880 ns, hold +0.107 ns, DRC 0,
+61.31 mW, IR 0.088%, mutants 23 of 30 and 17 of 20.
 
 On release 1.5's layouts (r20) the own checks that were run pass: the scan check's trace (14,077 of 14,077 zfeq_core
 scan flops and 379 of 379 strip flops through buffers alone) and shift of all ten chains, `scan_en` at every scan flop
@@ -68,7 +66,7 @@ Open, each a row of signoff/pending:
   inverter pairs (design review, finding 19), fixed in release 1.3.
 - reenable-run, release 1.1 only: the re-enable fault (finding 15), fixed in release 1.2.
 
-Also open, not sign-off rows: zfeq_core_eco4's sign-off (above); the release run of releases 1.4 and 1.5
+Also open, not sign-off rows: the release run of releases 1.4 and 1.5
 (`make signoff` from a clean checkout, now ten configurations; `SIGNOFF_ORDER="zfeq_core_eco4 zfeq_eco4"` signs off
 release 1.5 alone); `.ci/run` with ECO 4's steps, which were run by hand one by one; the bench's twelve runs took 29.8 s in
 zfeq_core_eco4's passed run alone and 47 s under load, where the sign-off command asks for under 40 s (a note, not a
@@ -98,18 +96,18 @@ Sign-off figures of the runs named in the Status table. Release 1.1's equal r08'
 | scan check's trace | fails | fails | passes | passes | passes |
 | `scan_en` to the last scan flop, slow | 10.9 ns | 10.8 ns | 4.3 ns | 4.3 ns | 4.3 ns |
 
-| zfeq | 1.1 | 1.2 | 1.3 | 1.4 |
-|---|---|---|---|---|
-| verdict | OPEN | OPEN | OPEN | OPEN |
-| setup, func slow | +0.946 ns | +0.964 ns | +0.964 ns | +1.009 ns |
-| setup, scan_shift slow | +3.031 ns | +3.016 ns | +2.902 ns | +2.867 ns |
-| hold, fast | +0.108 ns | +0.108 ns | +0.107 ns | +0.107 ns |
-| DRC, LVS | 0, clean | 0, clean | 0, clean | 0, clean |
-| power, IR drop | 61.04 mW, 0.088% | 61.08 mW, 0.088% | 61.13 mW, 0.088% | 61.22 mW, 0.088% |
-| coverage, lines / branches | 98.5% / 97.5% | 98.7% / 97.7% | 98.7% / 97.7% | 98.7% / 97.7% |
-| mutants, all / control | 23 of 30 / 17 of 20 | 24 of 30 / 17 of 20 | 23 of 30 / 17 of 20 | 23 of 30 / 17 of 20 |
-| ECO size (sign-off's count) | | top kept | 106 added (goal 116), 34 removed, 230 nets (goal 275) | top kept |
-| scan check's trace | fails | fails | passes | passes |
+| zfeq | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 |
+|---|---|---|---|---|---|
+| verdict | OPEN | OPEN | OPEN | OPEN | OPEN |
+| setup, func slow | +0.946 ns | +0.964 ns | +0.964 ns | +1.009 ns | +1.046 ns |
+| setup, scan_shift slow | +3.031 ns | +3.016 ns | +2.902 ns | +2.867 ns | +2.880 ns |
+| hold, fast | +0.108 ns | +0.108 ns | +0.107 ns | +0.107 ns | +0.107 ns |
+| DRC, LVS | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean |
+| power, IR drop | 61.04 mW, 0.088% | 61.08 mW, 0.088% | 61.13 mW, 0.088% | 61.22 mW, 0.088% | 61.31 mW, 0.088% |
+| coverage, lines / branches | 98.5% / 97.5% | 98.7% / 97.7% | 98.7% / 97.7% | 98.7% / 97.7% | 98.7% / 97.7% |
+| mutants, all / control | 23 of 30 / 17 of 20 | 24 of 30 / 17 of 20 | 23 of 30 / 17 of 20 | 23 of 30 / 17 of 20 | 23 of 30 / 17 of 20 |
+| ECO size (sign-off's count) | | top kept | 106 added (goal 116), 34 removed, 230 nets (goal 275) | top kept | top kept |
+| scan check's trace | fails | fails | passes | passes | passes |
 
 The ECO 2 stages changed no cell of their start but the ones they replaced, with zero global-route overflow and no
 router marker at either level (runs/r14_eco2_core.rst, runs/r15_eco2_top.rst). Release 1.3's hand-off views come from
